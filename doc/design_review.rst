@@ -1,0 +1,100 @@
+Adelboden-FEC design review
+===========================
+
+The plan was checked against the requirements before design work, by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Each fault below was shown with a failing case, and
+the plan was fixed for each. R1 to R8 were found in the first plan, and S1
+to S6 in the plan after those fixes. A fault is closed when the test or run
+named for it passes. Open marks a check that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Synchronous resets sat behind stopped clocks. rst_n held the divider, so the clk_h and clk_q registers (about 5,900 flip-flops) saw no edge in reset, and a link's clock gates closed in reset, so its registers were never reset. fr_tx_ready stayed high or unknown, pma_tx_data froze, and the first word after the release went into logic that had not been reset.
+     - high
+     - The divider runs in reset and is cleared synchronously when rst_n asserts and after it releases. The reset of each domain is held 8 more clk_f cycles with the clocks running, and the three domains are released together at one clk_q edge. Clock gates are forced open in reset. A disable puts the link into reset before its gates close, and the configuration path is not gated.
+     - +test=resets (rst_n and each rst_link_n alone in mid-traffic, ready and valid low, other links undisturbed, a word offered in the first clk_h cycle after the release). +test=config (disable and enable). Open: the four-state run from all unknown with rst_n low for 16 cycles, and gate-level runs from all ones.
+   * - R2
+     - One ICGx1 per macro clock drove a single 25 fF pin without a tree. At SS that gives about 314 ps of slew against the 227 ps limit and 110 to 150 ps of latency, which breaks the insertion limit and the 80 ps crossing skew at the buffer read and costs hold buffers at FF.
+     - high
+     - A gate that drives one macro clock pin is an ICGx4 or stronger, and its delay is counted in the clk_h balance. The shared write data and address nets take their hold buffers before they branch.
+     - Sign-off slew at SS on every macro clock pin after the clock tree, and FF hold at the macro inputs, with the hold buffer count in the runs table. Open: the insertion and crossing-skew script with macro clock pins included.
+   * - R3
+     - The area estimate took cell widths for areas and came out three times too large. The outline was 360 x 180 um (19% utilization) instead of about 216 x 108 um at 52%, and the macro stacks and route lengths were derived from it.
+     - medium
+     - Areas come from the kit's LEF (scan flip-flop 0.365 um^2, other cells about 0.115 um^2). The outline is about 216 x 108 um for three links and is set from the first synthesis. Macros stand in stacks of two.
+     - Open: the first synthesis area against the estimate, and the floorplan check in CI (utilization 52%, halos, orientation, legal placement) for the chosen LINKS.
+   * - R4
+     - The south band west of the notch, 30% of the core, held the clk_f symbol paths, 53% of all cells, for a local density of about 83%.
+     - medium
+     - Units go to bands by area. Chien and Forney and the transmit symbol gearbox move north beside the macros, and band sizes come from the synthesized unit areas.
+     - Open: the floorplan check in CI with the cell density of each band after global placement, and the congestion map of the first placement.
+   * - R5
+     - With more than 7 errors the locator degree is 7 in practice (1,500 of 1,500 random cases with 8 to 15 errors), so a verdict from a degree above 7 before read-back catches almost none. 41% of such codewords had roots among the 528 positions, so symbols were changed and counted as corrections.
+     - medium
+     - The verdict is made when the Chien search ends. An uncorrectable codeword is delivered with the corrections that its roots gave. Its counts are held and added only if the root count equals the degree, and otherwise only the uncorrectable counter counts it.
+     - +test=uncorrectable_a and +test=uncorrectable_b (262 codewords with 8 to 15 symbol errors on every link, every word and all four counters checked against the model). Open: at least 500 such codewords per link, and a case in tests/cases whose locator degree is 8.
+   * - R6
+     - Bit offset 0 put a codeword's last bit one PMA word earlier than offsets 1 to 79, so either its latency differed by 4 cycles or the fixed schedule grew to 102 cycles at four links.
+     - medium
+     - The slip offset takes values 1 to 80 in a window of the current and the previous PMA word, so the word that holds the last bit is always the current one.
+     - +test=offsets (all 80 offsets, relocks from offset 79 to 0 and from 0 to 79, rx_latency_cycles equal in every run).
+   * - R7
+     - Requests can arrive in 80 of 132 clk_h cycles, but responses leave only in the 52 free fr_rx cycles. Back-to-back reads lost responses, and a clear-on-read could erase a count that was never reported. A clear and an increment in one cycle had no stated outcome.
+     - medium
+     - A link has one request outstanding. A request that arrives while a response is pending is discarded without effect. A counter is captured and cleared in the cycle its response is sent, an increment in that cycle is kept, and counters saturate.
+     - +test=config (requests in every ready cycle during traffic with injected errors, answered reads plus a final read of each counter summing to the injected corrections, discarded requests changing nothing).
+   * - R8
+     - The kit's fakeregfile_32x46 model ORs a write into the word and reads unknown with ren_in low. In a four-state run every zero bit written read back unknown, and fr_rx_ctrl went unknown at the first codeword. In two states the second codeword was ORed with the first once the ring wrapped.
+     - medium
+     - The project's own macro model replaces the masked bits on a write and reads unwritten words as unknown, and it is named for sign-off and every simulation. ren_in is high whenever the read clock runs, and read-back starts only from an anchor of a locked link.
+     - +test=errors and +test=correctable on RTL and netlist, long enough for the ring to wrap. Open: the four-state run across the first lock with codewords of 0, 7 and 8 or more errors, with fr_rx_valid and fr_rx_ctrl never unknown.
+   * - S1
+     - A configuration request entered the reserve and took one of the 80 block slots of a codeword, so every later CPRI word, control word and hyperframe start on the line moved by one block.
+     - high
+     - tx_ingress takes a request for the configuration path before the reserve, so it uses no line slot. An underrun, where the encoder needs a block and the reserve is empty, sends an idle block.
+     - +test=config and +test=hyperframe (requests among traffic, every received word checked in its place). Open: a check that an underrun sends an idle block in the place of the missing word.
+   * - S2
+     - An all-zero line has zero syndromes at every alignment, so the hunt locked on its first candidate at any bit offset, and the dead line was delivered as data words.
+     - high
+     - A candidate, or a codeword judged while locked, with fewer than 8 nonzero received symbols is bad. A zero line does not gain lock, and a locked link loses it after 4 such codewords.
+     - +test=zeroline.
+   * - S3
+     - A disabled link held fr_tx_ready low, so the request that enables it again could not be taken, and only a reset brought the link back.
+     - high
+     - A disabled link keeps fr_tx_ready high from the ungated configuration path, executes and answers requests, and discards data words. link_enable resets to 1.
+     - +test=config (disable, requests and data words while disabled, enable, hunt from A_init).
+   * - S4
+     - Asynchronously asserted resets drove synchronous reset inputs, so port registers could clear on different edges, and the divider clear could be cut short.
+     - high
+     - Each reset pin enters an asynchronous capture stage of two flip-flops, followed by two plain clk_f flip-flops, before it reaches any synchronous reset or the divider clear.
+     - +test=resets (outputs at reset values within 8 clk_f cycles of the pin falling). Sign-off crossing check of the reset pins.
+   * - S5
+     - The functional constraints fix test_mode = 0 and the shift constraints fixed scan_en = 1, so the scan capture cycle (test_mode = 1, scan_en = 0) was timed in neither mode.
+     - medium
+     - The shift-mode constraints leave scan_en free, so the capture paths with test_mode = 1 are timed at 4.0 ns.
+     - Sign-off setup and hold in shift mode, which reports the capture paths.
+   * - S6
+     - The divider clear at the reset release restarted the count in mid-period, so one clk_q_out period was 1,644 ps or 2,466 ps, and the PMA side of the chip saw a short cycle.
+     - medium
+     - The clear forces both divided clocks low and is held for 4 clk_f cycles, so clk_q rising edges stay at least 4 clk_f cycles apart and clk_h rising edges at least 2.
+     - +test=resets (divider phase and release edge over 20 rst_n pulses). Every run checks that clk_q_out rises at least 4 and clk_h_out at least 2 clk_f cycles after its previous rise.
+
+The same checks found these parts of the plan sound: the rates in every
+domain (80 words, 514 symbols and 66 PMA words per 264 clk_f cycles),
+hyperframe starts moving by 16 blocks within the codeword from one
+hyperframe to the next, the buffer ring bound, the solver slot throughput
+and result hand-over, the latency schedule (84 cycles at three links, 98 at
+four), the solver iteration in LVT (about 540 ps at SS with derate, against
+797 ps, while it does not close in RVT), the single-cycle crossings, the
+port budgets, the pin pitch on every edge for two to four links, the IR drop
+with pins on the M6 straps, and the scan chain balance.

@@ -1,0 +1,135 @@
+Adelboden-FEC integration notes
+===============================
+
+Adelboden-FEC is a hard block with LINKS = 3 links, an outline of about 216
+x 108 um with its southeast notch, and 18 macros inside. The framer ports
+are on the north edge, the PMA ports on the south edge west of the notch,
+and clock, reset and scan on the west face of the notch. The chip's link
+clock unit is placed in the notch. The block routes on M1 to M7 and leaves
+M8 and M9 free above it, and the notch is kept free of the block's cells and
+wires on every layer.
+
+Clocks
+------
+
+The block takes one clock, clk_f at 1,216.512 MHz (the line rate divided by
+20), from the link clock unit. It divides clk_f by 2 and by 4 on the block
+and returns the results on two forwarded clocks.
+
+==========  =========  =============  ========================================
+Port        Direction  Frequency      Use on the chip
+==========  =========  =============  ========================================
+clk_f       in         1,216.512 MHz  from the link clock unit in the notch
+clk_h_out   out        608.256 MHz    clocks the framer side of the fr_* ports
+clk_q_out   out        304.128 MHz    clocks the PMA side of the pma_* ports
+==========  =========  =============  ========================================
+
+The chip clocks its registers at the fr_* ports from clk_h_out and those at
+the pma_* ports from clk_q_out. Every clk_q_out rising edge coincides with a
+clk_h_out rising edge. Both forwarded clocks run while the block is in
+reset. At each assertion and each release of rst_n, both are held low for 4
+clk_f cycles. Their periods can only grow, and a high phase of clk_q_out may
+be cut to one clk_f period (822 ps). Logic on the forwarded clocks should be
+held in reset across rst_n.
+
+In shift mode (test_mode = 1) both forwarded clocks carry clk_f.
+
+Resets
+------
+
+rst_n and rst_link_n[n] are active low and may be asserted at any time
+without reference to a clock. The block synchronizes them. rst_n must be low
+for at least 16 clk_f cycles. rst_link_n[n] has no minimum length in clk_f
+cycles, because the capture stage holds it, but it must meet the minimum
+reset pulse width of the capture flip-flop. test_mode may change only while
+rst_n is low.
+
+The outputs of the block reach their reset values within 8 clk_f cycles of a
+reset pin falling. After rst_n rises, the links leave reset a fixed 21 clk_f
+edges later, counted from the first edge after the pin change. A chip that
+releases rst_n at a fixed point of clk_f therefore sees the same divider
+phase and the same receive latency after every reset. A pin change inside
+the capture flip-flop's setup and hold window may move this by one edge.
+
+Port timing
+-----------
+
+The budgets count from the mean clock arrival at the block's port registers,
+not from the clk_f pin. Every block port is driven from a register or goes
+straight into one, placed near its pin.
+
+=============  =======  ==================  ==================
+Ports          Clock    Input delay         Output delay
+                        (min, max)          (min, max)
+=============  =======  ==================  ==================
+fr_*           clk_h    0, 820 ps           0, 820 ps
+pma_*          clk_q    0, 1,480 ps         0, 1,480 ps
+=============  =======  ==================  ==================
+
+The chip side of each budget holds its register's clock to output delay or
+setup time, the wire to or from the block pin, and the offset between the
+chip register's clock edge and the block's mean arrival. The chip should
+therefore balance the trees that it builds on clk_h_out and clk_q_out to the
+block's mean port register arrival. Any offset moves margin from one side of
+the budget to the other. The Liberty view gives every port's timing and the
+arrival at the clk_h_out and clk_q_out pins relative to the clk_f pin, with
+the block's insertion delay included, and the chip's timer checks these
+paths directly. The minimum delays of 0 ps mean that the chip may change a
+block input at the mean edge and may capture a block output with zero hold
+time.
+
+When fr_rx_valid is low, fr_rx_data and fr_rx_ctrl are zeros. While a link
+is in reset, fr_tx_ready and fr_rx_valid are low and pma_tx_data is zero.
+
+Scan
+----
+
+The scan ports are on the west face of the notch, on M4.
+
+==========  =========  =====  ====================================================
+Port        Direction  Width  Use
+==========  =========  =====  ====================================================
+test_mode   in         1      selects clk_f for every register and bypasses the
+                              reset synchronizers, changed only while rst_n is low
+scan_en     in         1      shift enable, also the test enable of the clock gates
+scan_in     in         16     chain inputs
+scan_out    out        16     chain outputs
+==========  =========  =====  ====================================================
+
+The block has 16 chains of full mux-D scan, each within one clock domain.
+They shift on clk_f at up to 250 MHz. Every stage inverts, because the ASAP7
+scan flip-flops have only a QN output. The reset synchronizer and hold
+counter flip-flops are not on the chains, and in shift mode the internal
+resets follow rst_n and rst_link_n directly. The chain order is in the
+hand-off netlist.
+
+Power
+-----
+
+VDD and VSS are the M6 straps of the block's grid, and the chip grid
+connects to them from above. The block's static drop is held to at most 3%
+per rail within the block, with each of the 18 macros modeled at 1.0 mW and
+the logic at the activity of the sustained workload run. The drop of the
+chip grid up to the block's straps adds to this, and the chip's own IR
+budget must leave room for the block's 3%.
+
+Hand-off views
+--------------
+
+The Makefile builds the views from the routed design.
+
+==========  ===========================================================
+View        Content
+==========  ===========================================================
+GDS         layout of the block, macros merged
+LEF         abstract with pins, the notch and obstructions on M1 to M7
+Liberty     timing model of the ports at the sign-off corners
+netlist     Verilog gate-level netlist with the scan chains stitched
+SPEF        parasitics of the routed block
+SDC         constraints of the func and shift modes
+==========  ===========================================================
+
+Two results go with the views: a simulation that shows the divider phases
+and the receive latency unchanged over 20 resets and relocks, and a report
+of the crossing skew per clock pair at SS and FF. The macro Liberty is
+typical-only, so every figure that rests on it is an estimate.

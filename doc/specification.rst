@@ -1,0 +1,573 @@
+Adelboden-FEC specification
+===========================
+
+Adelboden-FEC is the 64b/66b line coder and RS(528,514) forward error
+correction for the CPRI option-10 links (24.33024 Gbit/s) of a fronthaul
+chip. It sits between the framer on the north side of the chip and the PMA
+on the south side, and the chip places four copies of it.
+
+On the transmit side of each link, framer words are coded into 64b/66b
+blocks, with their own block types for CPRI control words and hyperframe
+starts. The blocks are scrambled and transcoded to 256b/257b, RS parity is
+added at two symbols per clk_f cycle, and the codeword is geared into 80-bit
+PMA words. On the receive side, the PMA words pass a gearbox with bit slip
+and the codeword lock. Syndromes are accumulated while the codeword is
+written to the link's buffer. One inversionless Berlekamp-Massey solver
+serves all links in fixed slots. Chien search and Forney correction act on
+the read-back, and the corrected blocks are transcoded back, descrambled and
+decoded to framer words. Configuration packets travel in-band on the framer
+stream and reach FEC enable, the lock state and the error counters.
+
+The block is implemented flat as one level, ``adelboden_fec``, in ASAP7. The
+number of links is the top parameter ``LINKS`` (2 to 4). Three links are
+planned, and the value is confirmed after the first synthesis as the one
+whose cell count comes nearest 52,000. Ports, buffers, solver slots and scan
+balance follow it. The behaviour at the ports is specified in Adelboden-FEC
+interface.
+
+Rates
+-----
+
+clk_f is the line rate divided by 20 (1,216.512 MHz, 822 ps), because the
+symbol datapath carries two 10-bit symbols per cycle. A codeword of 5,280
+bits then takes 264 clk_f cycles on every side of the block.
+
+The message of 514 symbols holds 5,140 bits, which are 20 transcoded blocks
+of 257 bits, or 80 blocks of 66 bits. The 140 parity bits fill the room that
+transcoding frees (80 x 66 - 5,140 = 140), so the coded line runs at the
+rate of the uncoded 66b stream. The framer payload is 80 x 64 bits per 264
+clk_f cycles, which is 23.593 Gbit/s, the CPRI option-10 rate times 64/66. A
+CPRI hyperframe (66.67 us) is 24,576 blocks, which is 307 codewords and 16
+blocks, so hyperframe starts move by 16 blocks within the codeword from one
+hyperframe to the next. Control words and hyperframe starts keep their place
+in the block stream wherever they fall in a codeword.
+
+=====================  =====================  ===========================================
+Resource               per codeword           rate
+=====================  =====================  ===========================================
+symbol datapath        264 clk_f cycles       2 symbols per cycle
+framer words           132 clk_h cycles       80 words, ready on 80 of 132 cycles on average
+buffer                 132 clk_h cycles       one 46-bit word (4 symbols, 6 tag bits) per cycle
+PMA words              66 clk_q cycles        80 bits per cycle
+solver                 14 clk_f cycles        one slot per link in every 14 x LINKS cycles
+=====================  =====================  ===========================================
+
+FEC enable, a configuration bit, bypasses the correction only. Encoding,
+syndromes, verdicts, counters, lock and the receive latency are the same
+with it off.
+
+Clocks and modes
+----------------
+
+========== ============================ ========= ================ ====================================================
+Clock      Source                       Period    Uncertainty      Serves
+                                                  setup / hold
+========== ============================ ========= ================ ====================================================
+clk_f      port clk_f                   822 ps    25 / 8 ps        symbol datapath, solver, divider
+clk_h      clk_f divided by 2           1,644 ps  49 / 8 ps        framer ports, 66b coding, scrambling, transcoding,
+                                                                   buffers, configuration
+clk_q      clk_f divided by 4           3,288 ps  99 / 8 ps        PMA ports and their registers
+clk_h_out  clk_h forwarded, north edge  1,644 ps  49 / 8 ps        framer side of the chip
+clk_q_out  clk_q forwarded, south edge  3,288 ps  99 / 8 ps        PMA side of the chip
+========== ============================ ========= ================ ====================================================
+
+The setup uncertainty is 3% of each period. The constraints use these clock
+names, and the generated clocks are defined on the clock mux outputs, not on
+a divider register.
+
+======= ========== ========= ======================================================
+Mode    test_mode  scan_en   Timing
+======= ========== ========= ======================================================
+func    0          0         clocks as above
+shift   1          free      clk_f at 4.0 ns (250 MHz), 120 ps setup uncertainty
+======= ========== ========= ======================================================
+
+In shift mode both clock muxes select clk_f, and every register shifts on
+clk_f. The shift-mode constraints leave scan_en free, so that the capture
+cycle (test_mode = 1, scan_en = 0) is timed at 4.0 ns together with the
+shift paths.
+
+The divider is a 2-bit counter on clk_f, placed within 10 um of the clk_f
+pin. A global register ``phase[1:0]`` counts the clk_f cycles of a clk_q
+period. The clk_f edge that ends a cycle with phase 3 is a clk_q and a clk_h
+rising edge, and the edge that ends phase 1 is a clk_h rising edge only.
+Each divided clock passes a clock mux cell whose select is test_mode.
+
+Crossings among clk_f, clk_h and clk_q are ordinary single-cycle paths
+without synchronizers, false paths or multicycle paths. The timer checks the
+nearest pair of edges, so a crossing with clk_f has one clk_f period and a
+crossing between clk_h and clk_q has one clk_h period. A clk_f register that
+feeds clk_h logic changes only at clk_h rising edges (enabled on phase[0] =
+1), and the clk_h logic sees each value for one whole cycle. A clk_f
+register that feeds clk_q logic is enabled on phase 3 in the same way.
+Values of the slower domains are sampled by clk_f registers with a phase
+enable. The window left for logic, after the capture clock's uncertainty and
+the full 80 ps of crossing skew, is as follows.
+
+================ ======== ============ ======= =========
+Launch, capture  Window   Uncertainty  Skew    Left
+================ ======== ============ ======= =========
+clk_h, clk_f     822 ps   25 ps        80 ps   717 ps
+clk_q, clk_f     822 ps   25 ps        80 ps   717 ps
+clk_f, clk_h     822 ps   49 ps        80 ps   693 ps
+clk_f, clk_q     822 ps   99 ps        80 ps   643 ps
+clk_q, clk_h     1,644 ps 49 ps        80 ps   1,515 ps
+clk_h, clk_q     1,644 ps 99 ps        80 ps   1,465 ps
+================ ======== ============ ======= =========
+
+A crossing is therefore register to register, or one level of selection.
+
+Resets
+------
+
+rst_n resets the whole block. rst_link_n[n] resets link n, including its
+configuration registers and its holding and result registers in the solver.
+There is no input that resets one clock domain alone. Each reset covers the
+clk_f, clk_h and clk_q registers of its scope, and they leave reset together
+at one clk_q rising edge, the release R.
+
+Each reset pin enters a capture synchronizer of two flip-flops with
+asynchronous reset on clk_f, followed by two plain clk_f flip-flops. Only
+the output of the last flip-flop drives synchronous resets and the divider
+clear. No synchronous reset input or divider clear therefore follows an
+asynchronous pin edge. Every register other than the synchronizers and the
+reset hold counters has a synchronous reset, because the ASAP7 scan
+flip-flops have no asynchronous reset.
+
+Per link, the top provides two reset registers on clk_f. rst_dp resets the
+link's datapath. rst_cfg resets the configuration path (request decoding in
+tx_ingress, link_registers, rx_egress) and follows rst_n and rst_link_n[n]
+only. Both change at the clk_f edge before a clk_q edge when they release,
+so that the three domains first sample the release at the same clk_q edge.
+
+The divider keeps running while a reset is asserted, so that every
+synchronous reset on clk_h and clk_q sees clock edges. It is cleared twice
+per rst_n pulse, once when the synchronized rst_n asserts and once when it
+releases. The clear forces both divided clocks low and is held for 4 clk_f
+cycles. clk_h and clk_q then rise together on the first clk_f edge after the
+clear. A clk_q rising edge therefore comes at least 4 clk_f cycles after the
+previous one, and a clk_h rising edge at least 2, also across a clear.
+rst_link_n does not clear the divider.
+
+The timeline counts clk_f rising edges from the first one after the pin
+changes, for a pin change that meets the setup time of the capture
+synchronizer.
+
+==================================================  =========================
+Step                                                clk_f edge after the fall
+==================================================  =========================
+synchronized reset asserted                         2
+first divider clear, divided clocks held low        3 to 6
+clk_h and clk_q rise, every register in reset       7
+==================================================  =========================
+
+==================================================  =========================
+Step                                                clk_f edge after the rise
+==================================================  =========================
+capture synchronizer released                       2
+synchronized reset released                         4
+second divider clear, divided clocks held low       5 to 8
+clk_h and clk_q rise together                       9
+release R, 3 clk_q periods after the clear          21
+==================================================  =========================
+
+rst_n must be low for at least 16 clk_f cycles. The synchronized reset is
+then asserted for at least 18 cycles, which covers the first clear and at
+least three clk_q edges of running clocks. test_mode changes only while
+rst_n is low.
+
+A link reset is synchronized in the same way and held for 8 further clk_f
+cycles after the synchronized release. The link then leaves reset at the
+next clk_q rising edge, which is between the 13th and the 16th clk_f edge
+after the pin rises, depending on the clk_q phase. Other links, the solver
+slots and the divider are not disturbed.
+
+A link's datapath clock gates are forced open while the link is in reset.
+When a link is disabled (link_enable = 0), its datapath is put into reset
+first and its gates close 8 clk_f cycles later, so that every datapath
+register has seen its reset with the clock running. Enabling reverses the
+order. The gates open, and the datapath leaves reset at the first clk_q
+rising edge at least 8 clk_f cycles later, which is a new release R. The
+configuration path is never gated.
+
+In shift mode, test_mode bypasses the synchronizers and hold counters, and
+the internal resets follow rst_n and rst_link_n directly.
+
+Units
+-----
+
+Datapath units run on the link's gated clocks (gclk_f, gclk_h, gclk_q) with
+rst_dp. tx_ingress, link_registers and rx_egress run on the root clk_h with
+rst_cfg, and read rst_dp as a level where they need to know that the
+datapath is in reset. Each file holds one module. The macro, the clock gate
+(an ICG cell), the clock mux and the synchronizers are used through
+wrappers.
+
+========================================================  ==================  =============  ===========  ===================
+Function                                                  Module              Clock          Copies       Cells (flip-flops)
+========================================================  ==================  =============  ===========  ===================
+framer ingress, configuration requests                    tx_ingress          clk_h          per link     300 (80)
+64b/66b encoder with control-word and hyperframe blocks   encoder_66b         clk_h          per link     570 (70)
+scrambler, 1 + x^39 + x^58                                scrambler           clk_h          per link     270 (120)
+256b/257b transcoder                                      transcoder          clk_h          per link     900 (500)
+257-bit to 20-bit symbol gearbox                          tx_symbol_gearbox   clk_h, clk_f   per link     1,500 (300)
+RS encoder, 2 symbols per cycle                           rs_encoder          clk_f          per link     1,650 (160)
+20-bit to 80-bit PMA gearbox                              tx_pma_gearbox      clk_f, clk_q   per link     260 (160)
+80-bit to 20-bit PMA gearbox with bit slip                rx_pma_gearbox      clk_q, clk_f   per link     1,350 (260)
+codeword lock                                             codeword_lock       clk_f          per link     180 (30)
+syndromes, 14 per codeword                                syndrome_unit       clk_f          per link     1,420 (160)
+buffer, 6 macros in a 192-word ring                       codeword_buffer     clk_h          per link     350 (110)
+Chien search and Forney correction                        chien_forney        clk_f          per link     2,600 (290)
+corrected 20-bit to 40-bit gearbox                        rx_symbol_gearbox   clk_f, clk_h   per link     130 (80)
+257b reverse transcoder                                   detranscoder        clk_h          per link     1,200 (300)
+descrambler                                               descrambler         clk_h          per link     250 (120)
+66b decoder                                               decoder_66b         clk_h          per link     570 (70)
+framer egress, configuration responses                    rx_egress           clk_h          per link     220 (75)
+configuration registers and error counters                link_registers      clk_h          per link     520 (120)
+riBM solver, 22 processing elements, slots                bm_solver           clk_f          one          8,300 (1,350)
+link reset hold and clock gate sequence                   link_control        clk_f          per link
+divider, reset synchronizers, clock gates, clock muxes    clock_divider,      all            one          100
+                                                          reset_sync,
+                                                          clock_gate,
+                                                          clock_mux
+macro wrapper of fakeregfile_32x46                        ram_32x46           clk_h          6 per link
+========================================================  ==================  =============  ===========  ===================
+
+The cell counts are estimates. A link comes to about 14,500 cells with 3,050
+flip-flops. Three links and the solver then make about 52,000 cells and
+10,500 flip-flops.
+
+Solver and slots
+----------------
+
+The solver is the reformulated inversionless Berlekamp-Massey array with 3t
++ 1 = 22 processing elements. In every clk_f cycle one iteration broadcasts
+the discrepancy to all elements, each of which does two 10-bit Galois-field
+multiplications, an addition and an update selection. Fourteen iterations
+give the error locator (8 coefficients) and the error evaluator (7
+coefficients).
+
+A free-running slot counter, reset by rst_n only, gives each link a slot of
+14 cycles in a fixed rotation of 14 x LINKS cycles (42 at three links). A
+link's syndromes wait in its holding register for its slot, and the result
+is written to the link's result register at the end of the slot. The result
+is held until the next one, at least 264 cycles later. The worst wait is 14
+x LINKS - 1 cycles. The result is therefore stable at most 14 x LINKS + 14
+cycles after the syndromes load, and the first symbol pair of the read-back
+reaches chien_forney SOLVER_WAIT = 14 x LINKS + 15 cycles (57 at three
+links) after the load. The array's clock is gated off in a slot whose link
+has no codeword pending. A link reset clears that link's holding and result
+registers only.
+
+The iteration must close in one clk_f period, because the slot length and
+the latency bound assume it.
+
+=================================================  ==========
+Item                                               ps
+=================================================  ==========
+clk_f period                                       822
+setup uncertainty                                  25
+available to the iteration                         797
+iteration at SS, LVT, with 5% derate (estimate)    about 540
+margin for local skew and broadcast wire           about 257
+=================================================  ==========
+
+The iteration does not close in RVT cells, and the solver keeps LVT or
+faster cells.
+
+Correction
+----------
+
+chien_forney tests all 528 positions in 264 cycles, two per cycle, as the
+codeword is read back from the buffer. With more than seven errors the
+locator degree is nearly always 7. An uncorrectable codeword is therefore
+known only when its Chien search ends, long after its first block has left.
+The codeword is then delivered with the corrections that its roots gave. The
+counts of corrected symbols and codewords are held until the Chien search
+ends and are added only if the number of roots equals the locator degree.
+Otherwise only the uncorrectable counter counts the codeword. A degree above
+7 is counted the same way and leaves the data uncorrected.
+
+Receive latency
+---------------
+
+The anchor of a codeword is the clk_q edge that captures the PMA word
+holding its last bit. rx_pma_gearbox selects 80 bits from a window of the
+current and the previous PMA word, with a slip offset of 1 to 80, and offset
+80 takes the whole current word. The word that holds the last bit of a
+codeword is therefore always the current word, and the gearbox delay is the
+same for every bit offset. Every later step is scheduled from the anchor by
+a fixed count, so neither the bit offset, the slot phase, FEC enable nor a
+relock moves the output.
+
+The table gives the planned worst-case schedule in clk_f cycles after the
+anchor. The latency as defined in Adelboden-FEC interface, section Receive
+latency, is measured by the testbench, which prints it as ``FIGURE
+rx_latency_cycles``.
+
+=======================================================================  ============  ============
+Step                                                                     LINKS = 3     LINKS = 4
+=======================================================================  ============  ============
+last symbol pair out of rx_pma_gearbox                                   5             5
+syndromes final, in the solver's holding register                        8             8
+wait for the link's slot, at most 14 x LINKS - 1                         49            63
+14 iterations, result registered at the link                             64            78
+first symbol pair corrected (Chien, Forney, correction)                  70            84
+first 66b block's 70 bits corrected                                      73            87
+reverse transcoding, descrambling, 66b decoding, clk_h output register   84            98
+requirement                                                              100           100
+=======================================================================  ============  ============
+
+The buffer is read back at a fixed delay D after the anchor, about 64 cycles
+at three links and 78 at four. The ring holds 192 words and a codeword uses
+132. Word k of a codeword is therefore overwritten by word k + 60 of the
+next one, about 2 x (k + 61) cycles after the anchor. Word k is read at D +
+2k, which stays ahead of that write while D is under 122 cycles. The margin
+is 58 cycles at three links and 44 at four. Read-back starts only from an
+anchor of a locked link. Every word read after an anchor has then been
+written since the last reset.
+
+The kit's simulation model of fakeregfile_32x46 ORs new data into the word
+and does not compile as shipped. The project's own model replaces the masked
+bits on a write and reads an unwritten word as unknown, and it is named as
+the macro model for sign-off and for every simulation. ren_in is high
+whenever the macro's read clock is enabled.
+
+Floorplan
+---------
+
+The outline is a rectangle of width W and height H = W / 2, with the
+southeast notch (x from 0.65 W to W, y from 0 to 0.4 H) cut out for the link
+clock unit of the chip. The notch is excluded from rows, placement and
+routing on every layer. The L-shaped core is 1 - 0.35 x 0.4 = 0.86 of the
+rectangle, an area of 0.43 W^2. The areas come from the kit's LEF.
+
+=====================  ===========  ======================  ===========
+Item                   Count        Area each               Area
+=====================  ===========  ======================  ===========
+scan flip-flops        10,500       0.365 um^2              3,830 um^2
+other cells            41,500       about 0.115 um^2        4,770 um^2
+macros                 18           6.08 x 16.8 um          1,840 um^2
+total                                                       10,440 um^2
+=====================  ===========  ======================  ===========
+
+At 52% starting utilization the core needs 10,440 / 0.52 = 20,080 um^2,
+which gives W = 216 um and H = 108 um for three links. The same estimate
+gives about 182 x 91 um for two links and 245 x 123 um for four. The outline
+is set from the first synthesis and frozen at RTL freeze.
+
+::
+
+     north edge:  fr link 0        | fr link 1        | fr link 2      clk_h_out
+    H +--------------------------------------------------------------------+
+      | link 0 coding, decoding  | link 1 coding,    | link 2 coding,      |
+      | Chien, Forney, tx symbol | decoding ...      | decoding ...        |
+      | gearbox (clk_h, clk_f)   |                   |                     |
+      | [macro stacks, link 0]   | [stacks] solver   | [stacks, link 2]    |
+      |--------------------------+-------------------+---+-----------------| 0.4 H
+      | link 0 symbol path       | link 1 symbol     | link 2 | notch,     |
+      | (clk_f), PMA registers   | path              | divider| clock unit |
+    0 +----------------------------------------------------+---------------+
+       south edge: pma link 0 | pma link 1 | pma link 2 | clk_q_out  0.65 W   W
+
+Units go to bands by area, not by clock alone. The south band west of the
+notch is 0.26 W H, 30% of the core. It takes each link's receive PMA
+gearbox, codeword lock, syndrome unit, RS encoder and transmit PMA gearbox,
+about 4,860 cells with 770 flip-flops per link. The estimate puts 2,250 um^2
+of cells in its 6,070 um^2 (37%). The rest of the core takes the macros,
+Chien and Forney, the transmit symbol gearbox, the solver and the clk_h
+coding and decoding, about 6,350 um^2 of cells in the 10,220 um^2 left
+beside the macro halos (62%). The band and column sizes are derived from the
+synthesized unit areas, and the floorplan check reports the cell density of
+each band after global placement.
+
+The solver sits centrally, so that its syndrome and result routes stay under
+about 80 um, with one register at each end. Link 2's clk_h part sits above
+the notch, and its gearbox buses bend around the inner corner of the notch.
+That corner is kept free of other logic.
+
+Each link's six macros stand together at the boundary between the link's
+symbol path and its decoder, in three stacks of two macros one above the
+other. A macro has its signal pins along its 16.8 um west edge on M4, and
+the pins face the buffer logic. The macros are therefore placed in
+orientation R0 (pins west) or MY (pins east) only. Every macro has a 2 um
+halo, which makes 10.08 x 20.8 um, or 210 um^2, per macro and 3,770 um^2 for
+all 18. The macro Liberty is typical-only, so the figures that rest on it
+are estimates.
+
+The pins are placed by edge and grouped by link from west to east.
+
+===================================  ====================================================  =======  ======  ===========================
+Edge                                 Pins                                                  Count    Layer   Pitch at three links
+===================================  ====================================================  =======  ======  ===========================
+north                                fr_tx_*, fr_rx_* (147 per link), clk_h_out            442      M5      0.49 um over 216 um
+south, west of the notch             pma_tx_*, pma_rx_* (160 per link), clk_q_out          481      M5      0.29 um over 140 um
+notch west face                      clk_f, rst_n, rst_link_n, test_mode, scan_en,          39       M4      1.1 um over 43 um
+                                     scan_in, scan_out
+===================================  ====================================================  =======  ======  ===========================
+
+With a track pitch of 48 nm on M4 and M5, the densest edge, the south one,
+has six tracks per pin, and five at four links. Signals and clocks route on
+M1 to M7, and M8 and M9 are left to the chip.
+
+Clocking
+--------
+
+The clock root is at the notch west face, where the clk_f pin is placed. The
+divider sits within 10 um of the pin. The divider register and the clock mux
+add about 110 ps (LVT, SS) ahead of the clk_h and clk_q trees, and the clk_f
+tree is lengthened to match. Insertion is counted from the clk_f pin to
+every register and macro clock pin.
+
+=========  ========  ========  ========  ==========
+Clock      Target    Limit     Margin    Skew limit
+=========  ========  ========  ========  ==========
+clk_f      300 ps    350 ps    50 ps     80 ps
+clk_h      330 ps    420 ps    90 ps     80 ps
+clk_q      330 ps    420 ps    90 ps     80 ps
+=========  ========  ========  ========  ==========
+
+Launch to capture skew is at most 80 ps on every crossing, macro clock pins
+included. The clk_f and clk_h targets differ by 30 ps, so the per-clock skew
+limit alone does not keep a crossing within 80 ps, and the crossing-skew
+report checks each pair of clocks at SS and FF.
+
+Clock gates sit on each macro's read and write clocks (36 at three links),
+on each link's three datapath clocks (closed only while the link is
+disabled), and on the solver array. A gate that drives one macro clock pin
+(25 fF) is an ICGx4 or stronger. An ICGx1 there gives about 314 ps of slew
+at SS, against the macro's 227 ps limit, and adds 110 to 150 ps of latency.
+The delay of these gates is counted in the clk_h balance.
+
+Macro inputs need 50 ps of hold at every corner. The write data and address
+nets are shared by the six macros of a link, and their hold buffers are
+placed before the nets branch.
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the port registers. Every
+output port is driven from a register and every input port goes straight
+into a register, which is placed near its pin. The part of the period left
+inside the block follows from the budget and the capture uncertainty.
+
+=============  =======  ========  ==============  ===========  =============
+Ports          Clock    Period    Outside budget  Uncertainty  Inside block
+=============  =======  ========  ==============  ===========  =============
+fr_* inputs    clk_h    1,644 ps  820 ps          49 ps        775 ps
+fr_* outputs   clk_h    1,644 ps  820 ps          49 ps        775 ps
+pma_* inputs   clk_q    3,288 ps  1,480 ps        99 ps        1,709 ps
+pma_* outputs  clk_q    3,288 ps  1,480 ps        99 ps        1,709 ps
+=============  =======  ========  ==============  ===========  =============
+
+The inside share covers the pin wire, the register's setup or clock to
+output delay, and the offset of the register's own clock from the mean
+arrival. With the 80 ps skew spread about the mean, that offset is at most
+40 ps. The minimum delays are 0 ps on both sides. An input register whose
+clock arrives 40 ps after the mean therefore needs at least 48 ps plus its
+hold time on the input path. An output register whose clock arrives 40 ps
+early needs at least 48 ps of clock to output delay and wire, so that the
+output does not change until 8 ps after the mean edge. Hold repair adds
+buffers where these paths are short.
+
+Scan
+----
+
+Scan is full mux-D scan in 16 chains (scan_in[15:0] to scan_out[15:0]). Each
+chain stays within one functional clock domain and is stitched by location.
+Shift hold is then checked within one clock tree. The number of chains per
+domain follows the flip-flop count of each domain in the synthesized
+netlist. The estimate below splits the flip-flops of each gearbox evenly
+between its two clocks and puts 160 of rx_pma_gearbox's on clk_q.
+
+======  ===================  ======  =================
+Domain  Flip-flops, 3 links  Chains  Flip-flops/chain
+======  ===================  ======  =================
+clk_h   5,270                8       about 660
+clk_f   4,380                7       about 630
+clk_q   720                  1       720
+======  ===================  ======  =================
+
+The longest chain then shifts in 720 x 4.0 ns = 2.9 us. The reset
+synchronizer and reset hold counter flip-flops stay off the chains and are
+bypassed by test_mode. scan_en drives the test enable of every clock gate.
+
+ASAP7 scan flip-flops have only a QN output, and each one drives the next
+scan input from QN. Every stage therefore inverts. The shift simulation and
+the test patterns account for one inversion per stage. In the RTL scan_out
+is tied to 0, and the chains are stitched in synthesis.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails along the 0.27 um cell rows and M5 (vertical)
+and M6 (horizontal) straps, with the power pins on the M6 straps. The
+macros' VDD and VSS pins are M4 stripes across the macro width. Every macro
+must therefore be crossed by at least one M5 strap of each supply. The notch
+carries no grid.
+
+The static drop is at most 3% per rail (VDD and VSS) with each macro modeled
+at 1.0 mW, 18 mW for three links. The logic power comes from the activity of
+the workload run. The drop of the chip grid adds to this one, so the 3% is
+the block's share.
+
+Threshold voltages
+------------------
+
+LVT is the main threshold voltage. RVT serves paths with wide slack. SLVT is
+used only where LVT cannot close a path, and at most 25% of the cells are
+SLVT.
+
+Targets
+-------
+
+Timing is checked at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+
+======================================  =============================================================
+Target                                  Limit
+======================================  =============================================================
+setup and hold                          met in func and shift modes
+setup uncertainty                       25, 49 and 99 ps (3% of each period), 120 ps in shift mode
+hold uncertainty                        8 ps
+PMA ports                               1,480 ps input and output delay on clk_q
+framer ports                            820 ps input and output delay on clk_h
+insertion delay                         350 ps on clk_f, 420 ps on clk_h and clk_q
+skew                                    80 ps per clock
+launch to capture skew                  80 ps on every crossing
+SLVT share                              25% of cells
+static IR drop                          3% per rail, each macro at 1.0 mW
+throughput                              one codeword per 264 clk_f cycles on every link
+receive latency                         100 clk_f cycles, identical after every reset and relock
+routing layers                          M1 to M7
+======================================  =============================================================
+
+Verification
+------------
+
+A reference model of the whole transmit and receive chain writes the known
+answer vectors in tests/cases. The self-checking testbench loops PMA
+transmit to PMA receive, with chosen bit offsets and symbol errors, and
+checks every received word, the configuration responses and the counters.
+
+================  ===================================================================================
+Run               Covers
+================  ===================================================================================
+workload          sustained traffic on every link, prints ``FIGURE codeword_cycles``
+errors            up to 7 symbol errors per codeword, corrected words and counters
+correctable       known-answer codewords with 1 to 7 errors, one link with fec_enable = 0
+uncorrectable_a   known-answer codewords with 8 to 15 errors, delivered words and counters
+uncorrectable_b   the second half of the same codewords
+offsets           all 80 bit offsets, and relocks from offset 79 to 0 and from 0 to 79
+config            requests in every ready cycle, discarded requests, disable and enable
+resets            rst_n and each rst_link_n alone in mid-traffic, an access right after each release
+hyperframe        hyperframe starts and control words at shifting positions inside codewords
+zeroline          an all-zero line never gains lock
+================  ===================================================================================
+
+A run is selected with ``+test=NAME``, and every run that decodes prints
+``FIGURE rx_latency_cycles``. The project's own scripts cover what the
+sign-off command does not measure: a scan shift simulation through every
+chain, a four-state simulation with no unknown control output after reset,
+insertion delay and skew per clock, crossing skew per clock pair at SS and
+FF, the SLVT share, the floorplan rules, and divider phase and receive
+latency over 20 resets and relocks.
