@@ -1,0 +1,15 @@
+module clock_gate (
+    input  wire clk,
+    input  wire en,
+    input  wire test_en,
+    output wire gclk
+);
+
+    ICGx4_ASAP7_75t_L u_icg (
+        .CLK(clk),
+        .ENA(en),
+        .SE(test_en),
+        .GCLK(gclk)
+    );
+
+endmodule
