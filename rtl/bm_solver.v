@@ -1,0 +1,174 @@
+module bm_solver #(
+    parameter LINKS = 3
+) (
+    input  wire                  clk_f,
+    input  wire                  rst_f,
+    input  wire [LINKS-1:0]      rst_link,
+    input  wire [LINKS-1:0]      syn_load,
+    input  wire [140*LINKS-1:0]  syn_value,
+    output reg  [80*LINKS-1:0]   res_lambda,
+    output reg  [70*LINKS-1:0]   res_omega,
+    input  wire                  test_en
+);
+
+    localparam T = 7;
+    localparam PES = 3*T + 1;
+
+    // slot rotation
+    reg [3:0]       slot_cycle;
+    reg             slot_last;
+    reg [LINKS-1:0] slot_owner;
+
+    wire [LINKS-1:0] next_owner = {slot_owner[LINKS-2:0], slot_owner[LINKS-1]};
+    wire [LINKS-1:0] slot_start = slot_last ? next_owner : {LINKS{1'b0}};
+
+    always @(posedge clk_f) begin
+        if (rst_f) begin
+            slot_cycle <= 4'd0;
+            slot_last  <= 1'b0;
+            slot_owner <= {{(LINKS-1){1'b0}}, 1'b1};
+        end else begin
+            slot_cycle <= slot_last ? 4'd0 : slot_cycle + 4'd1;
+            slot_last  <= (slot_cycle == 4'd12);
+            if (slot_last)
+                slot_owner <= next_owner;
+        end
+    end
+
+    // holding registers
+    reg [140*LINKS-1:0] holding;
+    reg [LINKS-1:0]     pending;
+    wire [LINKS-1:0]    link_reset = rst_link | {LINKS{rst_f}};
+    wire [LINKS-1:0]    take = slot_start & ~link_reset & (pending | syn_load);
+
+    // a syn_load in the last cycle before its slot bypasses the holding
+    // register, because waiting a whole rotation would miss the result
+    // deadline by one cycle
+    reg [139:0] start_syndromes;
+    integer source;
+    always @(*) begin
+        start_syndromes = 140'd0;
+        for (source = 0; source < LINKS; source = source + 1)
+            if (slot_start[source])
+                start_syndromes = start_syndromes |
+                    (syn_load[source] ? syn_value[140*source +: 140] : holding[140*source +: 140]);
+    end
+
+    genvar link;
+    generate
+        for (link = 0; link < LINKS; link = link + 1) begin : g_holding
+            always @(posedge clk_f) begin
+                if (link_reset[link]) begin
+                    holding[140*link +: 140] <= 140'd0;
+                    pending[link] <= 1'b0;
+                end else begin
+                    if (syn_load[link])
+                        holding[140*link +: 140] <= syn_value[140*link +: 140];
+                    if (slot_start[link])
+                        pending[link] <= 1'b0;
+                    else if (syn_load[link])
+                        pending[link] <= 1'b1;
+                end
+            end
+        end
+    endgenerate
+
+    // array control
+    wire load = |take;
+    reg  running;
+
+    always @(posedge clk_f) begin
+        if (rst_f)
+            running <= 1'b0;
+        else if (slot_last)
+            running <= load;
+        else if (|(slot_owner & rst_link))
+            running <= 1'b0;
+    end
+
+    wire array_enable = load | (running & ~slot_last);
+    wire array_clk;
+
+    clock_gate u_array_gate (
+        .clk     (clk_f),
+        .en      (array_enable),
+        .test_en (test_en),
+        .gclk    (array_clk)
+    );
+
+    // processing elements
+    // no reset on the array, its registers are read only through the result
+    // write, which needs running, and only a load sets running
+    reg [10*PES-1:0] delta;
+    reg [10*PES-1:0] theta;
+    reg [9:0]        gamma;
+    reg [4:0]        step_k;
+
+    // iteration operands, the initial state at a slot start
+    // slot_last selects instead of load to keep syn_load and the resets off
+    // this fanout, and a slot start without a load leaves the array clock off
+    wire [10*PES-1:0] initial_state = {10'd1, 70'd0, start_syndromes};
+    wire [10*PES-1:0] delta_now = slot_last ? initial_state : delta;
+    wire [10*PES-1:0] theta_now = slot_last ? initial_state : theta;
+    wire [9:0]        gamma_now = slot_last ? 10'd1 : gamma;
+    wire [4:0]        k_now     = slot_last ? 5'd0 : step_k;
+    wire [9:0]        delta_zero = delta_now[9:0];
+
+    wire update = (delta_zero != 10'd0) & ~k_now[4];
+
+    wire [10*PES-1:0] gamma_products;
+    wire [10*PES-1:0] theta_products;
+    wire [10*PES-1:0] delta_shifted = {10'd0, delta_now[10*PES-1:10]};
+
+    genvar i;
+    generate
+        for (i = 0; i < PES; i = i + 1) begin : g_pe
+            if (i < PES - 1) begin : g_gamma_term
+                gf_multiply u_gamma_term (
+                    .a       (gamma_now),
+                    .b       (delta_shifted[10*i +: 10]),
+                    .product (gamma_products[10*i +: 10])
+                );
+            end else begin : g_no_gamma_term
+                assign gamma_products[10*i +: 10] = 10'd0;
+            end
+
+            gf_multiply u_theta_term (
+                .a       (delta_zero),
+                .b       (theta_now[10*i +: 10]),
+                .product (theta_products[10*i +: 10])
+            );
+        end
+    endgenerate
+
+    always @(posedge array_clk) begin
+        delta  <= gamma_products ^ theta_products;
+        theta  <= update ? delta_shifted : theta_now;
+        gamma  <= update ? delta_zero : gamma_now;
+        step_k <= update ? ~k_now : k_now + 5'd1;
+    end
+
+    // result write at the slot end
+    // Lambda_0 of a solver result is never zero, so a zero Lambda_0 with
+    // higher coefficients set marks a locator degree above 7 that the result
+    // cannot hold. Lambda and Omega share one nonzero scale, and the error
+    // value at locator X is Omega(X^-1) X^-14 / Lambda_odd(X^-1).
+    wire       degree_over = |delta[10*PES-1:10*(2*T+1)];
+    wire [79:0] lambda_out = {delta[10*(2*T+1)-1:10*(T+1)], degree_over ? 10'd0 : delta[10*T +: 10]};
+    wire [69:0] omega_out  = delta[10*T-1:0];
+
+    generate
+        for (link = 0; link < LINKS; link = link + 1) begin : g_result
+            always @(posedge clk_f) begin
+                if (link_reset[link]) begin
+                    res_lambda[80*link +: 80] <= 80'd0;
+                    res_omega[70*link +: 70]  <= 70'd0;
+                end else if (slot_last & running & slot_owner[link]) begin
+                    res_lambda[80*link +: 80] <= lambda_out;
+                    res_omega[70*link +: 70]  <= omega_out;
+                end
+            end
+        end
+    endgenerate
+
+endmodule
