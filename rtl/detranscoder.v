@@ -79,8 +79,11 @@ module detranscoder (
   wire [3:0] data_upto = {&is_data[3:0], &is_data[2:0], &is_data[1:0], is_data[0]};
   wire [3:0] ctrl_mask = ~is_data & {data_upto[2:0], 1'b1};
 
+  // a compressed header with four data flags is never sent: four error blocks,
+  // laid out as whole payloads so the descrambler history stays on the line bits
+  wire bad_header = ~all_data & (&is_data);
   wire block_data = all_data | is_data[slot];
-  wire shifted    = ~all_data & data_upto[slot];
+  wire shifted    = ~all_data & data_upto[slot] & ~bad_header;
   wire first_ctrl = ~all_data & ctrl_mask[slot];
 
   // payload extraction
@@ -129,7 +132,7 @@ module detranscoder (
   always @(posedge clk_h) begin
     if (emit) begin
       dt_deliver <= deliver;
-      dt_sync    <= block_data ? SYNC_DATA : SYNC_CONTROL;
+      dt_sync    <= bad_header ? 2'b00 : (block_data ? SYNC_DATA : SYNC_CONTROL);
       dt_payload <= {payload[63:4], first_ctrl ? low_scr : payload[3:0]};
     end
   end
