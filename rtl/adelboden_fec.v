@@ -1,5 +1,5 @@
 module adelboden_fec #(
-    parameter LINKS = 3
+    parameter LINKS = 2
 ) (
     input  wire                clk_f,
     input  wire                rst_n,

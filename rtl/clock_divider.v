@@ -11,9 +11,9 @@ module clock_divider (
     reg  [3:0] req_history;
     reg  [3:0] release_count;
     reg        block_rst_hold;
-    reg        div_h;
-    reg        div_q;
     wire       div_clear;
+    wire       enable_h;
+    wire       enable_q;
 
     // clear for 4 cycles after each change of the reset request
     always @(posedge clk_f) begin
@@ -22,15 +22,11 @@ module clock_divider (
 
     assign div_clear = rst_req ^ req_history[3];
 
-    // divided clocks run in reset; the clear parks both low, so rising edges never come early
+    // phase 3 ends at a clk_q and clk_h edge, phase 1 at a clk_h edge
     always @(posedge clk_f) begin
         if (div_clear) begin
-            div_h <= 1'b0;
-            div_q <= 1'b0;
             phase <= 2'd3;
         end else begin
-            div_h <= ~div_h;
-            div_q <= div_h ? div_q : ~div_q;
             phase <= phase + 2'd1;
         end
     end
@@ -52,18 +48,23 @@ module clock_divider (
 
     assign block_rst = test_mode ? rst_req : block_rst_hold;
 
-    clock_mux u_mux_h (
-        .clk_divided(div_h),
-        .clk_line(clk_f),
-        .select_line(test_mode),
-        .clk_out(clk_h)
+    // divided clocks are clk_f pulses passed by clock gates, so every edge is a clk_f edge;
+    // the clear parks both low, and test_mode holds both gates open
+    assign enable_h = phase[0] & ~div_clear;
+    assign enable_q = (phase == 2'd3) & ~div_clear;
+
+    clock_gate u_gate_h (
+        .clk(clk_f),
+        .en(enable_h),
+        .test_en(test_mode),
+        .gclk(clk_h)
     );
 
-    clock_mux u_mux_q (
-        .clk_divided(div_q),
-        .clk_line(clk_f),
-        .select_line(test_mode),
-        .clk_out(clk_q)
+    clock_gate u_gate_q (
+        .clk(clk_f),
+        .en(enable_q),
+        .test_en(test_mode),
+        .gclk(clk_q)
     );
 
 endmodule
