@@ -6,8 +6,11 @@ concrete cases through it: area and pin counts against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Each fault below was shown with a failing case, and
 the plan was fixed for each. R1 to R8 were found in the first plan, and S1
-to S6 in the plan after those fixes. A fault is closed when the test or run
-named for it passes. Open marks a check that does not exist yet.
+to S6 in the plan after those fixes. C1 to C5 were found in the changes that
+followed the first synthesis: two links per block, divided clocks made by
+clock gates on clk_f, and a solver result written at the end of the slot. A
+fault is closed when the test or run named for it passes. Open marks a check
+that does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +25,7 @@ named for it passes. Open marks a check that does not exist yet.
      - Synchronous resets sat behind stopped clocks. rst_n held the divider, so the clk_h and clk_q registers (about 5,900 flip-flops) saw no edge in reset, and a link's clock gates closed in reset, so its registers were never reset. fr_tx_ready stayed high or unknown, pma_tx_data froze, and the first word after the release went into logic that had not been reset.
      - high
      - The divider runs in reset and is cleared synchronously when rst_n asserts and after it releases. The reset of each domain is held 8 more clk_f cycles with the clocks running, and the three domains are released together at one clk_q edge. Clock gates are forced open in reset. A disable puts the link into reset before its gates close, and the configuration path is not gated.
-     - +test=resets (rst_n and each rst_link_n alone in mid-traffic, ready and valid low, other links undisturbed, a word offered in the first clk_h cycle after the release). +test=config (disable and enable). Open: the four-state run from all unknown with rst_n low for 16 cycles, and gate-level runs from all ones.
+     - +test=resets (rst_n and each rst_link_n alone in mid-traffic, ready and valid low, other links undisturbed, a word offered in the first clk_h cycle after the release). +test=config (disable and enable). The four-state run (tb/xstate_tb.sv, make xstate) from all unknown, checked from the release on and through a second rst_n. Open: gate-level runs from all ones.
    * - R2
      - One ICGx1 per macro clock drove a single 25 fF pin without a tree. At SS that gives about 314 ps of slew against the 227 ps limit and 110 to 150 ps of latency, which breaks the insertion limit and the 80 ps crossing skew at the buffer read and costs hold buffers at FF.
      - high
@@ -32,7 +35,7 @@ named for it passes. Open marks a check that does not exist yet.
      - The area estimate took cell widths for areas and came out three times too large. The outline was 360 x 180 um (19% utilization) instead of about 216 x 108 um at 52%, and the macro stacks and route lengths were derived from it.
      - medium
      - Areas come from the kit's LEF (scan flip-flop 0.365 um^2, other cells about 0.115 um^2). The outline is about 216 x 108 um for three links and is set from the first synthesis. Macros stand in stacks of two.
-     - Open: the first synthesis area against the estimate, and the floorplan check in CI (utilization 52%, halos, orientation, legal placement) for the chosen LINKS.
+     - The first synthesis gave 50,618 cells and 8,390 um^2 at two links and set the outline to 197.64 x 99.36 um (Adelboden-FEC specification, section Floorplan). Open: the floorplan check in CI (utilization 52%, halos, orientation, legal placement) for the chosen LINKS.
    * - R4
      - The south band west of the notch, 30% of the core, held the clk_f symbol paths, 53% of all cells, for a local density of about 83%.
      - medium
@@ -57,7 +60,7 @@ named for it passes. Open marks a check that does not exist yet.
      - The kit's fakeregfile_32x46 model ORs a write into the word and reads unknown with ren_in low. In a four-state run every zero bit written read back unknown, and fr_rx_ctrl went unknown at the first codeword. In two states the second codeword was ORed with the first once the ring wrapped.
      - medium
      - The project's own macro model replaces the masked bits on a write and reads unwritten words as unknown, and it is named for sign-off and every simulation. ren_in is high whenever the read clock runs, and read-back starts only from an anchor of a locked link.
-     - +test=errors and +test=correctable on RTL and netlist, long enough for the ring to wrap. Open: the four-state run across the first lock with codewords of 0, 7 and 8 or more errors, with fr_rx_valid and fr_rx_ctrl never unknown.
+     - +test=errors and +test=correctable on RTL and netlist, long enough for the ring to wrap. The four-state run (make xstate) across the first lock with clean codewords and codewords of 7 and 9 errors, with fr_rx_valid and fr_rx_ctrl never unknown.
    * - S1
      - A configuration request entered the reserve and took one of the 80 block slots of a codeword, so every later CPRI word, control word and hyperframe start on the line moved by one block.
      - high
@@ -88,13 +91,38 @@ named for it passes. Open marks a check that does not exist yet.
      - medium
      - The clear forces both divided clocks low and is held for 4 clk_f cycles, so clk_q rising edges stay at least 4 clk_f cycles apart and clk_h rising edges at least 2.
      - +test=resets (divider phase and release edge over 20 rst_n pulses). Every run checks that clk_q_out rises at least 4 and clk_h_out at least 2 clk_f cycles after its previous rise.
+   * - C1
+     - With the result written at the end of the link's slot, a syn_load in the last cycle before the slot missed that slot and waited a whole rotation, 14 x LINKS + 15 cycles in all. The result then arrived in the cycle in which pair 0 of the read-back reached chien_forney, one cycle too late.
+     - high
+     - A syn_load in the cycle before the link's slot is bypassed into the first iteration, and the result is written at the end of the slot. The worst phase is then a syn_load in the slot's first cycle, with the result 14 x LINKS + 14 cycles after syn_load, one cycle before pair 0 reaches chien_forney.
+     - Every bench run that decodes (rx_latency_cycles equal in every run). Open: the solver unit test over every slot phase.
+   * - C2
+     - A bypassed syn_load starts the array in a cycle in which the link has no codeword pending yet. An array clock gate enabled from the pending flags alone stays closed in that slot, and the codeword gets no result.
+     - low
+     - The enable of the array's clock gate includes the incoming syn_load.
+     - Open: the solver unit test over every slot phase.
+   * - C3
+     - In a four-state simulation from an unknown start, the divider clear at the first rst_n assertion is formed from an unknown reset history, so it cannot clear the phase register. The divided clocks stay unknown, and the outputs do not reach their reset values at that assertion.
+     - low
+     - None in the design, because the divider runs with a definite phase in silicon. The release clear sets the phase, and every register and output is known from then on. The specification and the interface state the rule for four-state simulation.
+     - The four-state run (tb/xstate_tb.sv, make xstate), which checks the outputs from the release on and their reset values in a second assertion in mid-traffic.
+   * - C4
+     - At two links per block the chip needs six blocks for its twelve links, not four.
+     - low
+     - The integration notes give the block count for two and three links.
+     - None, the integration notes state it.
+   * - C5
+     - The plan still described clock muxes after the divider and a fixed 110 ps offset of the clk_h and clk_q trees, which the clock gates no longer have.
+     - low
+     - The documents describe the divider clock gates, whose 30 to 40 ps at SS the tree builder balances, and test_mode holding the gates open in shift mode.
+     - Sign-off insertion delay and skew per clock. Open: the crossing-skew report per clock pair at SS and FF.
 
 The same checks found these parts of the plan sound: the rates in every
 domain (80 words, 514 symbols and 66 PMA words per 264 clk_f cycles),
 hyperframe starts moving by 16 blocks within the codeword from one
 hyperframe to the next, the buffer ring bound, the solver slot throughput
-and result hand-over, the latency schedule (84 cycles at three links, 98 at
-four), the solver iteration in LVT (about 540 ps at SS with derate, against
-797 ps, while it does not close in RVT), the single-cycle crossings, the
-port budgets, the pin pitch on every edge for two to four links, the IR drop
-with pins on the M6 straps, and the scan chain balance.
+and result hand-over, the latency schedule (70 cycles at two links, 84 at
+three, 98 at four), the solver iteration in LVT (about 540 ps at SS with
+derate, against 797 ps, while it does not close in RVT), the single-cycle
+crossings, the port budgets, the pin pitch on every edge for two to four
+links, the IR drop with pins on the M6 straps, and the scan chain balance.

@@ -1,8 +1,10 @@
 Adelboden-FEC integration notes
 ===============================
 
-Adelboden-FEC is a hard block with LINKS = 3 links, an outline of about 216
-x 108 um with its southeast notch, and 18 macros inside. The framer ports
+Adelboden-FEC is a hard block with LINKS = 2 links, an outline of 197.64 x
+99.36 um with its southeast notch, and 12 macros inside. The chip places six
+blocks for its twelve links. A block built with LINKS = 3 is 235.44 x 117.72
+um with 18 macros, and four of those serve twelve links. The framer ports
 are on the north edge, the PMA ports on the south edge west of the notch,
 and clock, reset and scan on the west face of the notch. The chip's link
 clock unit is placed in the notch. The block routes on M1 to M7 and leaves
@@ -24,13 +26,18 @@ clk_h_out   out        608.256 MHz    clocks the framer side of the fr_* ports
 clk_q_out   out        304.128 MHz    clocks the PMA side of the pma_* ports
 ==========  =========  =============  ========================================
 
-The chip clocks its registers at the fr_* ports from clk_h_out and those at
-the pma_* ports from clk_q_out. Every clk_q_out rising edge coincides with a
-clk_h_out rising edge. Both forwarded clocks run while the block is in
-reset. At each assertion and each release of rst_n, both are held low for 4
-clk_f cycles. Their periods can only grow, and a high phase of clk_q_out may
-be cut to one clk_f period (822 ps). Logic on the forwarded clocks should be
-held in reset across rst_n.
+The forwarded clocks are not square waves. The block makes clk_h and clk_q
+by passing clk_f pulses through clock gates, so each forwarded clock is a
+pulse of one clk_f high phase (411 ps) every 1,644 ps on clk_h_out (25%
+duty) and every 3,288 ps on clk_q_out (12.5% duty). The chip clocks its
+registers at the fr_* ports from clk_h_out and those at the pma_* ports from
+clk_q_out, and launches and captures data on rising edges only. Every
+clk_q_out rising edge coincides with a clk_h_out rising edge.
+
+Both forwarded clocks run while the block is in reset. At each assertion and
+each release of rst_n, both are held low for 4 clk_f cycles. A pulse is
+passed whole or not at all, so the periods can only grow and no pulse is cut
+short. Logic on the forwarded clocks should be held in reset across rst_n.
 
 In shift mode (test_mode = 1) both forwarded clocks carry clk_f.
 
@@ -50,6 +57,12 @@ edges later, counted from the first edge after the pin change. A chip that
 releases rst_n at a fixed point of clk_f therefore sees the same divider
 phase and the same receive latency after every reset. A pin change inside
 the capture flip-flop's setup and hold window may move this by one edge.
+
+In a four-state simulation of the chip that starts from unknown values, the
+block's forwarded clocks and outputs stay unknown until the first release of
+rst_n, because the first assertion cannot clear the divider. They are known
+from that release on, and every later assertion brings the outputs to their
+reset values within 8 clk_f cycles.
 
 Port timing
 -----------
@@ -108,7 +121,7 @@ Power
 
 VDD and VSS are the M6 straps of the block's grid, and the chip grid
 connects to them from above. The block's static drop is held to at most 3%
-per rail within the block, with each of the 18 macros modeled at 1.0 mW and
+per rail within the block, with each of the 12 macros modeled at 1.0 mW and
 the logic at the activity of the sustained workload run. The drop of the
 chip grid up to the block's straps adds to this, and the chip's own IR
 budget must leave room for the block's 3%.

@@ -30,10 +30,14 @@ clk_h_out     out   1                                    clk_h forwarded to the 
 clk_q_out     out   1                                    clk_q forwarded to the PMA side
 ============  ====  ===========  =============  =======  ============================================
 
-When fr_rx_valid is low, fr_rx_data and fr_rx_ctrl are all zeros. clk_h_out
-and clk_q_out run while the block is in reset. Their phases and the two
-clears at each rst_n are given in Adelboden-FEC specification, section
-Resets.
+When fr_rx_valid is low, fr_rx_data and fr_rx_ctrl are all zeros.
+
+clk_h_out and clk_q_out carry clk_h and clk_q, which are clk_f pulses passed
+by clock gates. Each pulse is one clk_f high phase (411 ps), every 1,644 ps
+on clk_h_out and every 3,288 ps on clk_q_out. Data at the ports is launched
+and captured on rising edges only. Both clocks run while the block is in
+reset, and in shift mode both carry clk_f. Their phases and the two clears
+at each rst_n are given in Adelboden-FEC specification, section Resets.
 
 Framer handshake
 ----------------
@@ -162,6 +166,12 @@ h      0    1    2    3    4    5    6    7    8    9    A    B    C    D    E  
 type   00   1E   2D   33   4B   55   66   78   87   99   AA   B4   CC   D2   E1   FF
 =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
 
+The transmitter never sends a block with x[0] = 0 and all four flags x[1] to
+x[4] set. The receiver delivers such a block as four error words (fr_rx_ctrl
+= 0xFF, every byte 0xFE). Its bits x[1+64k] to x[64+64k] are taken as the
+payload of Bk, as in an all-data block, so that the descrambler history
+follows the received line bits.
+
 Transmitter
 -----------
 
@@ -255,7 +265,9 @@ Receive latency
 The receive latency is the number of clk_f cycles from a codeword's anchor
 to the clk_h rising edge at which the framer captures the first word of that
 codeword (fr_rx_valid high). It has one fixed value for every alignment,
-slot phase, FEC enable setting, relock and reset, and it is at most 100.
+slot phase, FEC enable setting, relock and reset, and it is at most 100. The
+schedule in Adelboden-FEC specification, section Receive latency, gives 70
+cycles at two links, 84 at three and 98 at four.
 
 Correction and counters
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -370,6 +382,11 @@ edge after the pin change. After rst_link_n[n] rises, R is the first clk_q
 rising edge after the 12th clk_f edge, counted in the same way. rst_n must
 be low for at least 16 clk_f cycles, and test_mode changes only while rst_n
 is low.
+
+In a four-state simulation that starts from unknown values, the 8-cycle rule
+holds from the second rst_n assertion on. The first assertion cannot clear
+the divider, so the divided clocks stay unknown until the release, and every
+register and output is known from the divider clear at the release on.
 
 When a link is disabled (link_enable written to 0), its datapath is reset.
 Within 12 clk_f cycles of the edge at which the request is taken,

@@ -4,7 +4,8 @@ Adelboden-FEC specification
 Adelboden-FEC is the 64b/66b line coder and RS(528,514) forward error
 correction for the CPRI option-10 links (24.33024 Gbit/s) of a fronthaul
 chip. It sits between the framer on the north side of the chip and the PMA
-on the south side, and the chip places four copies of it.
+on the south side. It carries two links, so the chip places six copies of it
+for its twelve links.
 
 On the transmit side of each link, framer words are coded into 64b/66b
 blocks, with their own block types for CPRI control words and hyperframe
@@ -19,10 +20,12 @@ decoded to framer words. Configuration packets travel in-band on the framer
 stream and reach FEC enable, the lock state and the error counters.
 
 The block is implemented flat as one level, ``adelboden_fec``, in ASAP7. The
-number of links is the top parameter ``LINKS`` (2 to 4). Three links are
-planned, and the value is confirmed after the first synthesis as the one
-whose cell count comes nearest 52,000. Ports, buffers, solver slots and scan
-balance follow it. The behaviour at the ports is specified in Adelboden-FEC
+number of links is the top parameter ``LINKS`` (2 to 4), with a default of
+2. The block is sized for about 52,000 cells, and the first synthesis gave
+50,618 cells at two links and 71,894 at three, so two links come nearest.
+Ports, buffers, solver slots, the outline and scan balance follow the
+parameter, and section Other link counts lists the figures that change at
+three links. The behaviour at the ports is specified in Adelboden-FEC
 interface.
 
 Rates
@@ -49,7 +52,7 @@ symbol datapath        264 clk_f cycles       2 symbols per cycle
 framer words           132 clk_h cycles       80 words, ready on 80 of 132 cycles on average
 buffer                 132 clk_h cycles       one 46-bit word (4 symbols, 6 tag bits) per cycle
 PMA words              66 clk_q cycles        80 bits per cycle
-solver                 14 clk_f cycles        one slot per link in every 14 x LINKS cycles
+solver                 14 clk_f cycles        one slot per link in every 14 x LINKS cycles (28)
 =====================  =====================  ===========================================
 
 FEC enable, a configuration bit, bypasses the correction only. Encoding,
@@ -64,16 +67,15 @@ Clock      Source                       Period    Uncertainty      Serves
                                                   setup / hold
 ========== ============================ ========= ================ ====================================================
 clk_f      port clk_f                   822 ps    25 / 8 ps        symbol datapath, solver, divider
-clk_h      clk_f divided by 2           1,644 ps  49 / 8 ps        framer ports, 66b coding, scrambling, transcoding,
+clk_h      clk_f, one pulse in two      1,644 ps  49 / 8 ps        framer ports, 66b coding, scrambling, transcoding,
                                                                    buffers, configuration
-clk_q      clk_f divided by 4           3,288 ps  99 / 8 ps        PMA ports and their registers
+clk_q      clk_f, one pulse in four     3,288 ps  99 / 8 ps        PMA ports and their registers
 clk_h_out  clk_h forwarded, north edge  1,644 ps  49 / 8 ps        framer side of the chip
 clk_q_out  clk_q forwarded, south edge  3,288 ps  99 / 8 ps        PMA side of the chip
 ========== ============================ ========= ================ ====================================================
 
 The setup uncertainty is 3% of each period. The constraints use these clock
-names, and the generated clocks are defined on the clock mux outputs, not on
-a divider register.
+names.
 
 ======= ========== ========= ======================================================
 Mode    test_mode  scan_en   Timing
@@ -82,16 +84,28 @@ func    0          0         clocks as above
 shift   1          free      clk_f at 4.0 ns (250 MHz), 120 ps setup uncertainty
 ======= ========== ========= ======================================================
 
-In shift mode both clock muxes select clk_f, and every register shifts on
-clk_f. The shift-mode constraints leave scan_en free, so that the capture
-cycle (test_mode = 1, scan_en = 0) is timed at 4.0 ns together with the
-shift paths.
+In shift mode test_mode holds both divider clock gates open, so clk_h and
+clk_q carry clk_f and every register shifts on clk_f. The shift-mode
+constraints leave scan_en free, so that the capture cycle (test_mode = 1,
+scan_en = 0) is timed at 4.0 ns together with the shift paths.
 
-The divider is a 2-bit counter on clk_f, placed within 10 um of the clk_f
-pin. A global register ``phase[1:0]`` counts the clk_f cycles of a clk_q
-period. The clk_f edge that ends a cycle with phase 3 is a clk_q and a clk_h
-rising edge, and the edge that ends phase 1 is a clk_h rising edge only.
-Each divided clock passes a clock mux cell whose select is test_mode.
+The divider is placed within 10 um of the clk_f pin. A global register
+``phase[1:0]`` on clk_f counts the clk_f cycles of a clk_q period. clk_h and
+clk_q are made by two clock gates (ICGx4) on clk_f. The clk_h gate is
+enabled in the cycles with phase 1 and 3, and the clk_q gate in the cycles
+with phase 3. The clk_f edge that ends a cycle with phase 3 is therefore a
+clk_q and a clk_h rising edge, and the edge that ends phase 1 is a clk_h
+rising edge only. Each divided clock is a train of clk_f high phases, 411 ps
+pulses every 1,644 ps (25% duty) and every 3,288 ps (12.5% duty). Only
+rising edges launch and capture data in every clock domain. The generated
+clocks are defined on the gate outputs with ``-edges {1 2 5}`` (clk_h) and
+``-edges {1 2 9}`` (clk_q) of clk_f. The block has no clock mux.
+
+Clock gates rather than divider flip-flops make the divided clocks, because
+every clk_h and clk_q edge is then a clk_f edge, in zero-delay simulation as
+in silicon. The output of a divider flip-flop changes a simulation step
+after the clk_f edge, so a clk_f register feeding clk_h or clk_q logic would
+change first, and the capture would take the new data.
 
 Crossings among clk_f, clk_h and clk_q are ordinary single-cycle paths
 without synchronizers, false paths or multicycle paths. The timer checks the
@@ -143,10 +157,10 @@ so that the three domains first sample the release at the same clk_q edge.
 The divider keeps running while a reset is asserted, so that every
 synchronous reset on clk_h and clk_q sees clock edges. It is cleared twice
 per rst_n pulse, once when the synchronized rst_n asserts and once when it
-releases. The clear forces both divided clocks low and is held for 4 clk_f
-cycles. clk_h and clk_q then rise together on the first clk_f edge after the
-clear. A clk_q rising edge therefore comes at least 4 clk_f cycles after the
-previous one, and a clk_h rising edge at least 2, also across a clear.
+releases. The clear forces both gate enables low for 4 clk_f cycles and sets
+phase to 3. clk_h and clk_q then rise together on the first clk_f edge after
+the clear. A clk_q rising edge therefore comes at least 4 clk_f cycles after
+the previous one, and a clk_h rising edge at least 2, also across a clear.
 rst_link_n does not clear the divider.
 
 The timeline counts clk_f rising edges from the first one after the pin
@@ -176,6 +190,14 @@ then asserted for at least 18 cycles, which covers the first clear and at
 least three clk_q edges of running clocks. test_mode changes only while
 rst_n is low.
 
+A four-state simulation that starts from unknown values cannot clear the
+phase register at the first rst_n assertion, because the clear is formed
+from a history of the synchronized reset, which is still unknown then. The
+divided clocks stay unknown until the clear at the release. From that clear
+on, every register and output is known, and from the second assertion on,
+the outputs reach their reset values within 8 clk_f cycles of the pin
+falling. In silicon the rule holds from power-up.
+
 A link reset is synchronized in the same way and held for 8 further clk_f
 cycles after the synchronized release. The link then leaves reset at the
 next clk_q rising edge, which is between the 13th and the 16th clk_f edge
@@ -200,42 +222,44 @@ Datapath units run on the link's gated clocks (gclk_f, gclk_h, gclk_q) with
 rst_dp. tx_ingress, link_registers and rx_egress run on the root clk_h with
 rst_cfg, and read rst_dp as a level where they need to know that the
 datapath is in reset. Each file holds one module. The macro, the clock gate
-(an ICG cell), the clock mux and the synchronizers are used through
-wrappers.
+(an ICG cell) and the synchronizers are used through wrappers.
 
-========================================================  ==================  =============  ===========  ===================
-Function                                                  Module              Clock          Copies       Cells (flip-flops)
-========================================================  ==================  =============  ===========  ===================
-framer ingress, configuration requests                    tx_ingress          clk_h          per link     300 (80)
-64b/66b encoder with control-word and hyperframe blocks   encoder_66b         clk_h          per link     570 (70)
-scrambler, 1 + x^39 + x^58                                scrambler           clk_h          per link     270 (120)
-256b/257b transcoder                                      transcoder          clk_h          per link     900 (500)
-257-bit to 20-bit symbol gearbox                          tx_symbol_gearbox   clk_h, clk_f   per link     1,500 (300)
-RS encoder, 2 symbols per cycle                           rs_encoder          clk_f          per link     1,650 (160)
-20-bit to 80-bit PMA gearbox                              tx_pma_gearbox      clk_f, clk_q   per link     260 (160)
-80-bit to 20-bit PMA gearbox with bit slip                rx_pma_gearbox      clk_q, clk_f   per link     1,350 (260)
-codeword lock                                             codeword_lock       clk_f          per link     180 (30)
-syndromes, 14 per codeword                                syndrome_unit       clk_f          per link     1,420 (160)
-buffer, 6 macros in a 192-word ring                       codeword_buffer     clk_h          per link     350 (110)
-Chien search and Forney correction                        chien_forney        clk_f          per link     2,600 (290)
-corrected 20-bit to 40-bit gearbox                        rx_symbol_gearbox   clk_f, clk_h   per link     130 (80)
-257b reverse transcoder                                   detranscoder        clk_h          per link     1,200 (300)
-descrambler                                               descrambler         clk_h          per link     250 (120)
-66b decoder                                               decoder_66b         clk_h          per link     570 (70)
-framer egress, configuration responses                    rx_egress           clk_h          per link     220 (75)
-configuration registers and error counters                link_registers      clk_h          per link     520 (120)
-riBM solver, 22 processing elements, slots                bm_solver           clk_f          one          8,300 (1,350)
-link reset hold and clock gate sequence                   link_control        clk_f          per link
-divider, reset synchronizers, clock gates, clock muxes    clock_divider,      all            one          100
-                                                          reset_sync,
-                                                          clock_gate,
-                                                          clock_mux
+========================================================  ==================  =============  ===========  ==========
+Function                                                  Module              Clock          Copies       Flip-flops
+========================================================  ==================  =============  ===========  ==========
+framer ingress, configuration requests                    tx_ingress          clk_h          per link     394
+64b/66b encoder with control-word and hyperframe blocks   encoder_66b         clk_h          per link     76
+scrambler, 1 + x^39 + x^58                                scrambler           clk_h          per link     124
+256b/257b transcoder                                      transcoder          clk_h          per link     478
+257-bit to 20-bit symbol gearbox                          tx_symbol_gearbox   clk_h, clk_f   per link     290
+RS encoder, 2 symbols per cycle                           rs_encoder          clk_f          per link     160
+20-bit to 80-bit PMA gearbox                              tx_pma_gearbox      clk_f, clk_q   per link     220
+80-bit to 20-bit PMA gearbox with bit slip                rx_pma_gearbox      clk_q, clk_f   per link     332
+codeword lock                                             codeword_lock       clk_f          per link     62
+syndromes, 14 per codeword                                syndrome_unit       clk_f          per link     433
+buffer, 6 macros in a 192-word ring                       codeword_buffer     clk_h          per link     166
+Chien search and Forney correction                        chien_forney        clk_f          per link     642
+corrected 20-bit to 40-bit gearbox                        rx_symbol_gearbox   clk_f, clk_h   per link     87
+257b reverse transcoder                                   detranscoder        clk_h          per link     170
+descrambler                                               descrambler         clk_h          per link     126
+66b decoder                                               decoder_66b         clk_h          per link     73
+framer egress, configuration responses                    rx_egress           clk_h          per link     73
+configuration registers and error counters                link_registers      clk_h          per link     92
+link reset hold and clock gate sequence                   link_control        clk_f          per link     12
+link reset synchronizer                                   reset_sync          clk_f          per link     4
+riBM solver, 22 processing elements, slots                bm_solver           clk_f          one          1,045
+divider and its clock gates                               clock_divider,      clk_f          one          11
+                                                          clock_gate
+block reset synchronizer                                  reset_sync          clk_f          one          4
 macro wrapper of fakeregfile_32x46                        ram_32x46           clk_h          6 per link
-========================================================  ==================  =============  ===========  ===================
+========================================================  ==================  =============  ===========  ==========
 
-The cell counts are estimates. A link comes to about 14,500 cells with 3,050
-flip-flops. Three links and the solver then make about 52,000 cells and
-10,500 flip-flops.
+The flip-flop counts are those of the first synthesis at two links. Its
+netlist is flat, so the other cells are not counted by unit. At two links
+the block has 50,606 standard cells, 9,088 of them flip-flops, and 12
+macros. A third link adds about 21,300 cells and 4,300 flip-flops, its
+holding and result registers in the solver included, so the solver and the
+shared logic take about 8,100 cells.
 
 Solver and slots
 ----------------
@@ -248,16 +272,31 @@ give the error locator (8 coefficients) and the error evaluator (7
 coefficients).
 
 A free-running slot counter, reset by rst_n only, gives each link a slot of
-14 cycles in a fixed rotation of 14 x LINKS cycles (42 at three links). A
-link's syndromes wait in its holding register for its slot, and the result
-is written to the link's result register at the end of the slot. The result
-is held until the next one, at least 264 cycles later. The worst wait is 14
-x LINKS - 1 cycles. The result is therefore stable at most 14 x LINKS + 14
-cycles after the syndromes load, and the first symbol pair of the read-back
-reaches chien_forney SOLVER_WAIT = 14 x LINKS + 15 cycles (57 at three
-links) after the load. The array's clock is gated off in a slot whose link
-has no codeword pending. A link reset clears that link's holding and result
-registers only.
+14 cycles in a fixed rotation of 14 x LINKS cycles (28 at two links). A
+link's syndromes are loaded (syn_load) into its holding register and wait
+there for its slot. The result is written to the link's result register at
+the end of the slot and held until the next one, at least 264 cycles later.
+A syn_load in the last cycle before the link's slot bypasses the holding
+register into the first iteration. The worst slot phase is a syn_load in the
+first cycle of the link's own slot, which waits a whole rotation, so the
+result is written at most 14 x LINKS + 14 cycles after syn_load. The first
+symbol pair of the read-back reaches chien_forney SOLVER_WAIT = 14 x LINKS +
+15 cycles (43 at two links) after syn_load, one cycle after the result. The
+array's clock is gated off in a slot whose link has no codeword pending, and
+its enable includes the incoming syn_load, so that a bypassed load starts
+the array. A link reset clears that link's holding and result registers
+only.
+
+=================  ==============================================================
+Result register    Content
+=================  ==============================================================
+res_lambda[79:0]   Lambda_0 to Lambda_7, Lambda_i at bits 10i+9:10i
+res_omega[69:0]    Omega_0 to Omega_6, Omega_i at bits 10i+9:10i
+=================  ==============================================================
+
+A locator of degree above 7 does not fit res_lambda. It is marked by
+Lambda_0 = 0 with higher coefficients set, which no other result has. Lambda
+and Omega share one nonzero scale factor, which cancels in Forney's formula.
 
 The iteration must close in one clk_f period, because the slot length and
 the latency bound assume it.
@@ -285,8 +324,9 @@ known only when its Chien search ends, long after its first block has left.
 The codeword is then delivered with the corrections that its roots gave. The
 counts of corrected symbols and codewords are held until the Chien search
 ends and are added only if the number of roots equals the locator degree.
-Otherwise only the uncorrectable counter counts the codeword. A degree above
-7 is counted the same way and leaves the data uncorrected.
+Otherwise only the uncorrectable counter counts the codeword. A result with
+Lambda_0 = 0 (degree above 7) gives no roots, so the codeword is delivered
+uncorrected and counted as uncorrectable.
 
 Receive latency
 ---------------
@@ -300,30 +340,31 @@ same for every bit offset. Every later step is scheduled from the anchor by
 a fixed count, so neither the bit offset, the slot phase, FEC enable nor a
 relock moves the output.
 
-The table gives the planned worst-case schedule in clk_f cycles after the
-anchor. The latency as defined in Adelboden-FEC interface, section Receive
-latency, is measured by the testbench, which prints it as ``FIGURE
-rx_latency_cycles``.
+The table gives the schedule in clk_f cycles after the anchor. Only the
+solver result moves with the slot phase, and the table gives its latest
+time. The schedule comes to 70 cycles at two links. The latency as defined
+in Adelboden-FEC interface, section Receive latency, is measured by the
+testbench, which prints it as ``FIGURE rx_latency_cycles``.
 
-=======================================================================  ============  ============
-Step                                                                     LINKS = 3     LINKS = 4
-=======================================================================  ============  ============
-last symbol pair out of rx_pma_gearbox                                   5             5
-syndromes final, in the solver's holding register                        8             8
-wait for the link's slot, at most 14 x LINKS - 1                         49            63
-14 iterations, result registered at the link                             64            78
-first symbol pair corrected (Chien, Forney, correction)                  70            84
-first 66b block's 70 bits corrected                                      73            87
-reverse transcoding, descrambling, 66b decoding, clk_h output register   84            98
-requirement                                                              100           100
-=======================================================================  ============  ============
+=======================================================================  =========  =========  =========
+Step                                                                     LINKS = 2  LINKS = 3  LINKS = 4
+=======================================================================  =========  =========  =========
+last symbol pair out of rx_pma_gearbox                                   5          5          5
+syndromes final, syn_load                                                8          8          8
+result written, at most 14 x LINKS + 14 after syn_load                   50         64         78
+first symbol pair at chien_forney, SOLVER_WAIT after syn_load            51         65         79
+first symbol pair corrected (Chien, Forney, correction)                  56         70         84
+first 66b block's 70 bits corrected                                      59         73         87
+reverse transcoding, descrambling, 66b decoding, clk_h output register   70         84         98
+requirement                                                              100        100        100
+=======================================================================  =========  =========  =========
 
-The buffer is read back at a fixed delay D after the anchor, about 64 cycles
-at three links and 78 at four. The ring holds 192 words and a codeword uses
-132. Word k of a codeword is therefore overwritten by word k + 60 of the
-next one, about 2 x (k + 61) cycles after the anchor. Word k is read at D +
-2k, which stays ahead of that write while D is under 122 cycles. The margin
-is 58 cycles at three links and 44 at four. Read-back starts only from an
+The read-back of a codeword starts 5 + SOLVER_WAIT cycles after its anchor
+(48 at two links). The ring holds 192 words and a codeword uses 132. A word
+is read READ_LAG = (261 + SOLVER_WAIT) / 2 clk_h cycles after it was written
+(152 at two links) and overwritten 192 clk_h cycles after it was written, so
+a read never meets the write on one address. The margin is 40 clk_h cycles
+at two links, 33 at three and 26 at four. Read-back starts only from an
 anchor of a locked link. Every word read after an anchor has then been
 written since the last reset.
 
@@ -339,50 +380,53 @@ Floorplan
 The outline is a rectangle of width W and height H = W / 2, with the
 southeast notch (x from 0.65 W to W, y from 0 to 0.4 H) cut out for the link
 clock unit of the chip. The notch is excluded from rows, placement and
-routing on every layer. The L-shaped core is 1 - 0.35 x 0.4 = 0.86 of the
-rectangle, an area of 0.43 W^2. The areas come from the kit's LEF.
+routing on every layer. The outline is derived from the synthesized area,
+with the cell areas taken from the kit's LEF.
 
 =====================  ===========  ======================  ===========
 Item                   Count        Area each               Area
 =====================  ===========  ======================  ===========
-scan flip-flops        10,500       0.365 um^2              3,830 um^2
-other cells            41,500       about 0.115 um^2        4,770 um^2
-macros                 18           6.08 x 16.8 um          1,840 um^2
-total                                                       10,440 um^2
+flip-flops             9,088        0.29 um^2               2,651 um^2
+other cells            41,518       about 0.109 um^2        4,513 um^2
+macros                 12           6.08 x 16.8 um          1,226 um^2
+total                                                       8,390 um^2
 =====================  ===========  ======================  ===========
 
-At 52% starting utilization the core needs 10,440 / 0.52 = 20,080 um^2,
-which gives W = 216 um and H = 108 um for three links. The same estimate
-gives about 182 x 91 um for two links and 245 x 123 um for four. The outline
-is set from the first synthesis and frozen at RTL freeze.
+At 52% utilization the L-shaped core must be about 16,130 um^2. With a core
+margin of 1.08 um, and the width and height rounded to the site and row
+grid, the outline is 197.64 x 99.36 um. Its core is 16,250 um^2, so the
+synthesized cells fill 51.6% of it. The scan flip-flop (0.365 um^2) is 0.073
+um^2 larger than the plain one, and the 9,057 scan flip-flops add 660 um^2,
+so placement starts at about 56%.
 
 ::
 
-     north edge:  fr link 0        | fr link 1        | fr link 2      clk_h_out
-    H +--------------------------------------------------------------------+
-      | link 0 coding, decoding  | link 1 coding,    | link 2 coding,      |
-      | Chien, Forney, tx symbol | decoding ...      | decoding ...        |
-      | gearbox (clk_h, clk_f)   |                   |                     |
-      | [macro stacks, link 0]   | [stacks] solver   | [stacks, link 2]    |
-      |--------------------------+-------------------+---+-----------------| 0.4 H
-      | link 0 symbol path       | link 1 symbol     | link 2 | notch,     |
-      | (clk_f), PMA registers   | path              | divider| clock unit |
-    0 +----------------------------------------------------+---------------+
-       south edge: pma link 0 | pma link 1 | pma link 2 | clk_q_out  0.65 W   W
+     north edge:  fr link 0                      | fr link 1                clk_h_out
+    H +-------------------------------------------------------------------------+
+      | link 0 coding, decoding, Chien,         | link 1 coding, decoding,      |
+      | Forney, tx symbol gearbox               | Chien, Forney, tx symbol      |
+      | (clk_h, clk_f)         solver           | gearbox                       |
+      |     [macro stacks, link 0]              |       [macro stacks, link 1]  |
+      |-----------------------------------------+-----------+-------------------| 0.4 H
+      | link 0 symbol path (clk_f),  | link 1 symbol path   | notch,            |
+      | PMA registers (clk_q)        | divider              | clock unit        |
+    0 +-----------------------------------------------------+-------------------+
+       south edge: pma link 0 | pma link 1 | clk_q_out      0.65 W              W
 
 Units go to bands by area, not by clock alone. The south band west of the
-notch is 0.26 W H, 30% of the core. It takes each link's receive PMA
+notch holds 4,880 um^2, 30% of the core. It takes each link's receive PMA
 gearbox, codeword lock, syndrome unit, RS encoder and transmit PMA gearbox,
-about 4,860 cells with 770 flip-flops per link. The estimate puts 2,250 um^2
-of cells in its 6,070 um^2 (37%). The rest of the core takes the macros,
-Chien and Forney, the transmit symbol gearbox, the solver and the clk_h
-coding and decoding, about 6,350 um^2 of cells in the 10,220 um^2 left
-beside the macro halos (62%). The band and column sizes are derived from the
-synthesized unit areas, and the floorplan check reports the cell density of
-each band after global placement.
+with 2,414 of the flip-flops. The combinational cells of the flat netlist
+carry no unit name, so they are shared out in the proportions estimated
+before synthesis, which give this band 27% of them. The band then holds
+about 2,110 um^2 of cells with scan (43%). The rest of the core takes the
+macros, Chien and Forney, the transmit symbol gearbox, the solver and the
+clk_h coding and decoding, about 5,710 um^2 of cells in the 8,860 um^2 left
+beside the macro halos (64%). The floorplan check reports the cell density
+of each band after global placement.
 
 The solver sits centrally, so that its syndrome and result routes stay under
-about 80 um, with one register at each end. Link 2's clk_h part sits above
+about 80 um, with one register at each end. Link 1's clk_h part sits above
 the notch, and its gearbox buses bend around the inner corner of the notch.
 That corner is kept free of other logic.
 
@@ -391,33 +435,33 @@ symbol path and its decoder, in three stacks of two macros one above the
 other. A macro has its signal pins along its 16.8 um west edge on M4, and
 the pins face the buffer logic. The macros are therefore placed in
 orientation R0 (pins west) or MY (pins east) only. Every macro has a 2 um
-halo, which makes 10.08 x 20.8 um, or 210 um^2, per macro and 3,770 um^2 for
-all 18. The macro Liberty is typical-only, so the figures that rest on it
+halo, which makes 10.08 x 20.8 um, or 210 um^2, per macro and 2,520 um^2 for
+all 12. The macro Liberty is typical-only, so the figures that rest on it
 are estimates.
 
 The pins are placed by edge and grouped by link from west to east.
 
-===================================  ====================================================  =======  ======  ===========================
-Edge                                 Pins                                                  Count    Layer   Pitch at three links
-===================================  ====================================================  =======  ======  ===========================
-north                                fr_tx_*, fr_rx_* (147 per link), clk_h_out            442      M5      0.49 um over 216 um
-south, west of the notch             pma_tx_*, pma_rx_* (160 per link), clk_q_out          481      M5      0.29 um over 140 um
-notch west face                      clk_f, rst_n, rst_link_n, test_mode, scan_en,          39       M4      1.1 um over 43 um
+===================================  ====================================================  =======  ======  =====================
+Edge                                 Pins                                                  Count    Layer   Pitch
+===================================  ====================================================  =======  ======  =====================
+north                                fr_tx_*, fr_rx_* (147 per link), clk_h_out            295      M5      0.67 um over 198 um
+south, west of the notch             pma_tx_*, pma_rx_* (160 per link), clk_q_out          321      M5      0.40 um over 128.5 um
+notch west face                      clk_f, rst_n, rst_link_n, test_mode, scan_en,          38       M4      1.0 um over 40 um
                                      scan_in, scan_out
-===================================  ====================================================  =======  ======  ===========================
+===================================  ====================================================  =======  ======  =====================
 
 With a track pitch of 48 nm on M4 and M5, the densest edge, the south one,
-has six tracks per pin, and five at four links. Signals and clocks route on
-M1 to M7, and M8 and M9 are left to the chip.
+has eight tracks per pin. Signals and clocks route on M1 to M7, and M8 and
+M9 are left to the chip.
 
 Clocking
 --------
 
 The clock root is at the notch west face, where the clk_f pin is placed. The
-divider sits within 10 um of the pin. The divider register and the clock mux
-add about 110 ps (LVT, SS) ahead of the clk_h and clk_q trees, and the clk_f
-tree is lengthened to match. Insertion is counted from the clk_f pin to
-every register and macro clock pin.
+divider sits within 10 um of the pin. Its two clock gates add about 30 to 40
+ps (SS) ahead of the clk_h and clk_q trees, which the tree builder balances
+against the clk_f tree. Insertion is counted from the clk_f pin to every
+register and macro clock pin.
 
 =========  ========  ========  ========  ==========
 Clock      Target    Limit     Margin    Skew limit
@@ -432,12 +476,13 @@ included. The clk_f and clk_h targets differ by 30 ps, so the per-clock skew
 limit alone does not keep a crossing within 80 ps, and the crossing-skew
 report checks each pair of clocks at SS and FF.
 
-Clock gates sit on each macro's read and write clocks (36 at three links),
-on each link's three datapath clocks (closed only while the link is
-disabled), and on the solver array. A gate that drives one macro clock pin
-(25 fF) is an ICGx4 or stronger. An ICGx1 there gives about 314 ps of slew
-at SS, against the macro's 227 ps limit, and adds 110 to 150 ps of latency.
-The delay of these gates is counted in the clk_h balance.
+Clock gates make clk_h and clk_q, and they sit on each macro's read and
+write clocks (24 at two links), on each link's three datapath clocks (closed
+only while the link is disabled) and on the solver array, 33 gates at two
+links. A gate that drives one macro clock pin (25 fF) is an ICGx4 or
+stronger. An ICGx1 there gives about 314 ps of slew at SS, against the
+macro's 227 ps limit, and adds 110 to 150 ps of latency. The delay of these
+gates is counted in the clk_h balance.
 
 Macro inputs need 50 ps of hold at every corner. The write data and address
 nets are shared by the six macros of a link, and their hold buffers are
@@ -475,27 +520,28 @@ Scan
 
 Scan is full mux-D scan in 16 chains (scan_in[15:0] to scan_out[15:0]). Each
 chain stays within one functional clock domain and is stitched by location.
-Shift hold is then checked within one clock tree. The number of chains per
-domain follows the flip-flop count of each domain in the synthesized
-netlist. The estimate below splits the flip-flops of each gearbox evenly
-between its two clocks and puts 160 of rx_pma_gearbox's on clk_q.
+Shift hold is then checked within one clock tree. The synthesized netlist
+has 9,088 flip-flops. The 31 flip-flops of the reset synchronizers, the
+reset hold counters and the divider stay off the chains, and test_mode
+bypasses the synchronizers and hold counters. The other 9,057 are shared out among the chains by clock domain, in
+proportion to the flip-flop count of each domain.
 
-======  ===================  ======  =================
-Domain  Flip-flops, 3 links  Chains  Flip-flops/chain
-======  ===================  ======  =================
-clk_h   5,270                8       about 660
-clk_f   4,380                7       about 630
-clk_q   720                  1       720
-======  ===================  ======  =================
+======  ==========  ======  =================
+Domain  Flip-flops  Chains  Flip-flops/chain
+======  ==========  ======  =================
+clk_f   5,525       10      552 or 553
+clk_h   3,212       5       642 or 643
+clk_q   320         1       320
+======  ==========  ======  =================
 
-The longest chain then shifts in 720 x 4.0 ns = 2.9 us. The reset
-synchronizer and reset hold counter flip-flops stay off the chains and are
-bypassed by test_mode. scan_en drives the test enable of every clock gate.
+The longest chain then shifts in 643 x 4.0 ns = 2.6 us. scan_en drives the
+test enable of every clock gate except the two divider gates, which
+test_mode holds open.
 
 ASAP7 scan flip-flops have only a QN output, and each one drives the next
 scan input from QN. Every stage therefore inverts. The shift simulation and
 the test patterns account for one inversion per stage. In the RTL scan_out
-is tied to 0, and the chains are stitched in synthesis.
+is tied to 0, and the chains are stitched after global placement.
 
 Power grid
 ----------
@@ -507,7 +553,7 @@ must therefore be crossed by at least one M5 strap of each supply. The notch
 carries no grid.
 
 The static drop is at most 3% per rail (VDD and VSS) with each macro modeled
-at 1.0 mW, 18 mW for three links. The logic power comes from the activity of
+at 1.0 mW, 12 mW for two links. The logic power comes from the activity of
 the workload run. The drop of the chip grid adds to this one, so the 3% is
 the block's share.
 
@@ -517,6 +563,32 @@ Threshold voltages
 LVT is the main threshold voltage. RVT serves paths with wide slack. SLVT is
 used only where LVT cannot close a path, and at most 25% of the cells are
 SLVT.
+
+Other link counts
+-----------------
+
+Three links remain a supported value of LINKS. A three-link build sets the
+parameter at synthesis, and the outline, pin groups, macro stacks and scan
+chains follow from the netlist. The figures that change are listed below. Four links are accepted
+by the RTL, but have not been synthesized.
+
+=========================================  =======================  =======================
+Figure                                     LINKS = 2                LINKS = 3
+=========================================  =======================  =======================
+cells in the first synthesis               50,618                   71,894
+flip-flops                                 9,088                    13,394
+macros                                     12                       18
+outline at 52%                             197.64 x 99.36 um        235.44 x 117.72 um
+pins, north, south, notch face             295, 321, 38             442, 481, 39
+pin pitch, north and south                 0.67 um, 0.40 um         0.53 um, 0.32 um
+clock gates                                33                       48
+solver rotation                            28 cycles                42 cycles
+SOLVER_WAIT                                43 cycles                57 cycles
+receive latency, schedule                  70 cycles                84 cycles
+buffer margin                              40 clk_h cycles          33 clk_h cycles
+macro power in the IR drop model           12 mW                    18 mW
+blocks for the chip's twelve links         6                        4
+=========================================  =======================  =======================
 
 Targets
 -------
@@ -571,3 +643,9 @@ chain, a four-state simulation with no unknown control output after reset,
 insertion delay and skew per clock, crossing skew per clock pair at SS and
 FF, the SLVT share, the floorplan rules, and divider phase and receive
 latency over 20 resets and relocks.
+
+The four-state simulation (tb/xstate_tb.sv, run by ``make xstate``) starts
+from unknown values and runs through the first lock and codewords with 7 and
+9 symbol errors. It checks that no control output is unknown from the
+release clear on, and that a second rst_n in mid-traffic brings the outputs
+to their reset values.
