@@ -209,6 +209,11 @@ def rs_decode(received, fec_enable=True):
     locator, evaluator = ribm(syndrome_values)
     degree = poly_degree(locator)
     corrections = chien_forney(locator, evaluator)
+    # a locator longer than the result register holds is marked and left uncorrected
+    _, length = berlekamp_massey(syndrome_values)
+    if length > T:
+        degree = length
+        corrections = []
     roots = len(corrections)
     correctable = degree <= T and roots == degree
     delivered = list(received)
