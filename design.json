@@ -11,7 +11,17 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload",
+                 "+test=errors",
+                 "+test=correctable",
+                 "+test=uncorrectable_a",
+                 "+test=uncorrectable_b",
+                 "+test=uncorrectable_c",
+                 "+test=offsets",
+                 "+test=config",
+                 "+test=resets",
+                 "+test=hyperframe",
+                 "+test=zeroline"]
   },
   "spec": null,
   "model": "model/adelboden_model.py",

@@ -182,6 +182,43 @@ def build_rx_uncorrectable():
     return files
 
 
+# rx_uncorrectable_dense_pma.hex: 22440 lines, 340 codewords of a second stream in the same format.
+# Codewords 0, 1, 338 and 339 are clean. From codeword 2 on, every group of four has 8 to 15 random
+# symbol errors in its first three codewords and none in the fourth, so three bad codewords meet in a
+# row but never four, and the lock holds. Codeword 102 holds an 8-error pattern of locator degree 7
+# with 1 to 6 roots, codeword 202 one of degree 7 with no root. 252 codewords have errors.
+# rx_uncorrectable_dense_words.hex: 27120 lines, expected words of codewords 1..339. The info and
+# counts files follow the first stream's format.
+def build_rx_uncorrectable_dense():
+    rng = random.Random(SEED + 3)
+    transmitter = model.Transmitter()
+    received = []
+    injected = []
+    for index in range(340):
+        codeword = transmitter.codeword(random_codeword_words(rng))
+        if index == 102:
+            count = 8
+            pattern = find_error_pattern(rng, count, lambda degree, roots: degree == 7 and 0 < roots < 7)
+            received.append([c ^ e for c, e in zip(codeword, pattern)])
+        elif index == 202:
+            count = 8
+            pattern = find_error_pattern(rng, count, lambda degree, roots: degree == 7 and roots == 0)
+            received.append([c ^ e for c, e in zip(codeword, pattern)])
+        elif 2 <= index <= 337 and (index - 2) % 4 != 3:
+            count = rng.randint(8, 15)
+            received.append(inject(codeword, rng.sample(range(model.N), count), rng))
+        else:
+            count = 0
+            received.append(codeword)
+        injected.append(count)
+    files, records, _ = receive_files("rx_uncorrectable_dense", received, injected)
+    run = 0
+    for record in records:
+        run = run + 1 if record.bad else 0
+        assert run < 4, "four bad codewords in a row would end the lock"
+    return files
+
+
 # rx_correctable_pma.hex: 5742 lines, 87 codewords in the same format. Codewords 0, 1 and 86 are
 # clean, codeword 2 + i has 1 + (i mod 7) symbol errors (i = 0..83) at random positions, with at
 # least one parity symbol hit when there are two or more, and c_0, c_527 or only parity symbols hit
@@ -258,7 +295,8 @@ def build_config():
 
 def build_all():
     files = {}
-    for builder in (build_tx_kat, build_rx_uncorrectable, build_rx_correctable, build_config):
+    for builder in (build_tx_kat, build_rx_uncorrectable, build_rx_uncorrectable_dense, build_rx_correctable,
+                    build_config):
         files.update(builder())
     return files
 
