@@ -21,6 +21,7 @@
                  "+test=config",
                  "+test=resets",
                  "+test=hyperframe",
+                 "+test=hunt",
                  "+test=zeroline"]
   },
   "spec": null,

@@ -152,6 +152,7 @@ module adelboden_fec_tb;
   int error_plan [LINKS];
   int error_from [LINKS];
   int error_to [LINKS];
+  int seven_from [LINKS];
 
   // framer transmit side
   bit drive_valid [LINKS];
@@ -200,6 +201,12 @@ module adelboden_fec_tb;
   longint release_h [LINKS];
   longint release_q [LINKS];
   bit disabled_check [LINKS];
+  bit enable_watch [LINKS];
+  longint enable_take [LINKS];
+  longint enable_fall [LINKS];
+  longint enable_exec [LINKS];
+  bit [1:0] enable_phases [LINKS];
+  longint enable_offset [LINKS][2];
   bit tx_zero_check [LINKS];
   int first_seq_after_release [LINKS];
   int resync_min_seq [LINKS];
@@ -210,6 +217,11 @@ module adelboden_fec_tb;
   int tx_word [LINKS];
   bit kat_check [LINKS];
   int loop_bits [LINKS];
+  int loop_words [LINKS];
+  bit [79:0] delay_word [LINKS][128];
+  bit delay_last [LINKS][128];
+  int delay_k [LINKS][128];
+  int delay_count [LINKS];
   int loop_bits_request [LINKS];
   bit [79:0] loop_previous [LINKS];
   bit loop_previous_last [LINKS];
@@ -224,6 +236,7 @@ module adelboden_fec_tb;
   longint injected_codewords [LINKS];
   bit [63:0] message_xor [longint];
   int zero_codewords [LINKS];
+  int zero_last_k [LINKS];
 
   // vector line driver
   int vector_line [LINKS];
@@ -247,6 +260,8 @@ module adelboden_fec_tb;
   longint rx_buffer_time [LINKS][CW_WORDS];
   int resyncs [LINKS];
   int delivered_codewords [LINKS];
+  int start_k_log [LINKS][64];
+  int start_k_count [LINKS];
   int delivered_words [LINKS];
   int idle_words [LINKS];
   bit allow_idle [LINKS];
@@ -266,6 +281,7 @@ module adelboden_fec_tb;
   longint q_time = -1;
   longint q_count = 0;
   longint q_history [8];
+  longint h_history [8];
   longint release_time = -1;
   // clock rises 8 to 40 clk_f cycles after the rst_n pin release, one bit per cycle
   longint release_q_rises = 0;
@@ -418,8 +434,12 @@ module adelboden_fec_tb;
     if (outstanding[n] < 0)
       outstanding[n] = tag;
     // a link enable restarts the datapath, so older words must never come out
-    if (data[15:8] == 8'h02 && data[23:16] == 8'h00 && data[24] && control_model[n][0] == 1'b0)
+    if (data[15:8] == 8'h02 && data[23:16] == 8'h00 && data[24] && control_model[n][0] == 1'b0) begin
       resync_min_seq[n] = sent_count[n];
+      enable_watch[n] = 1;
+      enable_take[n] = h_count;
+      enable_fall[n] = -1;
+    end
   endtask
 
   // every request issued before an answered one is resolved when that answer arrives
@@ -512,6 +532,8 @@ module adelboden_fec_tb;
     end
     if (reset_phase[n] == 1 && s_ready[n])
       fail($sformatf("link %0d fr_tx_ready high in reset", n));
+    if (enable_watch[n])
+      enable_edge(n);
     if (release_wait[n] && reset_phase[n] == 2 && h_count == release_h[n] + 64)
       fail($sformatf("link %0d fr_tx_ready still low 64 clk_h cycles after the reset pin rose", n));
     if (reset_phase[n] == 3)
@@ -560,6 +582,51 @@ module adelboden_fec_tb;
         drive_word[n] = next_data_word(n);
         drive_valid[n] = 1;
       end
+    end
+  endtask
+
+  // fr_tx_ready falls at the clk_h edge after the execution edge of an enable and rises at the release
+  task automatic enable_edge(input int n);
+    if (enable_take[n] < 0)
+      return;
+    if (enable_fall[n] < 0) begin
+      if (s_ready[n])
+        return;
+      enable_fall[n] = h_time_previous;
+      enable_exec[n] = h_history[(h_count - 3) % 8];
+      if (h_count - 2 - enable_take[n] < 1 || h_count - 2 - enable_take[n] > 2)
+        fail($sformatf("link %0d enable taken at clk_h %0d, fr_tx_ready low from clk_h %0d", n, enable_take[n],
+                       h_count - 1));
+    end else if (s_ready[n]) begin
+      longint r;
+      longint q;
+      int phase;
+      r = h_time_previous;
+      q = -1;
+      for (longint j = q_count - 1; j >= q_count - 8 && j >= 0; j--)
+        if (q_history[j % 8] == r)
+          q = j;
+      if (trace)
+        $display("trace %0d link %0d release after an enable executed at clk_f %0d, fr_tx_ready low at %0d", r, n,
+                 enable_exec[n], enable_fall[n]);
+      if (q < 0)
+        fail($sformatf("link %0d release after enable at clk_f %0d is not a clk_q edge", n, r));
+      release_q[n] = q;
+
+      // the gates open on the clk_f edge after the execution edge at the earliest, and R is 8 cycles later or more
+      phase = 1;
+      for (int j = 0; j < 8; j++)
+        if (q_history[j] == enable_exec[n])
+          phase = 0;
+      enable_phases[n][phase] = 1'b1;
+      if (r - enable_exec[n] < 9)
+        fail($sformatf("link %0d release %0d clk_f cycles after the enable was executed", n, r - enable_exec[n]));
+      if (enable_offset[n][phase] < 0)
+        enable_offset[n][phase] = r - enable_exec[n];
+      else if (enable_offset[n][phase] != r - enable_exec[n])
+        fail($sformatf("link %0d release %0d clk_f cycles after an enable, earlier %0d", n, r - enable_exec[n],
+                       enable_offset[n][phase]));
+      enable_watch[n] = 0;
     end
   endtask
 
@@ -634,7 +701,7 @@ module adelboden_fec_tb;
       good = 0;
     end
     // only a loopback at A_init locks on the first candidate, codeword 0
-    if (good && first_seq_after_release[n] >= 0 && loop_bits[n] == 0 &&
+    if (good && first_seq_after_release[n] >= 0 && loop_bits[n] == 0 && loop_words[n] == 0 &&
         first != first_seq_after_release[n] + CW_WORDS) begin
       fail($sformatf("link %0d first delivered codeword starts with word %0d, expected %0d (first word after release + 80)",
                      n, first, first_seq_after_release[n] + CW_WORDS));
@@ -706,6 +773,15 @@ module adelboden_fec_tb;
     int pos;
     pos = rx_pos[n];
     delivered_words[n]++;
+    if (pos == 0) begin
+      longint at;
+      int k;
+      find_anchor(n, t, at, k);
+      if (trace)
+        $display("trace %0d link %0d codeword %0d delivered from anchor %0d", t, n, k, at);
+      start_k_log[n][start_k_count[n] % 64] = k;
+      start_k_count[n]++;
+    end
     case (rx_mode[n])
       RX_OFF: fail($sformatf("link %0d delivered word %018x while no lock is possible", n, word));
       RX_IGNORE: ;
@@ -831,6 +907,7 @@ module adelboden_fec_tb;
       fail($sformatf("clk_h_out rose %0d clk_f cycles after the previous rise", t - h_time));
     if (release_time >= 0 && t >= release_time + 8 && t <= release_time + 40)
       release_h_rises |= longint'(1) << (t - release_time - 8);
+    h_history[h_count % 8] = t;
     h_time_previous = h_time;
     h_time = t;
     h_count++;
@@ -852,7 +929,12 @@ module adelboden_fec_tb;
     case (error_plan[n])
       EP_CORRECTABLE: begin
         count = ($urandom % 8 == 0) ? 0 : 1 + $urandom % 7;
-        for (int e = 0; e < count; e++) begin
+        if (k >= seven_from[n])
+          count = 7;
+        // seven errors, one of them in symbol 1, which the Chien search tests straight from the solver result
+        if (k >= seven_from[n])
+          error_symbol[n][1] = 10'(1 + $urandom % 1023);
+        for (int e = (k >= seven_from[n]) ? 1 : 0; e < count; e++) begin
           do begin
             case ($urandom % 8)
               0: position = MESSAGE_SYMBOLS + $urandom % 14;
@@ -972,6 +1054,26 @@ module adelboden_fec_tb;
                        kat_pma[tx_word[n]]));
     end
 
+    // whole words of line delay ahead of the bit delay
+    if (loop_words[n] > 0) begin
+      int slot;
+      slot = delay_count[n] % 128;
+      delay_word[n][slot] = current;
+      delay_last[n][slot] = current_last;
+      delay_k[n][slot] = current_k;
+      slot = (delay_count[n] + 128 - loop_words[n]) % 128;
+      if (delay_count[n] >= loop_words[n]) begin
+        current = delay_word[n][slot];
+        current_last = delay_last[n][slot];
+        current_k = delay_k[n][slot];
+      end else begin
+        current = 80'h0;
+        current_last = 0;
+        current_k = -1;
+      end
+      delay_count[n]++;
+    end
+
     rx = 80'h0;
     rx_last = 0;
     rx_k_last = -1;
@@ -1028,12 +1130,15 @@ module adelboden_fec_tb;
         garbage_from_k[n] = rx_k_last + 1;
         garbage_allow[n] = 8;
       end else if (zero_codewords[n] > 0) begin
+        if (trace)
+          $display("trace %0d link %0d zero line from codeword %0d", t, n, rx_k_last + 1);
         line_mode[n] = LINE_ZERO;
         garbage_from_k[n] = rx_k_last + 1;
         garbage_allow[n] = 8;
       end
     end else if (rx_last && line_mode[n] == LINE_ZERO && zero_codewords[n] > 0) begin
       zero_codewords[n]--;
+      zero_last_k[n] = rx_k_last;
       if (zero_codewords[n] == 0)
         line_mode[n] = LINE_LOOP;
     end else if (line_request[n] >= 0 && line_mode[n] != LINE_LOOP && line_mode[n] != LINE_VECTOR) begin
@@ -1316,13 +1421,22 @@ module adelboden_fec_tb;
       reset_phase[n] = 1;
       release_wait[n] = 0;
       disabled_check[n] = 0;
+      enable_watch[n] = 0;
+      enable_take[n] = -1;
+      enable_phases[n] = 2'b00;
+      enable_offset[n][0] = -1;
+      enable_offset[n][1] = -1;
       tx_zero_check[n] = 0;
       resync_min_seq[n] = 0;
       rx_ignore[n] = 0;
       kat_check[n] = 0;
       loop_bits[n] = 0;
+      loop_words[n] = 0;
+      delay_count[n] = 0;
       loop_bits_request[n] = -1;
       zero_codewords[n] = 0;
+      zero_last_k[n] = -1;
+      seven_from[n] = 1 << 30;
       vector_start_cw[n] = 0;
       vector_end_cw[n] = 0;
       vector_line[n] = 0;
@@ -1330,6 +1444,7 @@ module adelboden_fec_tb;
       resyncs[n] = 0;
       garbage_seen[n] = 0;
       delivered_codewords[n] = 0;
+      start_k_count[n] = 0;
       delivered_words[n] = 0;
       idle_words[n] = 0;
       allow_idle[n] = 0;
@@ -1402,14 +1517,15 @@ module adelboden_fec_tb;
     for (int n = 0; n < LINKS; n++) begin
       error_plan[n] = EP_CORRECTABLE;
       error_from[n] = 1;
-      error_to[n] = 30;
+      error_to[n] = 46;
+      seven_from[n] = 31;
     end
     start_reset();
     wait_all_resync(8);
     for (int n = 0; n < LINKS; n++)
       status_expect[n] = 1;
     for (int n = 0; n < LINKS; n++)
-      wait_codeword_index(n, 33);
+      wait_codeword_index(n, 49);
     for (int n = 0; n < LINKS; n++) begin
       check_counters(n, injected_symbols[n], injected_codewords[n], 0, 0);
       $display("link %0d: %0d symbols corrected in %0d codewords", n, injected_symbols[n], injected_codewords[n]);
@@ -1661,6 +1777,28 @@ module adelboden_fec_tb;
     status_expect[1] = 1;
     read_register(1, 8'h01, value);
 
+    // short disables, with the enable shifted by a clk_f cycle each time to reach both clk_h phases
+    for (int i = 0; i < 4; i++) begin
+      write_register(1, 32'h2);
+      disabled_check[1] = 1;
+      rx_mode[1] = RX_IGNORE;
+      wait_f(24);
+      tx_zero_check[1] = 1;
+      rx_mode[1] = RX_OFF;
+      wait_f(40 + i);
+      baseline = resyncs[1];
+      tx_zero_check[1] = 0;
+      link_state_reset(1);
+      control_model[1] = 2;
+      rx_mode[1] = RX_LOOP;
+      disabled_check[1] = 0;
+      issue(1, 8'h02, 8'h00, 32'h3);
+      wait_idle(1);
+      wait_resync(1, baseline, 8);
+    end
+    if (enable_phases[1] != 2'b11)
+      fail($sformatf("link 1 enables executed on clk_h phases %02b only", enable_phases[1]));
+
     // FEC off on link 0: message bit errors pass, counts and latency unchanged
     for (int c = 0; c < 4; c++)
       read_register(0, 8'(2 + c), value);
@@ -1696,6 +1834,62 @@ module adelboden_fec_tb;
       check_counters(n, 0, 0, 0, 0);
   endtask
 
+  // The lock is lost at the end of the Chien search of the last bad codeword k, after the anchor of k + 1,
+  // so k + 1 is delivered. Codeword k + 2 has begun by then, k + 3 gains the lock and k + 4 is delivered.
+  task automatic check_loss_gap(input int n);
+    int last_bad;
+    int at;
+    int first;
+    bit good;
+    last_bad = zero_last_k[n];
+    first = start_k_count[n] > 64 ? start_k_count[n] - 64 : 0;
+    at = -1;
+    for (int j = first; j < start_k_count[n]; j++)
+      if (start_k_log[n][j % 64] == last_bad + 1)
+        at = j;
+    good = at - 5 >= first && at + 1 < start_k_count[n];
+    if (good) begin
+      if (start_k_log[n][(at + 1) % 64] != last_bad + 4)
+        good = 0;
+      for (int d = 1; d <= 5; d++)
+        if (start_k_log[n][(at - d) % 64] != last_bad + 1 - d)
+          good = 0;
+    end
+    if (!good) begin
+      string list;
+      list = "";
+      for (int j = (start_k_count[n] > 12 ? start_k_count[n] - 12 : 0); j < start_k_count[n]; j++)
+        list = {list, $sformatf(" %0d", start_k_log[n][j % 64])};
+      fail($sformatf("link %0d lock loss after bad codeword %0d: delivered codewords%s, expected up to %0d and then %0d",
+                     n, last_bad, list, last_bad + 1, last_bad + 4));
+    end
+  endtask
+
+  // Link 0 sees its line 64 words late, 160 bits before A_init, so its hunt goes down across two word
+  // boundaries and locks on candidate 320. Link 1 meanwhile loses its lock twice on zero codewords.
+  task automatic run_hunt();
+    bit [31:0] value;
+    loop_words[0] = 64;
+    start_reset();
+    wait_resync(1, 0, 8);
+    for (int i = 0; i < 2; i++) begin
+      int baseline;
+      wait_codewords(1, 3);
+      baseline = resyncs[1];
+      zero_codewords[1] = 4;
+      wait_resync(1, baseline, 16);
+      check_loss_gap(1);
+    end
+    status_expect[0] = 0;
+    read_register(0, 8'h01, value);
+    wait_resync(0, 0, 680);
+    status_expect[0] = 1;
+    read_register(0, 8'h01, value);
+    wait_codewords(0, 2);
+    check_counters(0, 0, 0, 0, 0);
+    check_counters(1, 0, 0, 0, 2);
+  endtask
+
   task automatic run_zeroline();
     bit [31:0] value;
     int baseline;
@@ -1722,6 +1916,7 @@ module adelboden_fec_tb;
     baseline = resyncs[0];
     zero_codewords[0] = 4;
     wait_resync(0, baseline, 16);
+    check_loss_gap(0);
     if (garbage_seen[0] > 5)
       fail($sformatf("link 0 delivered %0d codewords around the zero line", garbage_seen[0]));
     status_expect[0] = 1;
@@ -1820,6 +2015,10 @@ module adelboden_fec_tb;
         require_file("tests/cases/tx_kat_pma.hex");
         $readmemh("tests/cases/tx_kat_pma.hex", kat_pma);
         run_hyperframe();
+      end
+      "hunt": begin
+        watchdog_cycles = 220000;
+        run_hunt();
       end
       "zeroline": begin
         watchdog_cycles = 30000;
