@@ -1,0 +1,21 @@
+# the project's own reports on the final layout: clock insertion, skew and crossing skew at SS and FF,
+# and the threshold-voltage share
+
+REPORTS_DIR := $(BUILD)/reports
+FINAL_DEF ?= $(RESULTS)/6_final.def
+FINAL_SPEF ?= $(RESULTS)/6_final.spef
+
+.PHONY: clock-report vt-share own-reports
+clock-report:
+	mkdir -p $(REPORTS_DIR)
+	status=0; for corner in SS FF; do \
+	    DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(SDC_FUNC) CORNER=$$corner REPORT=$(REPORTS_DIR)/clock_$$corner.txt \
+	    openroad -no_init -exit scripts/clock_report.tcl > $(REPORTS_DIR)/clock_$$corner.log 2>&1 || status=1; \
+	    cat $(REPORTS_DIR)/clock_$$corner.txt || status=1; \
+	done; exit $$status
+
+vt-share:
+	mkdir -p $(REPORTS_DIR)
+	python3 scripts/vt_share.py $(FINAL_DEF) | tee $(REPORTS_DIR)/vt_share.txt
+
+own-reports: clock-report vt-share
