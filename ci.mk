@@ -1,0 +1,78 @@
+# targets here must not become the default goal of the Makefile
+ci_default_goal := $(.DEFAULT_GOAL)
+
+include tools/equivalence.mk
+
+CI_DIR := $(BUILD)/ci
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+# coverage joins these from RTL freeze on
+CI_FUNCTION_CHECKS := lock,design,bench,mutants
+SIGNOFF_JOBS ?=
+SIGNOFF_RUN := signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+PLACED_DEF := $(RESULTS)/3_place.def
+FLOORPLAN_DEF := $(RESULTS)/2_floorplan.def
+
+# the bad input that the floorplan check must reject, and the item that must fail on it
+CI_BAD_FLOORPLAN := tests/cases/bad_floorplan_macro_r90.tcl
+CI_BAD_ITEM := orientation
+
+CI_STEPS := ci-function ci-model ci-place ci-placed-check ci-equivalence ci-early ci-floorplan ci-floorplan-bad
+
+# a step with its name and time
+define timed
+	@start=$$(date +%s); echo "ci: $(1)"; \
+	( $(2) ); status=$$?; \
+	echo "ci: $(1) took $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+endef
+
+.PHONY: ci $(CI_STEPS)
+.NOTPARALLEL: ci
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+ci-function:
+	$(call timed,function,$(SIGNOFF_RUN) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function)
+
+ci-model:
+	$(call timed,model,python3 model/test_model.py && python3 model/make_cases.py --check)
+
+ci-place:
+	$(call timed,place,$(MAKE) --no-print-directory place)
+
+ci-placed-check: ci-place
+	mkdir -p $(CI_DIR)/placed
+	$(call timed,placed check,status=0; \
+	    for mode in func shift; do \
+	        PLACED_DEF=$(PLACED_DEF) SDC=constraints/$$mode.sdc MODE=$$mode REPORT_DIR=$(CI_DIR)/placed \
+	        $(ROUTER) scripts/check_placed.tcl > $(CI_DIR)/placed/$$mode.log 2>&1 || status=1; \
+	        grep -E '^(pass|FAIL|note) |items pass' $(CI_DIR)/placed/$$mode.log || status=1; \
+	    done; exit $$status)
+
+ci-equivalence: ci-place
+	$(call timed,equivalence,$(MAKE) --no-print-directory equivalence)
+
+ci-early: ci-place
+	$(call timed,early,$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(CI_DIR)/early)
+
+ci-floorplan: ci-place
+	mkdir -p $(CI_DIR)/floorplan
+	$(call timed,floorplan check,\
+	    FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk SDC=$(SDC_FUNC) \
+	    $(ROUTER) scripts/check_floorplan.tcl > $(CI_DIR)/floorplan/check.log 2>&1; status=$$?; \
+	    grep -E '^(pass|FAIL|note) |items pass' $(CI_DIR)/floorplan/check.log || status=1; exit $$status)
+
+# the check has to reject a damaged copy of the placed design on the expected item, and not by crashing
+ci-floorplan-bad: ci-place
+	mkdir -p $(CI_DIR)/floorplan
+	$(call timed,floorplan check on a bad input,\
+	    SOURCE_DEF=$(PLACED_DEF) CASE=$(CI_BAD_FLOORPLAN) BAD_DEF=$(CI_DIR)/floorplan/bad.def \
+	    $(ROUTER) scripts/write_bad_copy.tcl > $(CI_DIR)/floorplan/bad_write.log 2>&1 || exit 1; \
+	    FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(CI_DIR)/floorplan/bad.def FLOW_CONFIG=flow/config.mk \
+	    SDC=$(SDC_FUNC) $(ROUTER) scripts/check_floorplan.tcl > $(CI_DIR)/floorplan/bad.log 2>&1 \
+	    && { echo "the check passed $(CI_BAD_FLOORPLAN)"; exit 1; }; \
+	    grep -E '^FAIL $(CI_BAD_ITEM):' $(CI_DIR)/floorplan/bad.log \
+	    || { echo "the check did not fail $(CI_BAD_ITEM) on $(CI_BAD_FLOORPLAN)"; tail -20 $(CI_DIR)/floorplan/bad.log; exit 1; }; \
+	    grep -q 'items pass' $(CI_DIR)/floorplan/bad.log \
+	    || { echo "the check did not finish on $(CI_BAD_FLOORPLAN)"; exit 1; })
+
+.DEFAULT_GOAL := $(ci_default_goal)

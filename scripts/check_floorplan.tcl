@@ -1,0 +1,564 @@
+set here [file dirname [file normalize [info script]]]
+set failures 0
+set items 0
+
+proc report_item {name failed figure} {
+    incr ::items
+    if {$failed} {
+        incr ::failures
+        puts "FAIL $name: $figure"
+    } else {
+        puts "pass $name: $figure"
+    }
+}
+
+proc microns {value} {
+    return [format %.2f [expr {double($value) / $::dbu}]]
+}
+
+proc overlap {a_low a_high b_low b_high} {
+    return [expr {max(0, min($a_high, $b_high) - max($a_low, $b_low))}]
+}
+
+proc physical_only {master} {
+    return [expr {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST CORE_ANTENNACELL}
+                  || [string match TAPCELL* [$master getName]]}]
+}
+
+# the specification's figures
+set utilization_target 0.52
+set utilization_tolerance 0.03
+set notch_width_share 0.35
+set notch_height_share 0.40
+set halo_um 2.0
+set orientations {R0 MY}
+set stack_height 2
+set top_layer_level 7
+
+# the bands are sized from the units' areas, so their densities after placement should agree this closely
+set band_density_gap 0.10
+
+# flow settings: plain 'export NAME = VALUE' lines, and the files that the configuration includes from its folder
+set settings {}
+set configs [list $::env(FLOW_CONFIG)]
+while {[llength $configs]} {
+    set configs [lassign $configs config]
+    set stream [open $config]
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        } elseif {[regexp {^\s*-?include\s+\$\(FLOW_DIR\)/?(\S+)} $line -> included]} {
+            lappend configs [file join [file dirname $config] $included]
+        }
+    }
+    close $stream
+}
+
+proc setting {name} {
+    if {![dict exists $::settings $name]} {
+        error "$::env(FLOW_CONFIG) sets no $name"
+    }
+    return [dict get $::settings $name]
+}
+
+# the flow snaps the notch corner to the site and row grid, so the region that must stay empty is taken one site
+# and one row smaller than the specification's notch
+proc notch_region {block} {
+    set die [$block getDieArea]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set x [expr {round([$die xMax] * (1.0 - $::notch_width_share))}]
+    set y [expr {round([$die yMax] * $::notch_height_share)}]
+    return [list $x $y [expr {$x + $site_width}] [expr {$y - $row_height}]]
+}
+
+# utilization at the floorplan, over the L-shaped core
+source $here/layout_views.tcl
+read_def $::env(FLOORPLAN_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [notch_region $block] notch_x notch_y
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]
+    - double([overlap [$core xMin] [$core xMax] $notch_x [$core xMax]]) * [overlap [$core yMin] [$core yMax] 0 $notch_y]}]
+set areas {CORE 0.0 BLOCK 0.0}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![physical_only $master]} {
+        set kind [expr {[$master getType] eq "BLOCK" ? "BLOCK" : "CORE"}]
+        dict set areas $kind [expr {[dict get $areas $kind] + double([$master getWidth]) * [$master getHeight]}]
+    }
+}
+set utilization [expr {([dict get $areas CORE] + [dict get $areas BLOCK]) / $core_area}]
+set low [expr {$utilization_target - $utilization_tolerance}]
+set high [expr {$utilization_target + $utilization_tolerance}]
+report_item utilization [expr {$utilization < $low || $utilization > $high}] \
+    [format "%.1f%% at the floorplan, cells %.0f and macros %.0f um2 in an L-shaped core of %.0f um2, limit %.0f%% to %.0f%%, setting %s" \
+        [expr {100 * $utilization}] [expr {[dict get $areas CORE] / $dbu / $dbu}] [expr {[dict get $areas BLOCK] / $dbu / $dbu}] \
+        [expr {$core_area / $dbu / $dbu}] [expr {100 * $low}] [expr {100 * $high}] [setting FLOORPLAN_UTILIZATION]]
+
+# the placed design
+ord::clear
+source $here/timing_views.tcl
+source $here/layout_views.tcl
+read_def $::env(PLACED_DEF)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [$die xMax]
+set die_height [$die yMax]
+lassign [notch_region $block] notch_x notch_y empty_x empty_y
+
+set settings_notch [list [setting NOTCH_WIDTH_SHARE] [setting NOTCH_HEIGHT_SHARE]]
+report_item "notch settings" [expr {[lindex $settings_notch 0] != $notch_width_share
+                                    || [lindex $settings_notch 1] != $notch_height_share}] \
+    "width and height shares $settings_notch, specification $notch_width_share $notch_height_share"
+
+# notch: no rows, no cells, no wires of signal nets, and a routing obstruction on every routing layer
+set rows_in_notch 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[overlap [$box xMin] [$box xMax] $empty_x $die_width] > 0 && [overlap [$box yMin] [$box yMax] 0 $empty_y] > 0} {
+        incr rows_in_notch
+    }
+}
+set macros {}
+set cells_in_notch {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend macros $inst
+    }
+    set box [$inst getBBox]
+    if {[overlap [$box xMin] [$box xMax] $empty_x $die_width] > 0 && [overlap [$box yMin] [$box yMax] 0 $empty_y] > 0} {
+        lappend cells_in_notch [$inst getName]
+    }
+}
+set wires_in_notch 0
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} {
+        continue
+    }
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+            if {$x > $empty_x && $y < $empty_y} {
+                incr wires_in_notch
+            }
+        }
+    }
+}
+set blocked_layers 0
+set routing_layers 0
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+        continue
+    }
+    incr routing_layers
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] eq $layer && [$box xMin] <= $empty_x && [$box xMax] >= $die_width
+                && [$box yMin] <= 0 && [$box yMax] >= $empty_y} {
+            incr blocked_layers
+            break
+        }
+    }
+}
+set notch_failed [expr {$rows_in_notch || [llength $cells_in_notch] || $wires_in_notch || $blocked_layers < $routing_layers}]
+report_item notch $notch_failed \
+    "[microns [expr {$die_width - $notch_x}]] x [microns $notch_y] um with $rows_in_notch rows, [llength $cells_in_notch] cells\
+ [lrange $cells_in_notch 0 4], $wires_in_notch signal wire points, obstructions on $blocked_layers of $routing_layers routing layers"
+
+# keep-outs: no standard cell within the halo of a macro
+set halo [expr {round($halo_um * $dbu)}]
+set halo_setting [setting MACRO_PLACE_HALO]
+set macro_boxes [lmap inst $macros {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}]
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach keep_out $macro_boxes {
+        lassign $keep_out x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            lappend intruders [$inst getName]
+            break
+        }
+    }
+}
+set halo_differs 0
+foreach value $halo_setting {
+    if {$value != $halo_um} {
+        set halo_differs 1
+    }
+}
+report_item keep-outs [expr {[llength $intruders] > 0 || $halo_differs}] \
+    "[llength $intruders] cells within $halo_um um of [llength $macros] macros [lrange $intruders 0 4], halo setting $halo_setting um"
+
+# pin sides: framer ports north, PMA ports south west of the notch, clock, reset and test ports on the notch's west face
+set links [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {fr_tx_valid*}]]
+set face_ports {clk_f rst_n rst_link_n* test_mode scan_en scan_in* scan_out*}
+set misplaced {}
+set groups {}
+set counts {north 0 south 0 face 0}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[string match fr_* $name] || $name eq "clk_h_out"} {
+        set side north
+        set layer M5
+    } elseif {[string match pma_* $name] || $name eq "clk_q_out"} {
+        set side south
+        set layer M5
+    } else {
+        set side ""
+        foreach pattern $face_ports {
+            if {[string match $pattern $name]} {
+                set side face
+                set layer M4
+            }
+        }
+        if {$side eq ""} {
+            lappend misplaced "$name belongs to no side"
+            continue
+        }
+    }
+    dict incr counts $side
+    set bpins [$bterm getBPins]
+    if {![llength $bpins]} {
+        lappend misplaced "$name has no pin"
+        continue
+    }
+    foreach bpin $bpins {
+        foreach box [$bpin getBoxes] {
+            set where "$name at [microns [$box xMin]] [microns [$box yMin]] on [[$box getTechLayer] getName]"
+            switch $side {
+                north {
+                    set good [expr {[$box yMax] == $die_height}]
+                }
+                south {
+                    set good [expr {[$box yMin] == 0 && [$box xMax] <= $notch_x}]
+                }
+                face {
+                    set good [expr {[$box xMax] <= $notch_x && [$box xMin] >= $notch_x - 2 * $dbu
+                                    && [$box yMin] >= 0 && [$box yMax] <= $notch_y}]
+                }
+            }
+            if {!$good || [[$box getTechLayer] getName] ne $layer} {
+                lappend misplaced "$where, not $side on $layer"
+            }
+            # link groups, for buses that carry a share for each link
+            if {$side ne "face" && [regexp {^(\w+)\[(\d+)\]$} $name -> bus index]} {
+                dict lappend groups $side,$bus $index [$box xMin]
+            }
+        }
+    }
+}
+
+# link order: each link's share of a bus lies west of the next link's
+set disorder {}
+set spans {}
+dict for {key positions} $groups {
+    lassign [split $key ,] side bus
+    set width [expr {[llength $positions] / 2}]
+    if {$width % $links} {
+        continue
+    }
+    set per_link [expr {$width / $links}]
+    foreach {index x} $positions {
+        set link [expr {$index / $per_link}]
+        if {![dict exists $spans $side $link]} {
+            dict set spans $side $link [list $x $x]
+        }
+        lassign [dict get $spans $side $link] west east
+        dict set spans $side $link [list [expr {min($west, $x)}] [expr {max($east, $x)}]]
+    }
+}
+dict for {side by_link} $spans {
+    for {set link 1} {$link < $links} {incr link} {
+        if {[lindex [dict get $by_link $link] 0] <= [lindex [dict get $by_link [expr {$link - 1}]] 1]} {
+            lappend disorder "$side link $link overlaps link [expr {$link - 1}]"
+        }
+    }
+}
+report_item "pin sides" [expr {[llength $misplaced] > 0}] \
+    "[dict get $counts north] north, [dict get $counts south] south, [dict get $counts face] on the notch face,\
+ [llength $misplaced] misplaced [join [lrange $misplaced 0 4] {; }]"
+report_item "pin groups" [expr {[llength $disorder] > 0}] \
+    "$links links west to east on both edges [join $disorder {; }]"
+
+# macros: R0 or MY only, in stacks of two that abut, each stack within one link
+set turned {}
+set columns {}
+foreach inst $macros {
+    if {[$inst getOrient] ni $orientations} {
+        lappend turned "[$inst getName] [$inst getOrient]"
+    }
+    dict lappend columns [lindex [$inst getLocation] 0] $inst
+}
+report_item orientation [expr {[llength $turned] > 0 || ![llength $macros]}] \
+    "[expr {[llength $macros] - [llength $turned]}] of [llength $macros] macros in $orientations [join $turned {; }]"
+set bad_stacks {}
+dict for {x stack} $columns {
+    set stack [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $stack]
+    set names [lmap inst $stack {$inst getName}]
+    set stack_links [lsort -unique [lmap name $names {regexp -inline {gen_link\\?\[\d+\\?\]} $name}]]
+    set abutting 1
+    for {set index 1} {$index < [llength $stack]} {incr index} {
+        set lower [[lindex $stack [expr {$index - 1}]] getBBox]
+        set upper [[lindex $stack $index] getBBox]
+        if {[$upper yMin] != [$lower yMax] || [$upper xMin] != [$lower xMin]} {
+            set abutting 0
+        }
+    }
+    if {[llength $stack] != $stack_height || !$abutting || [llength $stack_links] != 1} {
+        lappend bad_stacks "[llength $stack] at x [microns $x]"
+    }
+}
+report_item stacks [expr {[llength $bad_stacks] > 0 || ![llength $macros]}] \
+    "[dict size $columns] stacks of $stack_height abutting macros of one link expected, [llength $bad_stacks] not [join $bad_stacks {; }]"
+
+# cell density after global placement: the south band west of the notch against the rest of the core
+set core [$block getCoreArea]
+set band_rows {south 0.0 north 0.0}
+set band_cells {south 0.0 north 0.0}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set area [expr {double([$box dx]) * [$box dy]}]
+    set band [expr {[$box yMin] < $notch_y ? "south" : "north"}]
+    dict set band_rows $band [expr {[dict get $band_rows $band] + $area}]
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK" || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set band [expr {([$box yMin] + [$box yMax]) / 2 < $notch_y ? "south" : "north"}]
+    dict set band_cells $band [expr {[dict get $band_cells $band] + double([$master getWidth]) * [$master getHeight]}]
+}
+set densities {}
+foreach band {south north} {
+    set rows [dict get $band_rows $band]
+    dict set densities $band [expr {$rows > 0 ? [dict get $band_cells $band] / $rows : 1.0}]
+}
+set gap [expr {abs([dict get $densities south] - [dict get $densities north])}]
+report_item "band density" [expr {$gap > $band_density_gap || [dict get $densities south] > 1.0 || [dict get $densities north] > 1.0}] \
+    [format "south band west of the notch %.1f%%, rest of the core %.1f%% of row area, gap %.1f points, limit %.0f, placement density %s" \
+        [expr {100 * [dict get $densities south]}] [expr {100 * [dict get $densities north]}] [expr {100 * $gap}] \
+        [expr {100 * $band_density_gap}] [setting PLACE_DENSITY]]
+
+# routing layers: settings within M1 to M7, and no shape of any net or pin above M7
+set layer_faults {}
+foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+    set layer [$tech findLayer [setting $name]]
+    if {$layer eq "NULL" || $layer eq "" || [$layer getRoutingLevel] < 1 || [$layer getRoutingLevel] > $top_layer_level} {
+        lappend layer_faults "$name [setting $name]"
+    }
+}
+set high_shapes 0
+set wire_opcodes [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+    $::odb::dbWireDecoder_VWIRE]
+proc above_top {layer} {
+    if {[$layer getType] eq "CUT"} {
+        set layer [$layer getUpperLayer]
+    }
+    return [expr {[$layer getRoutingLevel] > $::top_layer_level}]
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL" || $via eq ""} {
+                    set via [$box getBlockVia]
+                }
+                set layer [$via getTopLayer]
+            } else {
+                set layer [$box getTechLayer]
+            }
+            if {[above_top $layer]} {
+                incr high_shapes
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+            if {$opcode in $wire_opcodes && [above_top [$decoder getLayer]]} {
+                incr high_shapes
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[above_top [$box getTechLayer]]} {
+                incr high_shapes
+            }
+        }
+    }
+}
+report_item "routing layers" [expr {[llength $layer_faults] > 0 || $high_shapes > 0}] \
+    "[setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], $high_shapes shapes above M$top_layer_level [join $layer_faults {; }]"
+
+# scan chains, from each scan_in port through scan inputs to a scan_out port
+proc net_of {object} {
+    set net [$object getNet]
+    return [expr {$net eq "NULL" ? "" : $net}]
+}
+proc scan_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+proc scan_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc chain_end {net} {
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            return [$bterm getName]
+        }
+    }
+    return ""
+}
+# the net that carries the chain on, through up to depth buffers or inverters
+proc chain_step {net depth} {
+    if {[chain_end $net] ne "" || [llength [scan_sinks $net]]} {
+        return $net
+    }
+    if {$depth == 0} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            set output [scan_output $inst]
+            if {$output ne "" && [net_of $output] ne ""} {
+                set found [chain_step [net_of $output] [expr {$depth - 1}]]
+                if {$found ne ""} {
+                    return $found
+                }
+            }
+        }
+    }
+    return ""
+}
+
+set claims [dict filter $settings script {name value} {
+    expr {[string match -nocase *stitch* $name] || [string match -nocase *stitch* $value]}
+}]
+set chains {}
+set chain_faults {}
+set scan_inputs {}
+foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]]} {
+        lappend scan_inputs $bterm
+    }
+}
+foreach bterm $scan_inputs {
+    set net [net_of $bterm]
+    set members {}
+    set end ""
+    set seen {}
+    while {$net ne ""} {
+        set net [chain_step $net 4]
+        if {$net eq "" || [dict exists $seen [$net getName]]} {
+            break
+        }
+        dict set seen [$net getName] 1
+        set end [chain_end $net]
+        if {$end ne ""} {
+            break
+        }
+        set sinks [scan_sinks $net]
+        if {[llength $sinks] > 1} {
+            lappend chain_faults "[$bterm getName] forks at [$net getName]"
+            break
+        }
+        set inst [[lindex $sinks 0] getInst]
+        lappend members $inst
+        set output [scan_output $inst]
+        set net [expr {$output eq "" ? "" : [net_of $output]}]
+    }
+    if {[llength $members]} {
+        dict set chains [$bterm getName] [list $end $members]
+    }
+}
+if {![dict size $chains]} {
+    if {[dict size $claims]} {
+        report_item chains 1 "not stitched, although the flow sets [dict keys $claims]"
+    } else {
+        puts "note chains: not stitched, no scan input reaches a scan flip-flop yet"
+    }
+} else {
+    read_sdc $::env(SDC)
+    set scan_flops 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm SI] ne "NULL" && [[$inst getMaster] findMTerm SI] ne ""} {
+            incr scan_flops
+        }
+    }
+    set lengths {}
+    set on_chains 0
+    dict for {port chain} $chains {
+        lassign $chain end members
+        if {$end eq ""} {
+            lappend chain_faults "$port reaches no scan output"
+        }
+        set domains {}
+        foreach inst $members {
+            set clock_pin [sta::find_pin [$inst getName]/CLK]
+            if {$clock_pin eq "NULL" || $clock_pin eq ""} {
+                lappend chain_faults "[$inst getName] has no clock pin"
+                continue
+            }
+            foreach clock [get_property $clock_pin clocks] {
+                dict set domains [get_name $clock] 1
+            }
+        }
+        if {[dict size $domains] != 1} {
+            lappend chain_faults "$port has clocks [dict keys $domains]"
+        }
+        lappend lengths [llength $members]
+        incr on_chains [llength $members]
+    }
+    if {[dict size $chains] != [llength $scan_inputs]} {
+        lappend chain_faults "[dict size $chains] of [llength $scan_inputs] scan inputs start a chain"
+    }
+    if {$on_chains != $scan_flops} {
+        lappend chain_faults "[expr {$scan_flops - $on_chains}] scan flip-flops on no chain"
+    }
+    report_item chains [expr {[llength $chain_faults] > 0}] \
+        "[dict size $chains] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flip-flops,\
+ [llength $chain_faults] faults [join [lrange $chain_faults 0 4] {; }]"
+}
+
+puts "floorplan check: [expr {$items - $failures}] of $items items pass"
+if {$failures} {
+    exit 1
+}

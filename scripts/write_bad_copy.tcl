@@ -1,0 +1,9 @@
+set here [file dirname [file normalize [info script]]]
+source $here/layout_views.tcl
+read_def $::env(SOURCE_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source $::env(CASE)
+
+write_def $::env(BAD_DEF)
