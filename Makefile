@@ -21,6 +21,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRH
 
 include flow/floorplan.mk
 include tools/tools.mk
+include ci.mk
 
 FLOW_THREADS ?= 8
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -28,26 +29,26 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     OPENROAD_EXE=$(ROUTER_EXE) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
     DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=$(FLOW_THREADS) OUTLINE=$(abspath $(SYNTH_DIR)/outline.mk) \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
-FLOW_FILES := $(wildcard flow/*.tcl flow/*.mk) $(SDC_FUNC)
+FLOOR_FILES := $(addprefix flow/,config.mk floorplan.mk floorplan.tcl macros.tcl regions.tcl taps.tcl pdn.tcl scan_swap.tcl) $(SDC_FUNC)
 
-.PHONY: all synth floorplan place cts route finish picture early signoff clean
+.PHONY: all synth floorplan place cts route finish picture early slack signoff clean
 all: place
 
 # synthesis
-synth: $(NETLIST)
+synth: $(NETLIST) $(SYNTH_DIR)/outline.mk
 
 $(NETLIST): $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
 	mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$@,$(SYNTH_DIR))
-	python3 flow/netlist_area.py --netlist $@ --top $(TOP) --report $(SYNTH_DIR)/units.txt \
-	    --outline $(SYNTH_DIR)/outline.mk
 
-$(SYNTH_DIR)/outline.mk: $(NETLIST)
+# outline from the cell area, with the scan twins that replace the flip-flops after the floorplan
+$(SYNTH_DIR)/outline.mk: $(NETLIST) flow/netlist_area.py flow/floorplan.mk
+	python3 flow/netlist_area.py --netlist $< --top $(TOP) --report $(SYNTH_DIR)/units.txt --outline $@
 
 # layout: the flow's own stages, started from the synthesized netlist
 floorplan: $(RESULTS)/2_floorplan.def
 
-$(RESULTS)/2_floorplan.def: $(NETLIST) $(SYNTH_DIR)/outline.mk $(FLOW_FILES)
+$(RESULTS)/2_floorplan.def: $(NETLIST) $(SYNTH_DIR)/outline.mk $(FLOOR_FILES)
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS)
 	mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
@@ -57,24 +58,60 @@ $(RESULTS)/2_floorplan.def: $(NETLIST) $(SYNTH_DIR)/outline.mk $(FLOW_FILES)
 
 place: $(RESULTS)/3_place.def
 
-$(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.def
-	$(FLOW) place
-	STAGE=$(RESULTS)/3_place $(ROUTER) flow/write_def.tcl > $(LOGS)/3_write_def.log
-	STAGE=$(RESULTS)/3_place SDC=$(abspath $(SDC_FUNC)) $(ROUTER) flow/placed_timing.tcl \
-	    > $(REPORTS)/3_placed_timing.rpt
-	tail -30 $(REPORTS)/3_placed_timing.rpt
+$(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.def flow/scan_stitch.tcl
+	$(FLOW) do-place
+	$(call stage_views,3_place,placement,0)
 
-# later stages are not set up yet
-cts route finish signoff:
-	@echo "$@: not set up yet" >&2; false
+# later stages restart from the saved database of the stage before
+cts: $(RESULTS)/4_cts.def
+
+$(RESULTS)/4_cts.def: $(RESULTS)/3_place.def flow/cts_repair.tcl flow/parasitics.tcl
+	$(FLOW) do-cts
+	$(call stage_views,4_cts,placement,1)
+
+route: $(RESULTS)/5_route.def
+
+$(RESULTS)/5_route.def: $(RESULTS)/4_cts.def
+	$(FLOW) do-grt
+	$(call stage_views,5_1_grt,global_routing,1)
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_views,5_route,extract,1)
+
+finish: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.def
+	$(FLOW) do-finish
+	$(FLOW) do-gds
+	$(call stage_timing,6_final,extract,1)
+
+# DEF of a stage and its timing at the slow and fast corners: stage, parasitics, clock tree built
+define stage_views
+	STAGE=$(RESULTS)/$(1) $(ROUTER) flow/write_def.tcl > $(LOGS)/$(1)_write_def.log
+	$(call stage_timing,$(1),$(2),$(3))
+endef
+
+define stage_timing
+	for corner in slow fast; do \
+	    STAGE=$(RESULTS)/$(1) SDC=$(abspath $(SDC_FUNC)) CORNER=$$corner PARASITICS=$(2) TREE=$(3) \
+	    FLOW_HOME=$(FLOW_HOME) $(ROUTER) flow/stage_timing.tcl > $(REPORTS)/$(1)_timing_$$corner.rpt || exit 1; \
+	done
+	sed -n '/^corner/,/^$$/p' $(REPORTS)/$(1)_timing_slow.rpt $(REPORTS)/$(1)_timing_fast.rpt
+endef
 
 picture: $(PICTURE)
 
 $(PICTURE): $(RESULTS)/3_place.def
-	STAGE=$(RESULTS)/3_place PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+	STAGE=$(RESULTS)/3_place PICTURE=$(abspath $@) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 
 early: $(RESULTS)/3_place.def
 	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def
+
+# timing and electrical checks of the routed layout, a few minutes between layouts
+slack: $(RESULTS)/6_final.gds
+	signoff run signoff/$(TOP).toml --only slack,electrical --out $(BUILD)/signoff_slack
+
+signoff: $(RESULTS)/6_final.gds
+	signoff run signoff/$(TOP).toml
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK)

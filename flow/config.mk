@@ -20,7 +20,11 @@ export ADDITIONAL_LEFS = $(MACRO_LEF)
 export ADDITIONAL_LIBS = $(MACRO_LIB)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB)
-export GDS_ALLOW_EMPTY = fakeregfile.*
+# the buffer macros have no layout of their own
+export GDS_ALLOW_EMPTY = fake.*
+
+# estimates: the platform's layer values, clock wires on M5
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # floorplan: outline from synthesis, notch, pins, macros, taps, grid
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -33,10 +37,21 @@ export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export SCAN_EXCLUDE = u_clock_divider.* *u_reset_block.* *u_reset_link.* *link_hold* *link_count*
 
 # placement
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# clock tree: skew bounded below the 80 ps limit, timing repaired after the constraints are read again
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export FUNC_SDC = $(PROJECT)/constraints/func.sdc
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# routing: design and timing repair again on the global routes
+export SKIP_INCREMENTAL_REPAIR = 0

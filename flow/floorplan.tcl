@@ -91,7 +91,8 @@ foreach bus {scan_in* scan_en test_mode clk_f rst_n rst_link_n* scan_out*} {
 set face_pitch [expr {($notch_y - 2 * $margin) / [llength $face_ports]}]
 set pin_width [$face_layer getWidth]
 set pin_length [expr {4 * $pin_width}]
-set face_gap [$face_layer getSpacing]
+# the pins keep clear of the notch obstruction by more than the end-of-line spacing
+set face_gap [expr {4 * [$face_layer getSpacing]}]
 set position [expr {$margin + $face_pitch / 2}]
 foreach name $face_ports {
     set track [lindex $face_tracks [lsearch -bisect -integer $face_tracks $position]]
@@ -104,3 +105,4 @@ foreach name $face_ports {
 place_pins -hor_layers M4 -ver_layers M5 \
     -exclude left:* -exclude right:* \
     -exclude bottom:[microns [expr {$notch_x - $margin}]]-[microns $die_width]
+

@@ -51,10 +51,14 @@ foreach link [lsort -integer [dict keys $stacks]] {
         set inst [$block findInst [lindex $names $index]]
         set x [expr {$west + ($index / 2) * $pitch}]
         set y [expr {$bottom + ($index % 2) * $height}]
-        $inst setOrient R0
-        $inst setLocation $x $y
+        # place_macro puts the M4 pins on their tracks
+        place_macro -macro_name [$inst getName] -orientation R0 \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         $inst setPlacementStatus LOCKED
     }
     set group_east [expr {$west + $group}]
     puts "link $link: [llength $names] macros from x [expr {$west / double($dbu)}] to [expr {$group_east / double($dbu)}] um"
 }
+
+# regions for the divider and the south band, once the scan flip-flops have replaced the plain ones
+source [file join [file dirname [info script]] regions.tcl]

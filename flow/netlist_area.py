@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Cell counts and areas of a synthesized netlist, flip-flops by unit, and the outline that they give.
 
-Combinational cells of a flat netlist carry no unit name, so units are counted by their flip-flops."""
+Combinational cells of a flat netlist carry no unit name, so units are counted by their flip-flops. Flip-flops
+are counted at the size of the scan twins that replace them after the floorplan."""
 import argparse
+import fnmatch
 import glob
 import math
 import os
@@ -58,6 +60,14 @@ def is_register(cell):
     return re.match(r"(DFF|SDF|ASYNC_DFF)", cell) is not None
 
 
+def scan_twin(cell, instance, sizes, excluded):
+    match = re.match(r"DFFHQNx(\d)_ASAP7_75t_(\w+)$", cell)
+    if not match or any(fnmatch.fnmatchcase(instance, pattern) for pattern in excluded):
+        return cell
+    twin = f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}"
+    return twin if twin in sizes else cell
+
+
 def snap(value, grid):
     return round(value / grid) * grid
 
@@ -87,6 +97,9 @@ def main():
     cells = netlist_cells(arguments.netlist, arguments.top, sizes)
     if not cells:
         sys.exit(f"no cells of {arguments.top} found in {arguments.netlist}")
+
+    excluded = os.environ.get("SCAN_EXCLUDE", "").split()
+    cells = [(scan_twin(cell, instance, sizes, excluded), instance) for cell, instance in cells]
 
     units = defaultdict(lambda: [0, 0.0])
     total = [0, 0, 0.0]

@@ -5,6 +5,19 @@ foreach flavour {L R SL} {
 }
 read_lef $platform/fakeregfile_32x46.lef
 read_def $::env(STAGE).def
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 700 $::env(PICTURE)
+
+# the supply straps hide the cells: drop them in this scratch session only
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach wire [$net getSWires] {
+            odb::dbSWire_destroy $wire
+        }
+    }
+}
+
+# cells, macros, regions and blockages only, at 0.2 um a pixel
+set options {}
+foreach item {Nets/Power Nets/Ground Nets/Signal Nets/Clock Misc/Instances/Names} {
+    lappend options -display_option [list $item false]
+}
+save_image -resolution 0.2 {*}$options $::env(PICTURE)

@@ -1,0 +1,19 @@
+run,commit,stage reached,WNS clk_f ps,WNS clk_h ps,WNS clk_q ps,TNS ps,hold WNS ps,overflow,DRC count,area um2,cells
+r01,eab9231,place (ideal clocks),12.1,118.8,324.5,0,16.1,,,9168,57390 with taps and macros
+r02,eab9231+,cts (39 max-slew misses),18.7,64.7,267.4,0,7.6,,,,2982 hold buffers
+r03,eab9231+,cts (global route stopped: macro pins off track),18.7,64.7,267.4,0,7.6,,,,
+r04,eab9231+,route,48.4,96.2,212.2,0,-5.8,0 (7 edges over adjusted capacity),38,9785,
+r05,eab9231+,finish,70.4,149.7,235.1,0,2.3,0 (4 edges over adjusted capacity),0,9816,58321 (3940 hold buffers)
+r05 sign-off,eab9231+,slack and electrical pass,40.2,95.8,199.3,0,6.0,,,,
+r06,eab9231+,finish,58.1,132.0,224.3,0,-15.3,0 (157 edges over adjusted capacity),0,9796,
+r07,eab9231+,finish,77.3,112.8,220.7,0,-6.7,0 (29 edges over adjusted capacity),0,9895,
+r08,eab9231+,finish,40.2,103.4,237.3,0,1.7,0 (8 edges over adjusted capacity),0,10238,64264 (9788 hold buffers)
+r08 sign-off,eab9231+,slack and electrical fail (shift hold on scan_en; scan_en port buffer),27.9,63.7,114.9,0,-50.5,,,,
+r09,eab9231+,finish,51.6,140.4,252.9,0,-3.2,0 (3 edges over adjusted capacity),0,9795,58450 (3916 hold buffers)
+r09 sign-off,eab9231+,slack and electrical pass,35.4,84.0,110.0,0,7.0,,,,
+r10,eab9231+,global route (stopped: outline 55.4% at the floorplan),,,,,,0 (1 edge over adjusted capacity),,,2961 hold buffers at the tree
+r11,eab9231+,finish,66.0,134.1,281.2,0,-34.1,0 (13 edges over adjusted capacity),0,9822,
+r12,eab9231+,finish,75.2,88.3,267.6,0,-3.3,0 (2 edges over adjusted capacity),0,9820,58324 (4161 hold buffers)
+r12 sign-off,eab9231+,slack and electrical pass,43.0,80.7,157.6,0,7.4,,,,
+r13,eab9231+,finish (clean rebuild of r12),75.2,88.3,267.6,0,-3.3,0 (2 edges over adjusted capacity),0,9820,58324 (4161 hold buffers)
+r13 sign-off,eab9231+,slack and electrical pass,43.0,80.7,157.6,0,7.4,,,,
