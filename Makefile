@@ -22,6 +22,9 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRH
 include flow/floorplan.mk
 include tools/tools.mk
 include ci.mk
+include reports.mk
+include tools/checks.mk
+include tools/decode.mk
 
 FLOW_THREADS ?= 8
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

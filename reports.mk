@@ -19,3 +19,11 @@ vt-share:
 	python3 scripts/vt_share.py $(FINAL_DEF) | tee $(REPORTS_DIR)/vt_share.txt
 
 own-reports: clock-report vt-share
+
+# the README's picture: the final layout, drawn by openroad and scaled down (Debian package imagemagick)
+.PHONY: readme-picture
+readme-picture: $(RESULTS)/6_final.def
+	mkdir -p $(REPORTS_DIR)
+	STAGE=$(RESULTS)/6_final PICTURE=$(abspath $(REPORTS_DIR))/layout_full.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit flow/picture.tcl > $(REPORTS_DIR)/picture.log 2>&1
+	convert $(REPORTS_DIR)/layout_full.png -resize 640x -colors 32 doc/layout.png

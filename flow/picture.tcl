@@ -15,9 +15,10 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-# cells, macros, regions and blockages only, at 0.2 um a pixel
+# cells, macros, regions and blockages only, at 0.2 um a pixel unless PICTURE_RESOLUTION says otherwise
 set options {}
 foreach item {Nets/Power Nets/Ground Nets/Signal Nets/Clock Misc/Instances/Names} {
     lappend options -display_option [list $item false]
 }
-save_image -resolution 0.2 {*}$options $::env(PICTURE)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.2}]
+save_image -resolution $resolution {*}$options $::env(PICTURE)
