@@ -16,7 +16,7 @@ FLOORPLAN_DEF := $(RESULTS)/2_floorplan.def
 CI_BAD_FLOORPLAN := tests/cases/bad_floorplan_macro_r90.tcl
 CI_BAD_ITEM := orientation
 
-CI_STEPS := ci-function ci-model ci-place ci-placed-check ci-equivalence ci-early ci-floorplan ci-floorplan-bad
+CI_STEPS := ci-function ci-model ci-place ci-placed-check ci-equivalence ci-equivalence-bad ci-early ci-floorplan ci-floorplan-bad
 
 # a step with its name and time
 define timed
@@ -25,10 +25,22 @@ define timed
 	echo "ci: $(1) took $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 endef
 
+CI_LAYOUT_STEPS := ci-model ci-place ci-placed-check ci-equivalence ci-equivalence-bad ci-early ci-floorplan ci-floorplan-bad
+
+# the function checks (bench and mutants) run beside the layout steps, which run in order
 .PHONY: ci $(CI_STEPS)
-.NOTPARALLEL: ci
-ci: $(CI_STEPS)
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+ci:
+	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory ci-function > $(CI_DIR)/function.log 2>&1 & function=$$!; \
+	passed=0; failed=0; \
+	for step in $(CI_LAYOUT_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); break; fi; \
+	done; \
+	if wait $$function; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	cat $(CI_DIR)/function.log; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	exit $$(( failed > 0 ))
 
 ci-function:
 	$(call timed,function,$(SIGNOFF_RUN) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function)
@@ -50,6 +62,10 @@ ci-placed-check: ci-place
 
 ci-equivalence: ci-place
 	$(call timed,equivalence,$(MAKE) --no-print-directory equivalence)
+
+# the proof has to find a flip-flop wired to its scan net in a damaged copy
+ci-equivalence-bad: ci-place
+	$(call timed,equivalence on a bad input,$(MAKE) --no-print-directory equivalence-bad)
 
 ci-early: ci-place
 	$(call timed,early,$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(CI_DIR)/early)
