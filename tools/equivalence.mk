@@ -1,17 +1,21 @@
 # equivalence of the placed netlist with the RTL, by eqcheck
 
 EQUIV_DIR := $(BUILD)/ci/equivalence
+EQUIV_BAD_DIR := $(BUILD)/ci/equivalence_bad
+EQUIV_BAD_CASE := tests/cases/bad_equivalence_scan_data.tcl
 EQUIV_THREADS ?= 8
-EQUIV_WALL_S ?= 1800
+EQUIV_WALL_S ?= 600
 EQUIV_PLACED_DB ?= $(RESULTS)/3_place.odb
 
 empty :=
 space := $(empty) $(empty)
 comma := ,
 
-# registers are left free and matched by behaviour after the first ticks. a job that names the reset cannot
-# settle the divider, whose clear follows a change of the reset request, and pairing registers by name fails
-# on bits that synthesis renamed.
+# registers are left free and matched by behaviour after the first ticks, so the divider needs no reset state,
+# which a held reset level would not give it. clk_h and clk_q are gated from clk_f inside the block, and only
+# inputs can be listed as clocks.
+# the read of the receive window past its end (slips above 80) is x in the RTL, so x of the reference may take
+# any value. under golden_x: free the netlist would have to match every value there, and no proof is found.
 # eqcheck refuses symbolic links and inputs in its working folder, so it runs in the real folder with the
 # inputs one level below.
 define equivalence_job
@@ -22,7 +26,7 @@ verilog_design1_top: '$(TOP)'
 verilog_design2_top: '$(TOP)'
 liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach library,$(SYNTH_LIBS),'$(library)')))]
 mode: settled
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['clk_f']
 control_rule: off
@@ -35,17 +39,30 @@ log_file: eqcheck.log
 endef
 export equivalence_job
 
-.PHONY: equivalence
-equivalence: $(RESULTS)/3_place.def $(NETLIST)
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/inputs
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+# equivalence_run DIR CASE: reference, netlist from the placed database (damaged by CASE if given) and the job;
+# leaves the exit code of eqcheck in DIR/status
+define equivalence_run
+	rm -rf $(1)
+	mkdir -p $(1)/inputs
+	cp -r $(SYNTH_DIR)/stages $(1)/inputs/stages
 	$(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
-	    --findings $(EQUIV_DIR)/inputs/reference.findings -o $(EQUIV_DIR)/inputs/reference.v $(RTL) \
-	    > $(EQUIV_DIR)/reference.log 2>&1 || (tail -20 $(EQUIV_DIR)/reference.log; false)
-	PLACED_DB=$(EQUIV_PLACED_DB) NETLIST=$(EQUIV_DIR)/inputs/placed.v $(ROUTER) tools/eqcheck_job.tcl \
-	    > $(EQUIV_DIR)/netlist.log 2>&1 || (tail -20 $(EQUIV_DIR)/netlist.log; false)
-	printf '%s\n' "$$equivalence_job" > $(EQUIV_DIR)/job.yaml
-	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
-	    status=$$?; grep -E 'Verdict|PASS|EQUIVALENT' run.log | tail -5; \
-	    echo "equivalence: exit $$status, log in $(EQUIV_DIR)/run.log"; exit $$status
+	    --findings $(1)/inputs/reference.findings -o $(1)/inputs/reference.v $(RTL) \
+	    > $(1)/reference.log 2>&1 || (tail -20 $(1)/reference.log; false)
+	CASE=$(2) PLACED_DB=$(EQUIV_PLACED_DB) NETLIST=$(1)/inputs/placed.v $(ROUTER) tools/eqcheck_job.tcl \
+	    > $(1)/netlist.log 2>&1 || (tail -20 $(1)/netlist.log; false)
+	printf '%s\n' "$$equivalence_job" > $(1)/job.yaml
+	cd "$$(realpath $(1))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; echo $$? > status; \
+	    grep -E 'Found difference for|Verdict' run.log | tail -5
+endef
+
+.PHONY: equivalence equivalence-bad
+equivalence: $(RESULTS)/3_place.def $(NETLIST)
+	$(call equivalence_run,$(EQUIV_DIR),)
+	@status=$$(cat $(EQUIV_DIR)/status); echo "equivalence: exit $$status, log in $(EQUIV_DIR)/run.log"; \
+	    exit $$status
+
+# the same job on a copy with one flip-flop miswired has to end as not equivalent (exit 1)
+equivalence-bad: $(RESULTS)/3_place.def $(NETLIST)
+	$(call equivalence_run,$(EQUIV_BAD_DIR),$(abspath $(EQUIV_BAD_CASE)))
+	@status=$$(cat $(EQUIV_BAD_DIR)/status); grep '^damaged:' $(EQUIV_BAD_DIR)/netlist.log; \
+	    echo "equivalence on a damaged copy: exit $$status, log in $(EQUIV_BAD_DIR)/run.log"; test "$$status" = 1
