@@ -27,7 +27,6 @@ module adelboden_fec #(
     wire       clk_q;
     wire [1:0] phase;
     wire       block_rst_req;
-    wire       block_rst_direct;
     wire       block_rst;
 
     wire [LINKS-1:0]     link_rst_dp;
@@ -44,8 +43,7 @@ module adelboden_fec #(
         .clk_f(clk_f),
         .rst_n_async(rst_n),
         .test_mode(test_mode),
-        .rst_req(block_rst_req),
-        .rst_direct(block_rst_direct)
+        .rst_req(block_rst_req)
     );
 
     clock_divider u_clock_divider (
@@ -80,7 +78,6 @@ module adelboden_fec #(
         for (link = 0; link < LINKS; link = link + 1) begin : gen_link
 
             wire link_rst_req;
-            wire link_rst_direct;
             wire rst_cfg;
             wire rst_dp;
             wire gate_en;
@@ -167,8 +164,7 @@ module adelboden_fec #(
                 .clk_f(clk_f),
                 .rst_n_async(rst_link_n[link]),
                 .test_mode(test_mode),
-                .rst_req(link_rst_req),
-                .rst_direct(link_rst_direct)
+                .rst_req(link_rst_req)
             );
 
             link_control u_link_control (

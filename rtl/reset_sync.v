@@ -2,14 +2,15 @@ module reset_sync (
     input  wire clk_f,
     input  wire rst_n_async,
     input  wire test_mode,
-    output wire rst_req,
-    output wire rst_direct
+    output wire rst_req
 );
 
     wire tie_high;
     wire stage1_qn;
     wire stage1_d2;
     wire stage2_qn;
+    wire rst_direct;
+    wire functional_mode;
     reg  settle1;
     reg  settle2;
 
@@ -45,8 +46,23 @@ module reset_sync (
         settle2 <= settle1;
     end
 
-    assign rst_direct = ~rst_n_async;
+    // test_mode bypass as its own cells, so that in functional mode the pin reaches only the capture stages
+    INVx2_ASAP7_75t_L u_pin_inv (
+        .A(rst_n_async),
+        .Y(rst_direct)
+    );
 
-    assign rst_req = test_mode ? rst_direct : settle2;
+    INVx2_ASAP7_75t_L u_mode_inv (
+        .A(test_mode),
+        .Y(functional_mode)
+    );
+
+    AO22x2_ASAP7_75t_L u_bypass (
+        .A1(settle2),
+        .A2(functional_mode),
+        .B1(rst_direct),
+        .B2(test_mode),
+        .Y(rst_req)
+    );
 
 endmodule
