@@ -11,6 +11,8 @@ module clock_divider (
     reg  [3:0] req_history;
     reg  [3:0] release_count;
     reg        block_rst_hold;
+    reg        h_recent;
+    reg  [2:0] q_recent;
     wire       div_clear;
     wire       enable_h;
     wire       enable_q;
@@ -50,8 +52,15 @@ module clock_divider (
 
     // divided clocks are clk_f pulses passed by clock gates, so every edge is a clk_f edge;
     // the clear parks both low, and test_mode holds both gates open
-    assign enable_h = phase[0] & ~div_clear;
-    assign enable_q = (phase == 2'd3) & ~div_clear;
+    assign enable_h = phase[0] & ~div_clear & ~h_recent;
+    assign enable_q = (phase == 2'd3) & ~div_clear & ~(|q_recent);
+
+    // no pulse within 2 (clk_h) or 4 (clk_q) cycles of the last, even from a power-up state
+    // or a clear cut short
+    always @(posedge clk_f) begin
+        h_recent <= enable_h;
+        q_recent <= {q_recent[1:0], enable_q};
+    end
 
     clock_gate u_gate_h (
         .clk(clk_f),
