@@ -33,7 +33,9 @@ module rx_pma_gearbox (
 
     wire [6:0]   frame_next = (frame_word == 7'd65) ? 7'd0 : frame_word + 7'd1;
     wire [6:0]   first_word = (align_word == 7'd65) ? 7'd0 : align_word + 7'd1;
-    wire [79:0]  slipped    = window[{1'b0, align_slip} +: 80];
+    // zeros above the window, so that a slip the lock never makes still selects defined bits
+    wire [207:0] window_padded = {48'd0, window};
+    wire [79:0]  slipped    = window_padded[{1'b0, align_slip} +: 80];
 
     // local phase decode, to keep the divider phase off the wide enables
     always @(posedge clk_f) begin
