@@ -61,11 +61,12 @@ set_input_delay {*}$pma -min 0 [get_ports pma_rx_data*]
 set_output_delay {*}$pma -max 1480 [get_ports pma_tx_data*]
 set_output_delay {*}$pma -min 0 [get_ports pma_tx_data*]
 
-# scan ports
-set_input_delay -clock clk_f -max 200 [get_ports scan_in*]
-set_input_delay -clock clk_f -min 0 [get_ports scan_in*]
-set_output_delay -clock clk_f -max 200 [get_ports scan_out*]
-set_output_delay -clock clk_f -min 0 [get_ports scan_out*]
+# scan ports, idle in this mode but timed like the others from the mean clk_f arrival
+set scan [at_mean_arrival clk_f]
+set_input_delay {*}$scan -max 200 [get_ports scan_in*]
+set_input_delay {*}$scan -min 0 [get_ports scan_in*]
+set_output_delay {*}$scan -max 200 [get_ports scan_out*]
+set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 
 # asynchronous resets
 # rst_n and rst_link_n assert asynchronously into the capture synchronizers; the bound keeps the pin to

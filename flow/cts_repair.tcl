@@ -7,6 +7,10 @@ read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_f] -max 200 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_f] -min 0 [get_ports scan_en]
+
+# detailed routing took up to 30 ps of hold from the scan inputs, whose first cells are often clk_h or clk_q
+# registers away from the mean clk_f arrival (r11), so their repair aims 40 ps above the flow's margin
+set_input_delay {*}[at_mean_arrival clk_f] -min -40 [get_ports scan_in*]
 estimate_parasitics -placement
 
 # extraction reads hold at the macro ports about 15 ps shorter at the fast corner than the estimates do, so
