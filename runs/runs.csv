@@ -17,3 +17,5 @@ r12,eab9231+,finish,75.2,88.3,267.6,0,-3.3,0 (2 edges over adjusted capacity),0,
 r12 sign-off,eab9231+,slack and electrical pass,43.0,80.7,157.6,0,7.4,,,,
 r13,eab9231+,finish (clean rebuild of r12),75.2,88.3,267.6,0,-3.3,0 (2 edges over adjusted capacity),0,9820,58324 (4161 hold buffers)
 r13 sign-off,eab9231+,slack and electrical pass,43.0,80.7,157.6,0,7.4,,,,
+r14,2f0efdd,finish,47.0,133.4,279.3,0,-10.1 (flow view; sign-off +1.1),0,0,8470,58280
+r14 sign-off,2f0efdd,full sign-off PASS,17.1,86.8,179.5,0,1.1 (shift FF; func FF 8.0),,0,8470,58280
