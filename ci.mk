@@ -6,7 +6,7 @@ include tools/equivalence.mk
 CI_DIR := $(BUILD)/ci
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 # coverage joins these from RTL freeze on
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 SIGNOFF_JOBS ?=
 SIGNOFF_RUN := signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 PLACED_DEF := $(RESULTS)/3_place.def

@@ -46,6 +46,5 @@ gen_link[1].u_codeword_lock.step_bit[1] to align_word[6], the hunt's alignment s
 flow gave 43.0 ps on clk_f; the difference comes from the scan-input hold cells and the new reset bypass cells.
 
 Static IR drop is 0.81% (5.7 mV) with each macro at 1.0 mW, fed over the 19 VDD and 19 VSS pin shapes on M6,
-which the note of the ir check states. Power in the workload run is 44.1 mW at TT, 19.9 mW of it the macros'
-fixed 1.0 mW each at 12 macros plus their pins' switching. The macro timing view is typical only, so figures on
-macro paths are estimates.
+which the note of the ir check states. Power in the workload run is 44.1 mW at TT, of which the macros take
+19.9 mW. The macro timing view is typical only, so figures on macro paths are estimates.
