@@ -29,6 +29,7 @@ The whole sign-off (`signoff`, version 1.6d) gives **SIGNOFF PASS** on the layou
 | utilization of the L-shaped core at the floorplan | 52% | 51.7% | `make ci` floorplan check, r14 |
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | s02 |
 | cells | about 52,000 (ceiling 104,000) | 50,807 synthesized, 58,280 placed with hold buffers | s02 |
+| placed timing, SS, ideal clocks (within 5% of each period) | -41 / -82 / -164 ps | +22.7 / +79.2 / +296.6 ps | r14, flow report after placement |
 
 The clock report counts from the clk_f port without derates, with macro clock pins among the sinks. The macro
 has a typical timing view only, so figures on macro paths are estimates.
