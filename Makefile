@@ -113,8 +113,10 @@ early: $(RESULTS)/3_place.def
 slack: $(RESULTS)/6_final.gds
 	signoff run signoff/$(TOP).toml --only slack,electrical --out $(BUILD)/signoff_slack
 
+# the whole sign-off, then the project's own checks of what it does not measure
 signoff: $(RESULTS)/6_final.gds
 	signoff run signoff/$(TOP).toml
+	$(MAKE) --no-print-directory xstate scan-shift decode-test clock-report vt-share ci-floorplan
 
 # hand-off views: GDS, abstract LEF, timing models at SS and FF, netlist, SPEF and the SDC of both modes; the
 # models come from the functional constraints without the port driving cell, which would count into every arc
