@@ -60,14 +60,36 @@ foreach clock [all_clocks] {
         }
     }
 }
+# an endpoint reached only from inputs under a set_max_delay (the shift-mode reset pins) has no clock, but the
+# bound gives it a slack: it counts as constrained when the timer reports one
+proc bounded_slack {endpoint} {
+    set pins [get_pins -quiet $endpoint]
+    if {![llength $pins]} {
+        return ""
+    }
+    foreach path_end [find_timing_paths -to $pins -path_delay max -group_path_count 1] {
+        set slack [get_property $path_end slack]
+        if {$slack ne "" && $slack ne "INF" && [string is double -strict $slack] && abs($slack) < 1e9} {
+            return $slack
+        }
+    }
+    return ""
+}
+
 set forwarded {}
+set bounded {}
 set data_endpoints {}
 foreach endpoint $endpoints {
     if {$endpoint in $clock_ports} {
         lappend forwarded $endpoint
+    } elseif {[bounded_slack $endpoint] ne ""} {
+        lappend bounded $endpoint
     } else {
         lappend data_endpoints $endpoint
     }
+}
+if {[llength $bounded]} {
+    puts "note unconstrained endpoints: [llength $bounded] reached only through a maximum delay bound, [lrange $bounded 0 4]"
 }
 if {[llength $forwarded]} {
     puts "note unconstrained endpoints: forwarded clock outputs $forwarded are not counted"
