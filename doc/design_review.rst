@@ -8,9 +8,12 @@ design's own hazards. Each fault below was shown with a failing case, and
 the plan was fixed for each. R1 to R8 were found in the first plan, and S1
 to S6 in the plan after those fixes. C1 to C5 were found in the changes that
 followed the first synthesis: two links per block, divided clocks made by
-clock gates on clk_f, and a solver result written at the end of the slot. A
+clock gates on clk_f, and a solver result written at the end of the slot. G1
+collects the faults that the first whole sign-off found in the built
+design. A
 fault is closed when the test or run named for it passes. Open marks a check
-that does not exist yet.
+that does not exist yet. Whole sign-off below means run s02 on the final
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -25,32 +28,32 @@ that does not exist yet.
      - Synchronous resets sat behind stopped clocks. rst_n held the divider, so the clk_h and clk_q registers (about 5,900 flip-flops) saw no edge in reset, and a link's clock gates closed in reset, so its registers were never reset. fr_tx_ready stayed high or unknown, pma_tx_data froze, and the first word after the release went into logic that had not been reset.
      - high
      - The divider runs in reset and is cleared synchronously when rst_n asserts and after it releases. The reset of each domain is held 8 more clk_f cycles with the clocks running, and the three domains are released together at one clk_q edge. Clock gates are forced open in reset. A disable puts the link into reset before its gates close, and the configuration path is not gated.
-     - +test=resets (rst_n and each rst_link_n alone in mid-traffic, ready and valid low, other links undisturbed, a word offered in the first clk_h cycle after the release). +test=config (disable and enable). The four-state run (tb/xstate_tb.sv, make xstate) from all unknown, checked from the release on and through a second rst_n. Open: gate-level runs from all ones.
+     - +test=resets (rst_n and each rst_link_n alone in mid-traffic, ready and valid low, other links undisturbed, a word offered in the first clk_h cycle after the release). +test=config (disable and enable). The four-state run (make xstate) from all unknown, checked from the release on and through a second rst_n. The gate-level runs from all ones and from random starts in the whole sign-off.
    * - R2
      - One ICGx1 per macro clock drove a single 25 fF pin without a tree. At SS that gives about 314 ps of slew against the 227 ps limit and 110 to 150 ps of latency, which breaks the insertion limit and the 80 ps crossing skew at the buffer read and costs hold buffers at FF.
      - high
      - A gate that drives one macro clock pin is an ICGx4 or stronger, and its delay is counted in the clk_h balance. The shared write data and address nets take their hold buffers before they branch.
-     - Sign-off slew at SS on every macro clock pin after the clock tree, and FF hold at the macro inputs, with the hold buffer count in the runs table. Open: the insertion and crossing-skew script with macro clock pins included.
+     - Sign-off clocks: clock slew at most 46 ps at the clock pins at SS. make clock-report with the macro clock pins among the sinks. Hold at the macro inputs passes at FF in the whole sign-off.
    * - R3
      - The area estimate took cell widths for areas and came out three times too large. The outline was 360 x 180 um (19% utilization) instead of about 216 x 108 um at 52%, and the macro stacks and route lengths were derived from it.
      - medium
      - Areas come from the kit's LEF (scan flip-flop 0.365 um^2, other cells about 0.115 um^2). The outline is about 216 x 108 um for three links and is set from the first synthesis. Macros stand in stacks of two.
-     - The first synthesis gave 50,618 cells and 8,390 um^2 at two links and set the outline to 197.64 x 99.36 um (Adelboden-FEC specification, section Floorplan). Open: the floorplan check in CI (utilization 52%, halos, orientation, legal placement) for the chosen LINKS.
+     - The first synthesis gave 50,618 cells at two links. The outline follows from the synthesized area with the flip-flops at scan size (Adelboden-FEC specification, section Floorplan). The floorplan check in make ci (utilization, halos, orientation, legal placement) reports 51.7% on the final outline.
    * - R4
      - The south band west of the notch, 30% of the core, held the clk_f symbol paths, 53% of all cells, for a local density of about 83%.
      - medium
      - Units go to bands by area. Chien and Forney and the transmit symbol gearbox move north beside the macros, and band sizes come from the synthesized unit areas.
-     - Open: the floorplan check in CI with the cell density of each band after global placement, and the congestion map of the first placement.
+     - The floorplan check in make ci, with band densities of 52.0% (south band) and 54.9% (rest of the core) after global placement.
    * - R5
      - With more than 7 errors the locator degree is 7 in practice (1,500 of 1,500 random cases with 8 to 15 errors), so a verdict from a degree above 7 before read-back catches almost none. 41% of such codewords had roots among the 528 positions, so symbols were changed and counted as corrections.
      - medium
      - The verdict is made when the Chien search ends. An uncorrectable codeword is delivered with the corrections that its roots gave. Its counts are held and added only if the root count equals the degree, and otherwise only the uncorrectable counter counts it.
-     - +test=uncorrectable_a and +test=uncorrectable_b (262 codewords with 8 to 15 symbol errors on every link, every word and all four counters checked against the model). Open: at least 500 such codewords per link, and a case in tests/cases whose locator degree is 8.
+     - +test=uncorrectable_a, +test=uncorrectable_b and +test=uncorrectable_c (514 distinct codewords with 8 to 15 symbol errors per link, every word and all four counters checked against the model). Locators of degree above 7 in make decode-test, six cases. A locator of degree 8 as such cannot be built, because the result register holds eight coefficients.
    * - R6
      - Bit offset 0 put a codeword's last bit one PMA word earlier than offsets 1 to 79, so either its latency differed by 4 cycles or the fixed schedule grew to 102 cycles at four links.
      - medium
      - The slip offset takes values 1 to 80 in a window of the current and the previous PMA word, so the word that holds the last bit is always the current one.
-     - +test=offsets (all 80 offsets, relocks from offset 79 to 0 and from 0 to 79, rx_latency_cycles equal in every run).
+     - +test=offsets (all 80 offsets, relocks from offset 79 to 0 and from 0 to 79). rx_latency_cycles is 70 in every run.
    * - R7
      - Requests can arrive in 80 of 132 clk_h cycles, but responses leave only in the 52 free fr_rx cycles. Back-to-back reads lost responses, and a clear-on-read could erase a count that was never reported. A clear and an increment in one cycle had no stated outcome.
      - medium
@@ -60,7 +63,7 @@ that does not exist yet.
      - The kit's fakeregfile_32x46 model ORs a write into the word and reads unknown with ren_in low. In a four-state run every zero bit written read back unknown, and fr_rx_ctrl went unknown at the first codeword. In two states the second codeword was ORed with the first once the ring wrapped.
      - medium
      - The project's own macro model replaces the masked bits on a write and reads unwritten words as unknown, and it is named for sign-off and every simulation. ren_in is high whenever the read clock runs, and read-back starts only from an anchor of a locked link.
-     - +test=errors and +test=correctable on RTL and netlist, long enough for the ring to wrap. The four-state run (make xstate) across the first lock with clean codewords and codewords of 7 and 9 errors, with fr_rx_valid and fr_rx_ctrl never unknown.
+     - The project's own macro model in every simulation. +test=errors and +test=correctable, long enough for the ring to wrap. The four-state run (make xstate) across the first lock with clean codewords and codewords of 7 and 9 errors, with fr_rx_valid and fr_rx_ctrl never unknown. The gate-level runs in the whole sign-off.
    * - S1
      - A configuration request entered the reserve and took one of the 80 block slots of a codeword, so every later CPRI word, control word and hyperframe start on the line moved by one block.
      - high
@@ -80,27 +83,27 @@ that does not exist yet.
      - Asynchronously asserted resets drove synchronous reset inputs, so port registers could clear on different edges, and the divider clear could be cut short.
      - high
      - Each reset pin enters an asynchronous capture stage of two flip-flops, followed by two plain clk_f flip-flops, before it reaches any synchronous reset or the divider clear.
-     - +test=resets (outputs at reset values within 8 clk_f cycles of the pin falling). Sign-off crossing check of the reset pins.
+     - +test=resets (outputs at reset values within 8 clk_f cycles of the pin falling). The crossing check of the reset pins in the whole sign-off.
    * - S5
      - The functional constraints fix test_mode = 0 and the shift constraints fixed scan_en = 1, so the scan capture cycle (test_mode = 1, scan_en = 0) was timed in neither mode.
      - medium
      - The shift-mode constraints leave scan_en free, so the capture paths with test_mode = 1 are timed at 4.0 ns.
-     - Sign-off setup and hold in shift mode, which reports the capture paths.
+     - Setup and hold in shift mode in the whole sign-off, which reports the capture paths.
    * - S6
      - The divider clear at the reset release restarted the count in mid-period, so one clk_q_out period was 1,644 ps or 2,466 ps, and the PMA side of the chip saw a short cycle.
      - medium
      - The clear forces both divided clocks low and is held for 4 clk_f cycles, so clk_q rising edges stay at least 4 clk_f cycles apart and clk_h rising edges at least 2.
-     - +test=resets (divider phase and release edge over 20 rst_n pulses). Every run checks that clk_q_out rises at least 4 and clk_h_out at least 2 clk_f cycles after its previous rise.
+     - +test=resets (divider phase and release edge over 20 rst_n pulses). Every run checks that clk_q_out rises at least 4 and clk_h_out at least 2 clk_f cycles after its previous rise, the gate-level runs from random starts included.
    * - C1
      - With the result written at the end of the link's slot, a syn_load in the last cycle before the slot missed that slot and waited a whole rotation, 14 x LINKS + 15 cycles in all. The result then arrived in the cycle in which pair 0 of the read-back reached chien_forney, one cycle too late.
      - high
      - A syn_load in the cycle before the link's slot is bypassed into the first iteration, and the result is written at the end of the slot. The worst phase is then a syn_load in the slot's first cycle, with the result 14 x LINKS + 14 cycles after syn_load, one cycle before pair 0 reaches chien_forney.
-     - Every bench run that decodes (rx_latency_cycles equal in every run). Open: the solver unit test over every slot phase.
+     - Every bench run that decodes (rx_latency_cycles 70 in every run). make decode-test over every slot phase.
    * - C2
      - A bypassed syn_load starts the array in a cycle in which the link has no codeword pending yet. An array clock gate enabled from the pending flags alone stays closed in that slot, and the codeword gets no result.
      - low
      - The enable of the array's clock gate includes the incoming syn_load.
-     - Open: the solver unit test over every slot phase.
+     - make decode-test over every slot phase.
    * - C3
      - In a four-state simulation from an unknown start, the divider clear at the first rst_n assertion is formed from an unknown reset history, so it cannot clear the phase register. The divided clocks stay unknown, and the outputs do not reach their reset values at that assertion.
      - low
@@ -115,7 +118,12 @@ that does not exist yet.
      - The plan still described clock muxes after the divider and a fixed 110 ps offset of the clk_h and clk_q trees, which the clock gates no longer have.
      - low
      - The documents describe the divider clock gates, whose 30 to 40 ps at SS the tree builder balances, and test_mode holding the gates open in shift mode.
-     - Sign-off insertion delay and skew per clock. Open: the crossing-skew report per clock pair at SS and FF.
+     - make clock-report, insertion and skew per clock and crossing skew per clock pair at SS and FF.
+   * - G1
+     - The first whole sign-off failed three checks. Synthesis merged the reset synchronizer's test-mode bypass into the divider's clear logic, so in functional mode rst_n reached the divider gates. From random starts a clear of one cycle let clk_q_out rise 3 clk_f cycles after the previous rise. The functional-mode scan port delays stood on the ideal clk_f edge instead of the mean arrival.
+     - high
+     - The bypass is its own cells (an AO22 and two inverters). The divider suppresses a clk_h pulse within 2 and a clk_q pulse within 4 clk_f cycles of the last one. The scan port delays count from the mean arrival, and hold repair aims 40 ps above its margin on the scan inputs.
+     - The crossings, gate-level and port budget checks of the whole sign-off.
 
 The same checks found these parts of the plan sound: the rates in every
 domain (80 words, 514 symbols and 66 PMA words per 264 clk_f cycles),

@@ -1,10 +1,11 @@
 Adelboden-FEC integration notes
 ===============================
 
-Adelboden-FEC is a hard block with LINKS = 2 links, an outline of 197.64 x
-99.36 um with its southeast notch, and 12 macros inside. The chip places six
-blocks for its twelve links. A block built with LINKS = 3 is 235.44 x 117.72
-um with 18 macros, and four of those serve twelve links. The framer ports
+Adelboden-FEC is a hard block with LINKS = 2 links, an outline of 205.2 x
+102.6 um with its southeast notch, and 12 macros inside. The chip places six
+blocks for its twelve links. A block built with LINKS = 3 has 18 macros and
+an outline that follows from its netlist, about 1.19 times as wide and as
+high, and four of those serve twelve links. The framer ports
 are on the north edge, the PMA ports on the south edge west of the notch,
 and clock, reset and scan on the west face of the notch. The chip's link
 clock unit is placed in the notch. The block routes on M1 to M7 and leaves
@@ -84,12 +85,19 @@ setup time, the wire to or from the block pin, and the offset between the
 chip register's clock edge and the block's mean arrival. The chip should
 therefore balance the trees that it builds on clk_h_out and clk_q_out to the
 block's mean port register arrival. Any offset moves margin from one side of
-the budget to the other. The Liberty view gives every port's timing and the
-arrival at the clk_h_out and clk_q_out pins relative to the clk_f pin, with
-the block's insertion delay included, and the chip's timer checks these
-paths directly. The minimum delays of 0 ps mean that the chip may change a
-block input at the mean edge and may capture a block output with zero hold
-time.
+the budget to the other. The minimum delays of 0 ps mean that the chip may
+change a block input at the mean edge and may capture a block output with
+zero hold time.
+
+The block's Liberty view is to give every port's timing and the arrival at
+the clk_h_out and clk_q_out pins relative to the clk_f pin, with the
+block's insertion delay included, so that the chip's timer checks these
+paths directly (see section Hand-off views). On the final layout the
+insertion delay from the clk_f pin at SS is 293 to 318 ps on clk_f, 283 to
+305 ps on clk_h and 297 to 312 ps on clk_q, within the 350 ps and 420 ps
+limits. The launch-to-capture skew of every crossing is at most 44 ps,
+against 80 ps allowed. Both figures count the macro clock pins among the
+sinks and are taken without derates.
 
 When fr_rx_valid is low, fr_rx_data and fr_rx_ctrl are zeros. While a link
 is in reset, fr_tx_ready and fr_rx_valid are low and pma_tx_data is zero.
@@ -124,25 +132,35 @@ connects to them from above. The block's static drop is held to at most 3%
 per rail within the block, with each of the 12 macros modeled at 1.0 mW and
 the logic at the activity of the sustained workload run. The drop of the
 chip grid up to the block's straps adds to this, and the chip's own IR
-budget must leave room for the block's 3%.
+budget must leave room for the block's 3%. The final layout has 0.81%
+(5.7 mV) over its 19 VDD and 19 VSS pin shapes on M6, and the chip's drop
+comes on top. The block takes 44 mW at TT in the sustained workload, of
+which the macros take 19.9 mW. The macro timing view is typical only, so
+the macro figures are estimates.
 
 Hand-off views
 --------------
 
-The Makefile builds the views from the routed design.
+``make views`` writes every view into build/views from the final layout.
 
 ==========  ===========================================================
 View        Content
 ==========  ===========================================================
-GDS         layout of the block, macros merged
-LEF         abstract with pins, the notch and obstructions on M1 to M7
-Liberty     timing model of the ports at the sign-off corners
+GDS         layout of the block (the macros have no layout of their own)
+LEF         abstract of the block rectangle, pins and obstructions
+Liberty     timing models at SS and FF, one corner a session
 netlist     Verilog gate-level netlist with the scan chains stitched
 SPEF        parasitics of the routed block
 SDC         constraints of the func and shift modes
 ==========  ===========================================================
 
-Two results go with the views: a simulation that shows the divider phases
-and the receive latency unchanged over 20 resets and relocks, and a report
-of the crossing skew per clock pair at SS and FF. The macro Liberty is
-typical-only, so every figure that rests on it is an estimate.
+The timing models are written from the functional constraints without the
+port driving cell, which would otherwise count into every arc. The LEF
+gives the 205.2 x 102.6 um rectangle as the block's size, and its
+obstructions leave the notch free on every layer for the clock unit, which
+the chip places there.
+
+Two results go with the views: the resets run of the testbench, which shows
+the divider phase and the release edge unchanged over 20 rst_n pulses and
+the receive latency at 70 clk_f cycles in every run, and the crossing skew
+per clock pair at SS and FF from ``make clock-report``.

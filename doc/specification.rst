@@ -163,6 +163,11 @@ the clear. A clk_q rising edge therefore comes at least 4 clk_f cycles after
 the previous one, and a clk_h rising edge at least 2, also across a clear.
 rst_link_n does not clear the divider.
 
+The divider also suppresses a clk_h pulse within 2 and a clk_q pulse within
+4 clk_f cycles of the last one. The spacing then holds even from a power-up
+state or after a clear cut short. The clears of normal operation last 4 cycles,
+and the guard never acts then.
+
 The timeline counts clk_f rising edges from the first one after the pin
 changes, for a pin change that meets the setup time of the capture
 synchronizer.
@@ -213,7 +218,10 @@ rising edge at least 8 clk_f cycles later, which is a new release R. The
 configuration path is never gated.
 
 In shift mode, test_mode bypasses the synchronizers and hold counters, and
-the internal resets follow rst_n and rst_link_n directly.
+the internal resets follow rst_n and rst_link_n directly. The bypass in the
+synchronizer is built from its own cells (an AO22 and two inverters), so
+that synthesis cannot merge it into the logic behind, and in functional
+mode the reset pins reach only the capture stages.
 
 Units
 -----
@@ -340,6 +348,9 @@ same for every bit offset. Every later step is scheduled from the anchor by
 a fixed count, so neither the bit offset, the slot phase, FEC enable nor a
 relock moves the output.
 
+Zeros are placed above the window, which gives defined bits for a slip
+value that the lock never makes.
+
 The table gives the schedule in clk_f cycles after the anchor. Only the
 solver result moves with the slot phase, and the table gives its latest
 time. The schedule comes to 70 cycles at two links. The latency as defined
@@ -386,18 +397,18 @@ with the cell areas taken from the kit's LEF.
 =====================  ===========  ======================  ===========
 Item                   Count        Area each               Area
 =====================  ===========  ======================  ===========
-flip-flops             9,088        0.29 um^2               2,651 um^2
+flip-flops             9,088        0.365 um^2 (scan)       3,317 um^2
 other cells            41,518       about 0.109 um^2        4,513 um^2
 macros                 12           6.08 x 16.8 um          1,226 um^2
-total                                                       8,390 um^2
+total                                                       9,056 um^2
 =====================  ===========  ======================  ===========
 
-At 52% utilization the L-shaped core must be about 16,130 um^2. With a core
-margin of 1.08 um, and the width and height rounded to the site and row
-grid, the outline is 197.64 x 99.36 um. Its core is 16,250 um^2, so the
-synthesized cells fill 51.6% of it. The scan flip-flop (0.365 um^2) is 0.073
-um^2 larger than the plain one, and the 9,057 scan flip-flops add 660 um^2,
-so placement starts at about 56%.
+Every flip-flop on a chain is replaced by its scan twin after the
+floorplan, so the outline counts the flip-flops at the scan size. At 52%
+utilization the L-shaped core must be about 17,420 um^2. With a core margin
+of 1.08 um, and the width and height rounded to the site and row grid, the
+outline is 205.2 x 102.6 um. Its core is 17,566 um^2, and placement starts
+at 51.7% of it.
 
 ::
 
@@ -414,16 +425,17 @@ so placement starts at about 56%.
        south edge: pma link 0 | pma link 1 | clk_q_out      0.65 W              W
 
 Units go to bands by area, not by clock alone. The south band west of the
-notch holds 4,880 um^2, 30% of the core. It takes each link's receive PMA
-gearbox, codeword lock, syndrome unit, RS encoder and transmit PMA gearbox,
-with 2,414 of the flip-flops. The combinational cells of the flat netlist
-carry no unit name, so they are shared out in the proportions estimated
-before synthesis, which give this band 27% of them. The band then holds
-about 2,110 um^2 of cells with scan (43%). The rest of the core takes the
+notch holds about 5,290 um^2, 30% of the core. It takes each link's receive
+PMA gearbox, codeword lock, syndrome unit, RS encoder and transmit PMA
+gearbox, with 2,414 of the flip-flops. The combinational cells of the flat
+netlist carry no unit name, so they are shared out in the proportions
+estimated before synthesis, which give this band 27% of them. The band then
+holds about 2,100 um^2 of cells (40%). The rest of the core takes the
 macros, Chien and Forney, the transmit symbol gearbox, the solver and the
-clk_h coding and decoding, about 5,710 um^2 of cells in the 8,860 um^2 left
-beside the macro halos (64%). The floorplan check reports the cell density
-of each band after global placement.
+clk_h coding and decoding, about 5,730 um^2 of cells in the 9,760 um^2 left
+beside the macro halos (59%). The floorplan check reports the cell density
+of each band after global placement, 52.0% in the south band and 54.9% in
+the rest of the core on the final layout.
 
 The solver sits centrally, so that its syndrome and result routes stay under
 about 80 um, with one register at each end. Link 1's clk_h part sits above
@@ -578,7 +590,8 @@ Figure                                     LINKS = 2                LINKS = 3
 cells in the first synthesis               50,618                   71,894
 flip-flops                                 9,088                    13,394
 macros                                     12                       18
-outline at 52%                             197.64 x 99.36 um        235.44 x 117.72 um
+outline at 52%, plain flip-flops           197.64 x 99.36 um        235.44 x 117.72 um
+outline at 52%, scan flip-flops            205.2 x 102.6 um         from the netlist
 pins, north, south, notch face             295, 321, 38             442, 481, 39
 pin pitch, north and south                 0.67 um, 0.40 um         0.53 um, 0.32 um
 clock gates                                33                       48
@@ -620,6 +633,7 @@ A reference model of the whole transmit and receive chain writes the known
 answer vectors in tests/cases. The self-checking testbench loops PMA
 transmit to PMA receive, with chosen bit offsets and symbol errors, and
 checks every received word, the configuration responses and the counters.
+It has twelve runs.
 
 ================  ===================================================================================
 Run               Covers
@@ -629,23 +643,46 @@ errors            up to 7 symbol errors per codeword, corrected words and counte
 correctable       known-answer codewords with 1 to 7 errors, one link with fec_enable = 0
 uncorrectable_a   known-answer codewords with 8 to 15 errors, delivered words and counters
 uncorrectable_b   the second half of the same codewords
+uncorrectable_c   a second stream in which three codewords in every four carry 8 to 15 errors
 offsets           all 80 bit offsets, and relocks from offset 79 to 0 and from 0 to 79
 config            requests in every ready cycle, discarded requests, disable and enable
-resets            rst_n and each rst_link_n alone in mid-traffic, an access right after each release
+resets            rst_n and each rst_link_n alone in mid-traffic, an access right after each release,
+                  divider phase and release edge equal over 20 rst_n pulses
 hyperframe        hyperframe starts and control words at shifting positions inside codewords
+hunt              a hunt far below the start alignment, lock losses on the other link
 zeroline          an all-zero line never gains lock
 ================  ===================================================================================
 
-A run is selected with ``+test=NAME``, and every run that decodes prints
-``FIGURE rx_latency_cycles``. The project's own scripts cover what the
-sign-off command does not measure: a scan shift simulation through every
-chain, a four-state simulation with no unknown control output after reset,
-insertion delay and skew per clock, crossing skew per clock pair at SS and
-FF, the SLVT share, the floorplan rules, and divider phase and receive
-latency over 20 resets and relocks.
+Over uncorrectable_a, uncorrectable_b and uncorrectable_c each link sees
+514 distinct codewords with 8 to 15 symbol errors. In the hunt run link 0
+sees its line 160 bits below A_init, and its hunt steps down across two PMA
+word boundaries before it locks. Link 1 meanwhile loses its lock twice on
+zero codewords, and the words delivered around each loss are checked.
 
-The four-state simulation (tb/xstate_tb.sv, run by ``make xstate``) starts
-from unknown values and runs through the first lock and codewords with 7 and
-9 symbol errors. It checks that no control output is unknown from the
-release clear on, and that a second rst_n in mid-traffic brings the outputs
-to their reset values.
+A run is selected with ``+test=NAME``, and every run that decodes prints
+``FIGURE rx_latency_cycles``, which is 70 in every run. Every run also
+checks that clk_q_out rises at least 4 and clk_h_out at least 2 clk_f
+cycles after its previous rise.
+
+The project's own checks cover what the sign-off command does not measure.
+
+=================  ===================================================================================
+Target             Covers
+=================  ===================================================================================
+make xstate        four-state reset simulation (tb/xstate_tb.sv) from unknown values
+make scan-shift    shift through all 16 chains of the final netlist
+make decode-test   solver and Chien/Forney unit test over every slot phase
+make clock-report  insertion and skew per clock, crossing skew per clock pair, at SS and FF
+make vt-share      SLVT share of the placed cells
+=================  ===================================================================================
+
+The four-state simulation starts from unknown values and runs through the
+first lock and codewords with 7 and 9 symbol errors. It checks that no
+control output is unknown from the release clear on, and that a second
+rst_n in mid-traffic brings the outputs to their reset values. The decode
+unit test runs the known-answer syndromes of tests/cases, six locators of degree
+above 7 among them, through the solver and chien_forney in every slot
+phase and checks the results and verdicts against the model. The clock
+report counts from the clk_f pin without derates, with the macro clock
+pins among the sinks. The floorplan rules are checked by the floorplan
+check in ``make ci``.
