@@ -59,7 +59,8 @@ Open:
 ```
 make ci        # what continuous integration runs (.ci/run installs what it needs and calls it)
 make finish    # synthesis, floorplan, placement, clock tree, routing, fill and GDS into build/
-make signoff   # the whole sign-off on the final layout
+make signoff   # the whole sign-off on the final layout, then the project's own checks
+make views     # hand-off views in build/views: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC of both modes
 make xstate scan-shift decode-test clock-report vt-share   # the project's own checks
 ```
 
