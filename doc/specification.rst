@@ -456,9 +456,9 @@ The pins are placed by edge and grouped by link from west to east.
 ===================================  ====================================================  =======  ======  =====================
 Edge                                 Pins                                                  Count    Layer   Pitch
 ===================================  ====================================================  =======  ======  =====================
-north                                fr_tx_*, fr_rx_* (147 per link), clk_h_out            295      M5      0.67 um over 198 um
-south, west of the notch             pma_tx_*, pma_rx_* (160 per link), clk_q_out          321      M5      0.40 um over 128.5 um
-notch west face                      clk_f, rst_n, rst_link_n, test_mode, scan_en,          38       M4      1.0 um over 40 um
+north                                fr_tx_*, fr_rx_* (147 per link), clk_h_out            295      M5      0.69 um over 203 um
+south, west of the notch             pma_tx_*, pma_rx_* (160 per link), clk_q_out          321      M5      0.41 um over 132 um
+notch west face                      clk_f, rst_n, rst_link_n, test_mode, scan_en,          38       M4      1.1 um over 41 um
                                      scan_in, scan_out
 ===================================  ====================================================  =======  ======  =====================
 
@@ -593,7 +593,7 @@ macros                                     12                       18
 outline at 52%, plain flip-flops           197.64 x 99.36 um        235.44 x 117.72 um
 outline at 52%, scan flip-flops            205.2 x 102.6 um         from the netlist
 pins, north, south, notch face             295, 321, 38             442, 481, 39
-pin pitch, north and south                 0.67 um, 0.40 um         0.53 um, 0.32 um
+pin pitch, north and south                 0.69 um, 0.41 um         0.53 um, 0.32 um
 clock gates                                33                       48
 solver rotation                            28 cycles                42 cycles
 SOLVER_WAIT                                43 cycles                57 cycles
