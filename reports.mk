@@ -27,3 +27,8 @@ readme-picture: $(RESULTS)/6_final.def
 	STAGE=$(RESULTS)/6_final PICTURE=$(abspath $(REPORTS_DIR))/layout_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/picture.tcl > $(REPORTS_DIR)/picture.log 2>&1
 	convert $(REPORTS_DIR)/layout_full.png -resize 640x -colors 32 doc/layout.png
+
+# hold buffers on the paths into the macro inputs (design review R2)
+.PHONY: macro-hold
+macro-hold:
+	STAGE=$(RESULTS)/6_final $(ROUTER) scripts/macro_hold_buffers.tcl | tail -1
