@@ -49,5 +49,5 @@ Static IR drop is 0.81% (5.7 mV) with each macro at 1.0 mW, fed over the 19 VDD 
 which the note of the ir check states. Power in the workload run is 44.1 mW at TT, of which the macros take
 19.9 mW. The macro timing view is typical only, so figures on macro paths are estimates.
 
-Hold buffers on the paths into the 1,248 macro inputs number 539 (`make macro-hold`), of about 4,200 in the
-block; the shared write data and address nets take theirs ahead of the branch to the six macros of a link.
+Hold buffers on the paths into the 1,248 macro inputs number 539 (`make macro-hold`), of the 4,161 hold buffers
+that the flow reported for r12's layout.
