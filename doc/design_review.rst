@@ -68,7 +68,7 @@ layout.
      - A configuration request entered the reserve and took one of the 80 block slots of a codeword, so every later CPRI word, control word and hyperframe start on the line moved by one block.
      - high
      - tx_ingress takes a request for the configuration path before the reserve, so it uses no line slot. An underrun, where the encoder needs a block and the reserve is empty, sends an idle block.
-     - +test=config and +test=hyperframe (requests among traffic, every received word checked in its place). Open: a check that an underrun sends an idle block in the place of the missing word.
+     - +test=hyperframe: a request every 20 to 40 clk_h cycles among sustained traffic with no idle word allowed and every word checked in its line slot, then withheld data on both links with the received stream equal to the sent words plus exactly the predicted number of idle words in one place. +test=config: requests in every ready cycle.
    * - S2
      - An all-zero line has zero syndromes at every alignment, so the hunt locked on its first candidate at any bit offset, and the dead line was delivered as data words.
      - high

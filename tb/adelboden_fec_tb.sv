@@ -161,7 +161,10 @@ module adelboden_fec_tb;
   // fixed arrays, because queues inside unpacked arrays lose their pushes in the simulator
   localparam int SENT_MAX = 262144;
   bit [71:0] sent [LINKS][SENT_MAX];
+  int sent_edge [LINKS][SENT_MAX];
   int sent_count [LINKS];
+  bit withhold [LINKS];
+  int withheld_ready [LINKS];
   int seq_of [bit [79:0]];
   int generated [LINKS];
   int kat_index [LINKS];
@@ -265,6 +268,11 @@ module adelboden_fec_tb;
   int delivered_words [LINKS];
   int idle_words [LINKS];
   bit allow_idle [LINKS];
+  int idle_seq [LINKS];
+  int idle_places [LINKS];
+  bit strict_place [LINKS];
+  int hyper_starts [LINKS];
+  int cpri_words [LINKS];
   longint last_codeword_time [LINKS];
   int last_codeword_k [LINKS];
   longint interval_sum [LINKS];
@@ -553,6 +561,7 @@ module adelboden_fec_tb;
         if (sent_count[n] >= SENT_MAX)
           $fatal(1, "sent word store full");
         sent[n][sent_count[n]] = word;
+        sent_edge[n][sent_count[n]] = int'(h_count);
         sent_count[n]++;
         if (word[71:64] == 8'h00)
           seq_of[{8'(n), decoded(word)}] = sent_count[n] - 1;
@@ -560,6 +569,9 @@ module adelboden_fec_tb;
       drive_valid[n] = 0;
       drive_request[n] = 0;
     end
+
+    if (withhold[n] && !drive_valid[n] && s_ready[n] && reset_phase[n] == 0)
+      withheld_ready[n]++;
 
     if (!drive_valid[n]) begin
       if (req_policy[n] == RP_EVERY && reset_phase[n] == 0) begin
@@ -577,7 +589,7 @@ module adelboden_fec_tb;
         drive_word[n] = {8'h01, request_ring[n][request_head[n] % 64].data};
         drive_valid[n] = 1;
         force_request[n] = 0;
-      end else if (traffic[n] != TR_NONE) begin
+      end else if (traffic[n] != TR_NONE && !withhold[n]) begin
         drive_request[n] = 0;
         drive_word[n] = next_data_word(n);
         drive_valid[n] = 1;
@@ -855,14 +867,28 @@ module adelboden_fec_tb;
           end
           if (allow_idle[n] && word == IDLE_WORD && decoded(sent[n][rx_next_seq[n]]) != IDLE_WORD) begin
             idle_words[n]++;
+            if (idle_seq[n] != rx_next_seq[n])
+              idle_places[n]++;
+            idle_seq[n] = rx_next_seq[n];
           end else begin
+            // with no idle tolerated, sent word s sits in line slot s - frame_base
+            if (strict_place[n] && rx_next_seq[n] - frame_base[n] != CW_WORDS * rx_k[n] + pos)
+              fail($sformatf("link %0d sent word %0d in line slot %0d, expected slot %0d", n, rx_next_seq[n],
+                             CW_WORDS * rx_k[n] + pos, rx_next_seq[n] - frame_base[n]));
             if (rx_next_seq[n] >= sent_count[n])
               fail($sformatf("link %0d delivered more words than were sent", n));
             else begin
               expected = expected_loop_word(n, rx_next_seq[n], rx_k[n], pos);
-              if (word != expected)
+              if (word != expected && word == IDLE_WORD && !allow_idle[n])
+                fail($sformatf("link %0d codeword %0d word %0d: idle block in the place of sent word %0d (%018x)",
+                               n, rx_k[n], pos, rx_next_seq[n], expected));
+              else if (word != expected)
                 fail($sformatf("link %0d codeword %0d word %0d (sent word %0d): got %018x, expected %018x",
                                n, rx_k[n], pos, rx_next_seq[n], word, expected));
+              else if (word[71:64] == 8'h01 && word[7:0] == 8'hFB)
+                hyper_starts[n]++;
+              else if (word[71:64] == 8'h01 && word[7:0] == 8'h9C)
+                cpri_words[n]++;
             end
             rx_next_seq[n]++;
           end
@@ -1448,6 +1474,13 @@ module adelboden_fec_tb;
       delivered_words[n] = 0;
       idle_words[n] = 0;
       allow_idle[n] = 0;
+      idle_seq[n] = -1;
+      idle_places[n] = 0;
+      strict_place[n] = 0;
+      hyper_starts[n] = 0;
+      cpri_words[n] = 0;
+      withhold[n] = 0;
+      withheld_ready[n] = 0;
       interval_sum[n] = 0;
       interval_count[n] = 0;
       link_state_reset(n);
@@ -1820,16 +1853,161 @@ module adelboden_fec_tb;
     check_counters(0, injected_symbols[0], injected_codewords[0], 0, 0);
   endtask
 
+  task automatic wait_h(input int cycles);
+    repeat (cycles) @(posedge clk_h_out);
+  endtask
+
+  // data words taken at clk_h edges from..to-1
+  function automatic int taken_between(input int n, input longint from, input longint to);
+    int count;
+    count = 0;
+    for (int s = sent_count[n] - 1; s >= 0 && sent_edge[n][s] >= from; s--)
+      if (sent_edge[n][s] < to)
+        count++;
+    return count;
+  endfunction
+
+  // one request every 20 to 40 clk_h cycles on each link while the framer keeps its data word ready
+  task automatic sparse_requests(input int codewords);
+    longint next [LINKS];
+    int issued [LINKS];
+    longint start;
+    start = cycle_now();
+    for (int n = 0; n < LINKS; n++) begin
+      next[n] = h_count + 20 + $urandom % 21;
+      issued[n] = 0;
+    end
+    while (delivered_codewords[0] < codewords && failures == 0) begin
+      wait_h(1);
+      for (int n = 0; n < LINKS; n++) begin
+        // requests before the lock only where the transmit vector checks the line
+        if (h_count >= next[n] && reset_phase[n] == 0 && (rx_synced[n] || kat_check[n]) &&
+            (request_tail[n] - request_head[n]) == 0 && outstanding[n] < 0 && !drive_request[n]) begin
+          case ($urandom % 8)
+            0: issue(n, 8'h02, 8'h00, 32'h3);
+            1: issue(n, 8'h00, 8'h00, 32'h0);
+            default: issue(n, 8'h01, 8'($urandom % 6), 32'h0);
+          endcase
+          issued[n]++;
+          next[n] = h_count + 20 + $urandom % 21;
+        end
+      end
+      if (cycle_now() - start > longint'(codewords + 12) * CW_CYCLES) begin
+        fail($sformatf("link 0 delivered %0d of %0d codewords during sparse requests", delivered_codewords[0],
+                       codewords));
+        return;
+      end
+    end
+    settle_all();
+    for (int n = 0; n < LINKS; n++) begin
+      $display("link %0d: %0d requests among traffic, %0d hyperframe starts and %0d control words in place", n,
+               issued[n], hyper_starts[n], cpri_words[n]);
+      if (issued[n] < 60 || hyper_starts[n] < 4 || cpri_words[n] < 20)
+        fail($sformatf("link %0d sparse request phase too short", n));
+    end
+  endtask
+
+  // The framer withholds data for some clk_h cycles and then offers a word in every ready cycle again.
+  // With a full reserve on both sides, the port takes 80 words in every 132 clk_h cycles (the take schedule),
+  // so over whole periods around the stretch the idle blocks on the line equal the words not taken.
+  task automatic underrun_check(input int n, input int cycles);
+    longint window_start;
+    longint window_end;
+    int periods;
+    int taken;
+    int expected_idles;
+    int first_after;
+    int gap;
+    int place_ok;
+    int target_seq;
+    longint start;
+
+    wait_h(2 * 132);
+    window_start = h_count + 2;
+    periods = 3 + (cycles + 131) / 132;
+    window_end = window_start + 132 * periods;
+    idle_words[n] = 0;
+    idle_seq[n] = -1;
+    idle_places[n] = 0;
+    withheld_ready[n] = 0;
+    strict_place[n] = 0;
+    allow_idle[n] = 1;
+    while (h_count < window_start + 132)
+      wait_h(1);
+    withhold[n] = 1;
+    wait_h(cycles);
+    withhold[n] = 0;
+    while (h_count < window_end + 132 + 2)
+      wait_h(1);
+
+    // steady traffic at both ends of the window
+    taken = taken_between(n, window_start, window_start + 132);
+    if (taken != CW_WORDS)
+      fail($sformatf("link %0d took %0d words in a codeword period before the stretch, expected 80", n, taken));
+    taken = taken_between(n, window_end, window_end + 132);
+    if (taken != CW_WORDS)
+      fail($sformatf("link %0d took %0d words in a codeword period after the stretch, expected 80", n, taken));
+    taken = taken_between(n, window_start, window_end);
+    expected_idles = CW_WORDS * periods - taken;
+
+    // the stretch is the longest pause between two words taken in the window
+    first_after = -1;
+    gap = 0;
+    for (int s = sent_count[n] - 1; s > 0 && sent_edge[n][s - 1] >= window_start; s--)
+      if (sent_edge[n][s] < window_end && sent_edge[n][s] - sent_edge[n][s - 1] > gap) begin
+        gap = sent_edge[n][s] - sent_edge[n][s - 1];
+        first_after = s;
+      end
+
+    // everything taken up to the window end must be delivered before the count is judged
+    target_seq = sent_count[n];
+    start = cycle_now();
+    while (rx_next_seq[n] < target_seq && failures == 0) begin
+      #(period_ns * 8.0);
+      if (cycle_now() - start > 4 * CW_CYCLES) begin
+        fail($sformatf("link %0d stream stopped at sent word %0d after the underrun", n, rx_next_seq[n]));
+        return;
+      end
+    end
+
+    // the idles sit between the last word before the stretch and the first after it, or behind sent idles
+    place_ok = idle_places[n] == 1 && first_after > 0 && idle_seq[n] >= first_after;
+    for (int s = first_after; place_ok && s < idle_seq[n]; s++)
+      if (decoded(sent[n][s]) != IDLE_WORD)
+        place_ok = 0;
+    $display("link %0d: %0d clk_h cycles withheld (%0d of them ready), %0d idle blocks before sent word %0d, %0d expected",
+             n, cycles, withheld_ready[n], idle_words[n], idle_seq[n], expected_idles);
+    if (idle_words[n] < 1)
+      fail($sformatf("link %0d sent no idle block for an underrun of %0d clk_h cycles", n, cycles));
+    if (idle_words[n] != expected_idles)
+      fail($sformatf("link %0d sent %0d idle blocks, %0d words short of 80 per codeword period", n, idle_words[n],
+                     expected_idles));
+    if (!place_ok)
+      fail($sformatf("link %0d idle blocks in %0d places, last before sent word %0d, stretch ends at sent word %0d",
+                     n, idle_places[n], idle_seq[n], first_after));
+
+    // words after the idles hold their new slots
+    allow_idle[n] = 0;
+    frame_base[n] -= idle_words[n];
+    strict_place[n] = 1;
+  endtask
+
   task automatic run_hyperframe();
     for (int n = 0; n < LINKS; n++)
       traffic[n] = TR_HYPER;
     traffic[0] = TR_KAT;
     kat_check[0] = 1;
     start_reset();
+    for (int n = 0; n < LINKS; n++)
+      strict_place[n] = 1;
+    sparse_requests(26);
     wait_all_resync(8);
-    wait_codewords(0, 26);
     if (tx_word[0] < 198)
       fail("transmit vector not covered");
+    for (int n = 0; n < LINKS; n++)
+      status_expect[n] = 1;
+    underrun_check(0, 30);
+    underrun_check(1, 200);
     for (int n = 0; n < LINKS; n++)
       check_counters(n, 0, 0, 0, 0);
   endtask
@@ -2009,7 +2187,7 @@ module adelboden_fec_tb;
         run_resets();
       end
       "hyperframe": begin
-        watchdog_cycles = 20000;
+        watchdog_cycles = 40000;
         require_file("tests/cases/tx_kat_words.hex");
         $readmemh("tests/cases/tx_kat_words.hex", kat_words);
         require_file("tests/cases/tx_kat_pma.hex");
