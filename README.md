@@ -11,7 +11,8 @@ gave 50,618 cells at two links and 71,894 at three, so it is 2, with six 32x46 r
 ![Final layout, 205.2 x 102.6 um, with the notch at the southeast corner](doc/layout.png)
 
 The whole sign-off (`signoff`, version 1.6d) gives **SIGNOFF PASS** on the layout built from commit `2f0efdd`
-(run s02 in `runs/`). The figures below come from that run unless the table says otherwise.
+(run s02 in `runs/`), and again with the final testbench of commit `cee6427` (run s03, same figures). The figures
+below come from those runs unless the table says otherwise.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
