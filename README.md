@@ -6,7 +6,8 @@ and RS-encodes the framer's words towards the PMA. On the receive side it locks 
 seven symbols and decodes back to framer words, at a fixed latency. The receive paths share one inversionless
 Berlekamp-Massey solver in fixed slots. The block runs on clk_f (1,216.512 MHz) and on clk_h and clk_q, which
 clock gates divide from it on the block. The number of links is the top parameter `LINKS`; the first synthesis
-gave 50,618 cells at two links and 71,894 at three, so it is 2, with six 32x46 register-file macros per link.
+gave 50,618 cells at two links and 71,894 at three, against the plan's 52,000 at three, so it is 2, with six
+32x46 register-file macros per link (`runs/r00_links.rst`).
 
 ![Final layout, 205.2 x 102.6 um, with the notch at the southeast corner](doc/layout.png)
 
