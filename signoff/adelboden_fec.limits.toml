@@ -82,3 +82,9 @@ max = 100
 figure = "rx_latency_spread_cycles"
 value = "bench_max_rx_latency_cycles - bench_min_rx_latency_cycles"
 max = 0
+
+# outline at RTL freeze: the 2:1 rectangle with its southeast notch, sized for 52% starting utilization of the
+# L-shaped core at two links (205.2 x 102.6 um bounding box)
+[[goal]]
+figure = "die_area_um2"
+max = 21054
