@@ -25,6 +25,7 @@ include ci.mk
 include reports.mk
 include tools/checks.mk
 include tools/decode.mk
+include views.mk
 
 FLOW_THREADS ?= 8
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -34,7 +35,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 FLOOR_FILES := $(addprefix flow/,config.mk floorplan.mk floorplan.tcl macros.tcl regions.tcl taps.tcl pdn.tcl scan_swap.tcl) $(SDC_FUNC)
 
-.PHONY: all synth floorplan place cts route finish picture early slack signoff views clean
+.PHONY: all synth floorplan place cts route finish picture early slack signoff clean
 all: place
 
 # synthesis
@@ -117,22 +118,6 @@ slack: $(RESULTS)/6_final.gds
 signoff: $(RESULTS)/6_final.gds
 	signoff run signoff/$(TOP).toml
 	$(MAKE) --no-print-directory xstate scan-shift decode-test clock-report vt-share ci-floorplan
-
-# hand-off views: GDS, abstract LEF, timing models at SS and FF, netlist, SPEF and the SDC of both modes; the
-# models come from the functional constraints without the port driving cell, which would count into every arc
-VIEWS := $(BUILD)/views
-
-views: $(RESULTS)/6_final.gds
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/adelboden_fec.gds
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEWS)/model.sdc
-	for corner in slow fast; do \
-	    STAGE=$(RESULTS)/6_final SDC=$(abspath $(VIEWS))/model.sdc CORNER=$$corner VIEWS=$(abspath $(VIEWS)) \
-	    FLOW_HOME=$(FLOW_HOME) $(ROUTER) flow/write_views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
-	done
-	ls $(VIEWS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK)
