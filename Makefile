@@ -25,6 +25,7 @@ include ci.mk
 include reports.mk
 include tools/checks.mk
 include tools/decode.mk
+include tools/relock.mk
 include views.mk
 
 FLOW_THREADS ?= 8

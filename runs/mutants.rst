@@ -2,11 +2,46 @@ Mutant survivors
 ================
 
 The whole sign-off of s02 drew 30 mutants over all modules and 20 in control logic. 27 and 17 were caught, one
-and two were shown to change no output, and six survived. Five of them were studied in the testbench's update
-that killed five earlier survivors; none changes a port in a run that starts from reset:
+and two were shown to change no output, and six survived. None of them changes a port in a run that starts from
+reset, and the sign-off's testbench sees the ports only, so its draw still counts all six as survivors. Two of
+them are caught by the project's own clock checks (``make clock-checks``, ``tb/clock_checks_tb.sv``), which
+reach the divider's registers and the link clock gates:
 
-- rtl/link_control.v:77 (enable_f inverted in the STOPPED state): the gates reopen one cycle early while the
-  link is still disabled, and rst_dp holds every register they clock in reset. Only power differs.
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - caught by
+     - failure on a copy of the RTL with the mutant
+   * - rtl/clock_divider.v:55 ('~h_recent' stuck at 1)
+     - run divider_upset
+     - 64 failures, clk_h_out rising 1 clk_f cycle after its previous rise
+   * - rtl/link_control.v:77 (enable_f inverted for gate_en in the STOPPED state)
+     - run disabled_gates
+     - gclk_f of link 0 toggling 25 clk_f cycles after the disable was taken, and on every cycle after that
+
+The run divider_start deposits every value of the divider's 15 state bits while clk_f is held low, with the
+reset request settled high and low (65,536 starts), and checks that clk_h_out rises at least 2 and clk_q_out at
+least 4 clk_f cycles after its previous rise. It catches a copy with the clk_q guard removed ('~(|q_recent)'
+stuck at 1), but not the clk_h guard mutant. Without the guard a clk_h pulse still never follows the last one
+within 2 cycles, because phase[0] alternates unless a clear holds the enable low. The guard only suppresses the
+first pulse after a start with h_recent set, and that pulse has no earlier rise. The run divider_upset therefore
+deposits every value of phase and the clear history one clk_f cycle after a clk_h_out rise (with and without
+clk_q_out, with the reset request at both levels), while h_recent and q_recent keep the record of the rises
+sent. The guard is then all that stops a second clk_h pulse on the next edge.
+
+The run disabled_gates disables each link in turn by a write to control, and checks that none of its gclk_f,
+gclk_h and gclk_q changes from 20 clk_f cycles after the edge that took the request (the datapath reset within
+12 cycles, the gates closed 8 cycles later) until the enable is taken. The last change comes 15 cycles after that
+edge in the RTL. The other link's gated clocks must keep running, and the disabled link's must run again after
+the enable.
+
+The divider_start run also shows that from 512 of its starts (phase 3, h_recent set, q_recent clear, no clear
+active) clk_q_out rises on the first edge without clk_h_out. The specification pairs the two edges in normal
+operation, and this comes before any reset, so it is listed and not failed.
+
+The other four survivors remain as they were argued:
+
 - rtl/rx_symbol_gearbox.v:67 (gb_deliver inverted at clk_h edges): the register is read only by clk_h logic, and
   the mutant flips it back on the clk_f edge in between, so every clk_h capture sees the right value.
 - rtl/bm_solver.v:66 (holding register loaded every cycle): syn_value changes only on the edge that raises
@@ -15,8 +50,3 @@ that killed five earlier survivors; none changes a port in a run that starts fro
   step, and the count feeds only that compare.
 - rtl/codeword_lock.v:90 (bit 0 of queue_read toggling): the pointer is read only at cw_done, which falls an even
   number of cycles after every anchor, release and lock loss, so it is right at every read.
-
-The sixth, rtl/clock_divider.v:55 ('~h_recent' stuck at 1), removes the guard that keeps a clk_h pulse from
-following the last one early. The guard acts only from a power-up state or a clear cut short, which a run from
-reset never produces; the gate-level runs from random starts exercise it, and they failed before the guard was
-added (s01).
