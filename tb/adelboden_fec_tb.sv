@@ -275,8 +275,8 @@ module adelboden_fec_tb;
   int cpri_words [LINKS];
   longint last_codeword_time [LINKS];
   int last_codeword_k [LINKS];
-  longint interval_sum [LINKS];
   int interval_count [LINKS];
+  longint interval_max = 0;
   longint latency_ref = -1;
   longint pattern_ref [CW_WORDS];
   bit pattern_known = 0;
@@ -774,8 +774,9 @@ module adelboden_fec_tb;
     if (last_codeword_k[n] == k - 1 && last_codeword_time[n] >= 0) begin
       if (t - last_codeword_time[n] != CW_CYCLES)
         fail($sformatf("link %0d codewords %0d clk_f cycles apart", n, t - last_codeword_time[n]));
-      interval_sum[n] += t - last_codeword_time[n];
       interval_count[n]++;
+      if (t - last_codeword_time[n] > interval_max)
+        interval_max = t - last_codeword_time[n];
     end
     last_codeword_time[n] = t;
     last_codeword_k[n] = k;
@@ -1481,7 +1482,6 @@ module adelboden_fec_tb;
       cpri_words[n] = 0;
       withhold[n] = 0;
       withheld_ready[n] = 0;
-      interval_sum[n] = 0;
       interval_count[n] = 0;
       link_state_reset(n);
     end
@@ -1539,8 +1539,7 @@ module adelboden_fec_tb;
       if (interval_count[n] < 15)
         fail($sformatf("link %0d only %0d codeword intervals measured", n, interval_count[n]));
     end
-    if (interval_count[0] > 0)
-      $display("FIGURE codeword_cycles %0d", interval_sum[0] / interval_count[0]);
+    $display("FIGURE codeword_cycles %0d", interval_max);
     for (int n = 0; n < LINKS; n++)
       $display("link %0d: %0d codewords, %0d words delivered, %0d idle", n, delivered_codewords[n],
                delivered_words[n], idle_words[n]);
