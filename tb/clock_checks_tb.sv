@@ -115,13 +115,11 @@ module clock_checks_tb;
     #(PERIOD_NS);
   endtask
 
-  // every register of the divider is deposited while clk_f is held low, with the reset request settled
-  // at either level; the spacing record starts afresh, as at power-up
+  // every value of the divider's registers is deposited while clk_f is held low, with the reset request settled
+  // at either level, and the spacing record starts afresh as at power-up
   task automatic run_divider_start();
     int starts;
-    int clock_rises;
     starts = 0;
-    clock_rises = 0;
     for (int level = 0; level < 2; level++) begin
       rst_n = level[0];
       run_cycles(12);
@@ -143,7 +141,6 @@ module clock_checks_tb;
         if (h_rises - h_before < START_CYCLES / H_SPACING - 3)
           fail($sformatf("only %0d clk_h_out rises in %0d cycles from state %04x, rst_n %0d", h_rises - h_before,
                          START_CYCLES, state, level));
-        clock_rises += int'(h_rises - h_before);
         starts++;
       end
     end
