@@ -21,6 +21,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRH
 
 include flow/floorplan.mk
 include tools/tools.mk
+include tools/eco.mk
 include ci.mk
 include reports.mk
 include tools/checks.mk
@@ -36,24 +37,45 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 FLOOR_FILES := $(addprefix flow/,config.mk floorplan.mk floorplan.tcl macros.tcl regions.tcl taps.tcl pdn.tcl scan_swap.tcl) $(SDC_FUNC)
 
-.PHONY: all synth floorplan place cts route finish picture early slack signoff clean
+.PHONY: all synth floorplan place cts route eco finish picture early slack signoff clean
 all: place
+
+# a stage is redone when the content of its inputs changes, not their dates: each stage depends on a stamp that
+# holds the checksums of its inputs and is rewritten only when they differ
+STAMPS := $(BUILD)/stamps
+
+define stamp
+$(STAMPS)/$(1).sum: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(eval $(call stamp,synth,$(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk))
+$(eval $(call stamp,outline,flow/netlist_area.py flow/floorplan.mk))
+$(eval $(call stamp,floorplan,$(FLOOR_FILES)))
+$(eval $(call stamp,place,flow/scan_stitch.tcl))
+$(eval $(call stamp,cts,flow/cts_repair.tcl))
+$(eval $(call stamp,eco,flow/eco.tcl tools/eco.mk $(SDC_FUNC) $(SDC_SHIFT)))
 
 # synthesis
 synth: $(NETLIST) $(SYNTH_DIR)/outline.mk
 
-$(NETLIST): $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+$(NETLIST): $(STAMPS)/synth.sum
 	mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$@,$(SYNTH_DIR))
 
 # outline from the cell area, with the scan twins that replace the flip-flops after the floorplan
-$(SYNTH_DIR)/outline.mk: $(NETLIST) flow/netlist_area.py flow/floorplan.mk
+$(SYNTH_DIR)/outline.mk: $(NETLIST) $(STAMPS)/outline.sum
 	python3 flow/netlist_area.py --netlist $< --top $(TOP) --report $(SYNTH_DIR)/units.txt --outline $@
 
 # layout: the flow's own stages, started from the synthesized netlist
 floorplan: $(RESULTS)/2_floorplan.def
 
-$(RESULTS)/2_floorplan.def: $(NETLIST) $(SYNTH_DIR)/outline.mk $(FLOOR_FILES)
+$(RESULTS)/2_floorplan.def: $(NETLIST) $(SYNTH_DIR)/outline.mk $(STAMPS)/floorplan.sum
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS)
 	mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
@@ -63,44 +85,77 @@ $(RESULTS)/2_floorplan.def: $(NETLIST) $(SYNTH_DIR)/outline.mk $(FLOOR_FILES)
 
 place: $(RESULTS)/3_place.def
 
-$(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.def flow/scan_stitch.tcl
+$(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.def $(STAMPS)/place.sum
 	$(FLOW) do-place
 	$(call stage_views,3_place,placement,0)
 
 # later stages restart from the saved database of the stage before
 cts: $(RESULTS)/4_cts.def
 
-$(RESULTS)/4_cts.def: $(RESULTS)/3_place.def flow/cts_repair.tcl flow/parasitics.tcl
+$(RESULTS)/4_cts.def: $(RESULTS)/3_place.def $(STAMPS)/cts.sum
 	$(FLOW) do-cts
 	$(call stage_views,4_cts,placement,1)
 
-route: $(RESULTS)/5_route.def
+route: $(RESULTS)/5_3_fillcell.def
 
-$(RESULTS)/5_route.def: $(RESULTS)/4_cts.def
+$(RESULTS)/5_3_fillcell.def: $(RESULTS)/4_cts.def
 	$(FLOW) do-grt
 	$(call stage_views,5_1_grt,global_routing,1)
-	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(call stage_views,5_route,extract,1)
+	$(FLOW) do-5_2_route do-5_3_fillcell
+	$(call routed_views,5_3_fillcell)
+
+# post-route ECO on the routed and filled database: both modes at both corners on the parasitics extracted from its
+# DEF, the last misses repaired by sizing and buffering with incremental routing; its database is the routed stage
+# that finish reads. On r14 the router's timer read up to 1.4 ps less hold than sign-off's from the same
+# parasitics (runs/r15_timing_agreement.rst), so hold repair aims 3 ps above the constraints.
+ECO_HOLD_MARGIN := 3
+ECO_SETUP_MARGIN := 0
+eco: $(RESULTS)/5_route.def
+
+$(RESULTS)/5_route.def: $(RESULTS)/5_3_fillcell.def $(STAMPS)/eco.sum
+	NUM_CORES=$(FLOW_THREADS) DONT_USE='$(DONT_USE)' ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)' FLOW_HOME=$(FLOW_HOME) \
+	ECO_REPORTS=$(REPORTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	STAGE_IN=$(RESULTS)/5_3_fillcell SPEF_IN=$(RESULTS)/5_3_fillcell_extracted.spef STAGE_OUT=$(RESULTS)/5_4_eco \
+	SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) \
+	$(ROUTER) flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 || (tail -20 $(LOGS)/5_4_eco.log; false)
+	sed -n '/^before/,/^router/p' $(REPORTS)/5_4_eco.rpt
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	$(FLOW) do-5_route.sdc
+	$(call routed_views,5_route)
 
 finish: $(RESULTS)/6_final.gds
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.def
 	$(FLOW) do-finish
 	$(FLOW) do-gds
-	$(call stage_timing,6_final,extract,1)
+	$(call routed_timing,6_final)
 
-# DEF of a stage and its timing at the slow and fast corners: stage, parasitics, clock tree built
+# DEF of a stage and its timing in both modes at the slow and fast corners: stage, parasitics, clock tree built
 define stage_views
 	STAGE=$(RESULTS)/$(1) $(ROUTER) flow/write_def.tcl > $(LOGS)/$(1)_write_def.log
 	$(call stage_timing,$(1),$(2),$(3))
 endef
 
+# a routed stage is timed on parasitics extracted from its DEF
+define routed_views
+	STAGE=$(RESULTS)/$(1) $(ROUTER) flow/write_def.tcl > $(LOGS)/$(1)_write_def.log
+	$(call routed_timing,$(1))
+endef
+
+define routed_timing
+	DEF=$(RESULTS)/$(1).def SPEF=$(RESULTS)/$(1)_extracted.spef FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -exit flow/extract.tcl > $(LOGS)/$(1)_extract.log 2>&1 || (tail -5 $(LOGS)/$(1)_extract.log; false)
+	$(call stage_timing,$(1),spef,1,SPEF=$(RESULTS)/$(1)_extracted.spef)
+endef
+
 define stage_timing
-	for corner in slow fast; do \
-	    STAGE=$(RESULTS)/$(1) SDC=$(abspath $(SDC_FUNC)) CORNER=$$corner PARASITICS=$(2) TREE=$(3) \
-	    FLOW_HOME=$(FLOW_HOME) $(ROUTER) flow/stage_timing.tcl > $(REPORTS)/$(1)_timing_$$corner.rpt || exit 1; \
-	done
-	sed -n '/^corner/,/^$$/p' $(REPORTS)/$(1)_timing_slow.rpt $(REPORTS)/$(1)_timing_fast.rpt
+	jobs=; for mode in func shift; do for corner in slow fast; do \
+	    STAGE=$(RESULTS)/$(1) SDC=$(abspath constraints)/$$mode.sdc MODE=$$mode CORNER=$$corner PARASITICS=$(2) TREE=$(3) $(4) \
+	    FLOW_HOME=$(FLOW_HOME) \
+	    $(ROUTER) flow/stage_timing.tcl > $(REPORTS)/$(1)_timing_$${mode}_$$corner.rpt 2>&1 & jobs="$$jobs $$!"; \
+	done; done; status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	for mode in func shift; do for corner in slow fast; do \
+	    sed -n '/^corner/,/^$$/p' $(REPORTS)/$(1)_timing_$${mode}_$$corner.rpt; done; done; exit $$status
 endef
 
 picture: $(PICTURE)
@@ -121,4 +176,4 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory xstate scan-shift decode-test clock-report vt-share ci-floorplan
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_WORK)
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS)

@@ -3,7 +3,7 @@
 
 REPORTS_DIR := $(BUILD)/reports
 FINAL_DEF ?= $(RESULTS)/6_final.def
-FINAL_SPEF ?= $(RESULTS)/6_final.spef
+FINAL_SPEF ?= $(RESULTS)/6_final_extracted.spef
 
 .PHONY: clock-report vt-share own-reports
 clock-report:

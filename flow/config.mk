@@ -23,9 +23,6 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB)
 # the buffer macros have no layout of their own
 export GDS_ALLOW_EMPTY = fake.*
 
-# estimates: the platform's layer values, clock wires on M5
-export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
-
 # floorplan: outline from synthesis, notch, pins, macros, taps, grid
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

@@ -1,6 +1,11 @@
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set process [dict get {slow SS fast FF} $corner]
-set libraries [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{L,R,SL}VT_${process}_nldm_*.lib*]
+
+set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries [glob $nldm/asap7sc7p5t_{AO,OA,SIMPLE}_{L,R,SL}VT_${process}_nldm_211120.lib.gz \
+    $nldm/asap7sc7p5t_INVBUF_{L,R,SL}VT_${process}_nldm_220122.lib.gz]
+lappend libraries {*}[glob $nldm/asap7sc7p5t_SEQ_{L,R,SL}VT_${process}_nldm_220123.lib]
 foreach library [lsort $libraries] {
     read_liberty $library
 }
@@ -13,18 +18,28 @@ if {$tree} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
+
+# a routed stage is timed on the parasitics that OpenROAD's extractor wrote for it, as sign-off times it; the
+# estimates take the platform's layer values
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
-if {$parasitics eq "extract"} {
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+if {$parasitics eq "spef"} {
+    read_spef $::env(SPEF)
 } else {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     estimate_parasitics -$parasitics
 }
 
-puts "corner $corner, parasitics $parasitics, [expr {$tree ? {propagated} : {ideal}}] clocks"
-puts [format "%-10s %10s %12s %8s %10s %12s %8s" clock setup_ps tns_ps failing hold_ps hold_tns_ps failing]
+# register clocks of the mode
+set clocks {}
 foreach clock {clk_f clk_h clk_q} {
+    if {[llength [get_clocks -quiet $clock]]} {
+        lappend clocks $clock
+    }
+}
+
+puts "corner $corner, mode $mode, parasitics $parasitics, [expr {$tree ? {propagated} : {ideal}}] clocks"
+puts [format "%-10s %10s %12s %8s %10s %12s %8s" clock setup_ps tns_ps failing hold_ps hold_tns_ps failing]
+foreach clock $clocks {
     set row [list $clock]
     foreach delay {max min} {
         set ends [find_timing_paths -path_group $clock -path_delay $delay -group_path_count 100000 -slack_max 0]
@@ -72,7 +87,7 @@ if {$tree} {
 }
 
 # worst paths of each clock
-foreach clock {clk_f clk_h clk_q} {
+foreach clock $clocks {
     foreach delay {max min} {
         puts "\n$clock $delay"
         report_checks -path_group $clock -path_delay $delay -group_path_count 1 -fields {fanout cap slew} -digits 1

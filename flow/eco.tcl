@@ -1,0 +1,133 @@
+set_thread_count $::env(NUM_CORES)
+
+set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set report_dir $::env(ECO_REPORTS)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+
+# libraries of both corners; the macro has one typical view for both, read after the cells, whose first
+# library sets the time unit
+foreach process {SS FF} {
+    set libraries($process) [glob $nldm/asap7sc7p5t_{AO,OA,SIMPLE}_{L,R,SL}VT_${process}_nldm_211120.lib.gz \
+        $nldm/asap7sc7p5t_INVBUF_{L,R,SL}VT_${process}_nldm_220122.lib.gz]
+    lappend libraries($process) {*}[glob $nldm/asap7sc7p5t_SEQ_{L,R,SL}VT_${process}_nldm_220123.lib]
+    foreach library $libraries($process) {
+        read_liberty $library
+    }
+    lappend libraries($process) $nldm/fakeregfile_32x46.lib
+}
+read_liberty $nldm/fakeregfile_32x46.lib
+read_db $::env(STAGE_IN).odb
+set_dont_use $::env(DONT_USE)
+
+# both modes at both corners, as sign-off times them
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FUNC)
+read_sdc -mode shift $::env(SDC_SHIFT)
+set scenes {func_SS func_FF shift_SS shift_FF}
+
+# the routed stage's parasitics, extracted from its DEF as sign-off extracts them
+read_spef -name routed $::env(SPEF_IN)
+foreach scene $scenes {
+    define_scene $scene -mode [lindex [split $scene _] 0] -liberty $libraries([lindex [split $scene _] 1]) -spef routed
+}
+
+# worst setup and hold of each scene, and the limit violations
+proc scene_table {title} {
+    global scenes
+    set lines [list $title [format "%-10s %10s %8s %10s %8s" scene setup_ps failing hold_ps failing]]
+    foreach scene $scenes {
+        set row [list $scene]
+        foreach delay {max min} {
+            set worst 1e9
+            foreach end [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1] {
+                set worst [expr {min($worst, [get_property $end slack])}]
+            }
+            set failing [llength [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 100000 -slack_max 0]]
+            lappend row [format %.1f $worst] $failing
+        }
+        lappend lines [format "%-10s %10s %8s %10s %8s" {*}$row]
+    }
+    return [join $lines \n]
+}
+
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+set before [scene_table "before the ECO"]
+puts $before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_4_eco_limits_before.rpt
+
+# fillers come out for the repair and go back with the same masters afterwards
+set fillers [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+        dict set fillers [[$inst getMaster] getName] 1
+    }
+}
+remove_fillers
+set masters_before [cell_masters]
+
+# slew and capacitance, then setup and hold in every scene; the new and moved cells' nets are routed incrementally
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin {*}$::env(ECO_HOLD_ARGS)
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $report_dir/5_4_eco_drc.rpt
+
+set drc_report [open $report_dir/5_4_eco_drc.rpt]
+set router_faults [llength [regexp -all -inline -line {^violation type} [read $drc_report]]]
+close $drc_report
+
+filler_placement [dict keys $fillers]
+global_connect
+check_placement
+
+set after [scene_table "after the repair, before extraction"]
+puts $after
+
+# what changed: added, removed and resized cells
+set masters_after [cell_masters]
+set added {}
+set resized {}
+set removed {}
+dict for {name master} $masters_after {
+    if {[string match FILLER_* $name]} {
+        continue
+    }
+    if {![dict exists $masters_before $name]} {
+        lappend added "$name $master"
+    } elseif {[dict get $masters_before $name] ne $master} {
+        lappend resized "$name [dict get $masters_before $name] $master"
+    }
+}
+dict for {name master} $masters_before {
+    if {![dict exists $masters_after $name]} {
+        lappend removed "$name $master"
+    }
+}
+
+set report [open $report_dir/5_4_eco.rpt w]
+puts $report "hold margin $hold_margin ps, setup margin $setup_margin ps\n"
+puts $report "$before\n\n$after\n"
+puts $report "cells added [llength $added], resized [llength $resized], removed [llength $removed]"
+puts $report "router violations $router_faults\n"
+foreach {title list} [list added $added resized $resized removed $removed] {
+    puts $report "$title:"
+    foreach line $list {
+        puts $report "  $line"
+    }
+}
+close $report
+
+if {$router_faults > 0} {
+    error "the ECO left $router_faults router violations"
+}
+write_db $::env(STAGE_OUT).odb
