@@ -173,7 +173,7 @@ slack: $(RESULTS)/6_final.gds
 # the whole sign-off, then the project's own checks of what it does not measure
 signoff: $(RESULTS)/6_final.gds
 	signoff run signoff/$(TOP).toml
-	$(MAKE) --no-print-directory xstate scan-shift decode-test clock-report vt-share ci-floorplan
+	$(MAKE) --no-print-directory xstate scan-shift decode-test clock-checks clock-report vt-share ci-floorplan
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS)

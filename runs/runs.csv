@@ -19,3 +19,6 @@ r13,eab9231+,finish (clean rebuild of r12),75.2,88.3,267.6,0,-3.3,0 (2 edges ove
 r13 sign-off,eab9231+,slack and electrical pass,43.0,80.7,157.6,0,7.4,,,,
 r14,2f0efdd,finish,47.0,133.4,279.3,0,-10.1 (flow view; sign-off +1.1),0,0,8470,58280
 r14 sign-off,2f0efdd,full sign-off PASS,17.1,86.8,179.5,0,1.1 (shift FF; func FF 8.0),,0,8470,58280
+r15,6653226,5_3_fillcell (rebuild of r14; routed stages timed on the SPEF of their DEF),16.6,86.3,181.8,0,2.5 (shift FF; sign-off 1.1),0,0,8470,58280
+r16,6653226,eco and finish (1 buffer resized),16.6,86.3,181.8,0,4.1 (shift FF),0,0,8470,58280
+r16 sign-off,6653226,slack and electrical pass,17.1,86.8,179.5,0,2.7 (shift FF),,,8470,58280
