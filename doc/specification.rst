@@ -666,15 +666,18 @@ cycles after its previous rise.
 
 The project's own checks cover what the sign-off command does not measure.
 
-=================  ===================================================================================
-Target             Covers
-=================  ===================================================================================
-make xstate        four-state reset simulation (tb/xstate_tb.sv) from unknown values
-make scan-shift    shift through all 16 chains of the final netlist
-make decode-test   solver and Chien/Forney unit test over every slot phase
-make clock-report  insertion and skew per clock, crossing skew per clock pair, at SS and FF
-make vt-share      SLVT share of the placed cells
-=================  ===================================================================================
+===================  ===================================================================================
+Target               Covers
+===================  ===================================================================================
+make xstate          four-state reset simulation (tb/xstate_tb.sv) from unknown values
+make scan-shift      shift through all 16 chains of the final netlist
+make decode-test     solver and Chien/Forney unit test over every slot phase
+make clock-report    insertion and skew per clock, crossing skew per clock pair, at SS and FF
+make vt-share        SLVT share of the placed cells
+make clock-checks    forwarded clock spacing from every divider state, gated clocks of a disabled link
+make relock-report   divider phases and receive latency over 20 resets of each kind and 20 relocks, on the
+                     RTL and on the final netlist
+===================  ===================================================================================
 
 The four-state simulation starts from unknown values and runs through the
 first lock and codewords with 7 and 9 symbol errors. It checks that no
@@ -686,3 +689,23 @@ phase and checks the results and verdicts against the model. The clock
 report counts from the clk_f pin without derates, with the macro clock
 pins among the sinks. The floorplan rules are checked by the floorplan
 check in ``make ci``.
+
+Layout flow
+-----------
+
+The flow runs synthesis, floorplan, placement, clock tree, global and
+detailed routing, fill, a post-route ECO and finish. Each stage saves its
+database, and a stage is redone only when the content of its inputs
+changes. The routed stages are timed on the parasitics extracted from their
+DEF, in both modes at SS and FF, as the sign-off times them, and their
+reports agree with the sign-off's worst slack within 5 ps on every clock
+but for hold on the pma_rx_data paths. There the router's timer gives no
+credit for the clock path that the input delay's reference pin shares with
+the capture register, and reads up to 23 ps less hold than the sign-off.
+
+The ECO stage works on the routed database. It times both modes at both
+corners, repairs slew, capacitance, setup and hold by sizing and buffer
+insertion, routes the changed nets incrementally and fails on any router
+violation. Its hold repair aims 3 ps above the constraints, because on the
+shift-mode port paths at FF the router's timer reads up to 1.4 ps more hold
+than the sign-off's.
