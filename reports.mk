@@ -8,11 +8,11 @@ FINAL_SPEF ?= $(RESULTS)/6_final_extracted.spef
 .PHONY: clock-report vt-share own-reports
 clock-report:
 	mkdir -p $(REPORTS_DIR)
-	status=0; for corner in SS FF; do \
+	jobs=; for corner in SS FF; do \
 	    DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(SDC_FUNC) CORNER=$$corner REPORT=$(REPORTS_DIR)/clock_$$corner.txt \
-	    openroad -no_init -exit scripts/clock_report.tcl > $(REPORTS_DIR)/clock_$$corner.log 2>&1 || status=1; \
-	    cat $(REPORTS_DIR)/clock_$$corner.txt || status=1; \
-	done; exit $$status
+	    openroad -no_init -exit scripts/clock_report.tcl > $(REPORTS_DIR)/clock_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
+	done; status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	cat $(REPORTS_DIR)/clock_SS.txt $(REPORTS_DIR)/clock_FF.txt || status=1; exit $$status
 
 vt-share:
 	mkdir -p $(REPORTS_DIR)

@@ -68,6 +68,10 @@ views: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory clock-report FINAL_DEF=$(RESULTS)/6_final.def \
 	    FINAL_SPEF=$(abspath $(VIEWS))/$(TOP).spef REPORTS_DIR=$(VIEWS_WORK)
 	cp $(VIEWS_WORK)/clock_SS.txt $(VIEWS_WORK)/clock_FF.txt $(VIEWS)/
+
+# divider phases and receive latency over resets and relocks, on the RTL and the final netlist
+	$(MAKE) --no-print-directory relock-report
+	cp $(RELOCK_REPORTS)/relock_rtl.txt $(RELOCK_REPORTS)/relock_netlist.txt $(VIEWS)/
 	ls $(VIEWS)
 
 # the view checks on bad inputs, which they must reject: a LEF with an obstruction in the notch, and a func SDC
