@@ -171,8 +171,9 @@ slack: $(RESULTS)/6_final.gds
 	signoff run signoff/$(TOP).toml --only slack,electrical --out $(BUILD)/signoff_slack
 
 # the whole sign-off, then the project's own checks of what it does not measure
+SIGNOFF_ARGS ?=
 signoff: $(RESULTS)/6_final.gds
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory xstate scan-shift decode-test clock-checks clock-report vt-share ci-floorplan
 
 clean:
