@@ -63,3 +63,81 @@ input_ns = [0.0, 1.000]
 output_ns = [0.0, 1.000]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# design review faults, each planted again in a copy of the project
+
+# R1: the divider stops clk_h and clk_q while the block reset is held, so their registers see no edge in reset
+[[fault]]
+patch = "tests/cases/fault_R1_divider_stopped.patch"
+fails = "bench:run/test=resets"
+
+# R2: in a damaged copy of the final DEF, the write clock gate of one macro is an ICGx1 that drives the macro
+# pin with no tree buffer. Its latency takes the clk_h skew over 80 ps in the clock report at SS, which reads
+# parasitics extracted from the damaged copy. The sign-off clocks and electrical checks pass this copy.
+[[fault]]
+name = "R2_weak_macro_clock_gate"
+needs = ["build/flow/results/asap7/adelboden_fec/base/6_final.def",
+         "build/flow/results/asap7/adelboden_fec/base/6_final.spef"]
+build = "python3 tests/cases/fault_R2_weak_macro_clock_gate.py build/flow/results/asap7/adelboden_fec/base/6_final.def && DEF=build/flow/results/asap7/adelboden_fec/base/6_final.def SPEF=build/flow/results/asap7/adelboden_fec/base/6_final.spef openroad -no_init -exit tests/cases/fault_extract_spef.tcl"
+command = "make clock-report FINAL_SPEF=build/flow/results/asap7/adelboden_fec/base/6_final.spef"
+says = "FAIL clock clk_h"
+
+# R5: the verdict comes from the locator degree, not the Chien root count, so codewords with 8 to 15 errors
+# are counted as corrected
+[[fault]]
+patch = "tests/cases/fault_R5_degree_verdict.patch"
+fails = "bench:run/test=uncorrectable_a"
+
+# R6: bit offset 0 selects the previous PMA word, so a codeword at offset 0 is found one PMA word late
+[[fault]]
+patch = "tests/cases/fault_R6_offset_zero.patch"
+fails = "bench:run/test=offsets"
+
+# R7: a request is taken while a response is pending and overwrites it, so a response is lost
+[[fault]]
+patch = "tests/cases/fault_R7_request_overrun.patch"
+fails = "bench:run/test=config"
+
+# S1: a configuration request also enters the reserve and takes a line slot
+[[fault]]
+patch = "tests/cases/fault_S1_request_slot.patch"
+fails = "bench:run/test=hyperframe"
+
+# S2: the count of nonzero received symbols is ignored, so an all-zero line gains and keeps lock
+[[fault]]
+patch = "tests/cases/fault_S2_zero_line_lock.patch"
+fails = "bench:run/test=zeroline"
+
+# S3: a disabled link holds fr_tx_ready low, so the request that enables it cannot be taken
+[[fault]]
+patch = "tests/cases/fault_S3_disabled_ready.patch"
+fails = "bench:run/test=resets"
+
+# S4: in a damaged copy of the final DEF, the block reset bypass takes the inverted rst_n pin in place of the
+# last synchronizer stage, so the asynchronous pin reaches synchronous resets and the divider clear
+[[fault]]
+name = "S4_raw_reset"
+needs = ["build/flow/results/asap7/adelboden_fec/base/6_final.def"]
+build = "python3 tests/cases/fault_S4_raw_reset.py build/flow/results/asap7/adelboden_fec/base/6_final.def"
+fails = "crossings:reset/rst_n"
+
+# S6: a one-cycle divider clear restarts the phase without parking the divided clocks, and the pulse guard is
+# gone, so clk_q_out rises less than 4 clk_f cycles after its previous rise
+[[fault]]
+patch = "tests/cases/fault_S6_divider_restart.patch"
+fails = "bench:run/test=resets"
+
+# C1: no bypass of the holding register, so a syn_load in the cycle before its slot waits a rotation and the
+# result reaches chien_forney too late. The bench passes it, since no syn_load falls in that cycle at two
+# links. The decode unit test, which drives every slot phase, catches it.
+[[fault]]
+patch = "tests/cases/fault_C1_no_slot_bypass.patch"
+command = "make decode-verilator"
+says = "DECODE FAIL cycle"
+
+# G1: the reset synchronizer's test-mode bypass is a plain multiplexer, which synthesis merges into the
+# divider's clear logic. The synthesized netlist stands in for the final DEF.
+[[fault]]
+patch = "tests/cases/fault_G1_merged_bypass.patch"
+build = "make synth SYNTH_THREADS=4 && NETLIST=build/synth/adelboden_fec.v DEF=build/flow/results/asap7/adelboden_fec/base/6_final.def openroad -no_init -exit tests/cases/fault_netlist_def.tcl"
+fails = "crossings:reset/rst_n"
