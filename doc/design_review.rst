@@ -13,7 +13,9 @@ collects the faults that the first whole sign-off found in the built
 design. A
 fault is closed when the test or run named for it passes. Open marks a check
 that does not exist yet. Whole sign-off below means run s02 on the final
-layout.
+layout. A planted fault brings a finding back in a copy of the project, from
+a patch or a damage script in tests/cases/, and the faults check of the
+sign-off requires the named check to fail on it.
 
 .. list-table::
    :header-rows: 1
@@ -28,12 +30,16 @@ layout.
      - Synchronous resets sat behind stopped clocks. rst_n held the divider, so the clk_h and clk_q registers (about 5,900 flip-flops) saw no edge in reset, and a link's clock gates closed in reset, so its registers were never reset. fr_tx_ready stayed high or unknown, pma_tx_data froze, and the first word after the release went into logic that had not been reset.
      - high
      - The divider runs in reset and is cleared synchronously when rst_n asserts and after it releases. The reset of each domain is held 8 more clk_f cycles with the clocks running, and the three domains are released together at one clk_q edge. Clock gates are forced open in reset. A disable puts the link into reset before its gates close, and the configuration path is not gated.
-     - +test=resets (rst_n and each rst_link_n alone in mid-traffic, ready and valid low, other links undisturbed, a word offered in the first clk_h cycle after the release). +test=config (disable and enable). The four-state run (make xstate) from all unknown, checked from the release on and through a second rst_n. The gate-level runs from all ones and from random starts in the whole sign-off.
+     - +test=resets (rst_n and each rst_link_n alone in mid-traffic, ready and valid low, other links undisturbed, a word offered in the first clk_h cycle after the release, then disables and enables of link 1). The four-state run (make xstate) from all unknown, checked from the release on and through a second rst_n. The gate-level runs from all ones and from random starts in the whole sign-off.
+
+       Planted fault: tests/cases/fault_R1_divider_stopped.patch fails bench (+test=resets).
    * - R2
      - One ICGx1 per macro clock drove a single 25 fF pin without a tree. At SS that gives about 314 ps of slew against the 227 ps limit and 110 to 150 ps of latency, which breaks the insertion limit and the 80 ps crossing skew at the buffer read and costs hold buffers at FF.
      - high
      - A gate that drives one macro clock pin is an ICGx4 or stronger, and its delay is counted in the clk_h balance. The shared write data and address nets take their hold buffers before they branch.
-     - Sign-off clocks: clock slew at most 46 ps at the clock pins at SS. make clock-report with the macro clock pins among the sinks. Hold at the macro inputs passes at FF in the whole sign-off.
+     - Sign-off clocks: clock slew at most 46 ps at the register clock pins at TT. make clock-report with the macro clock pins among the sinks. Hold at the macro inputs passes at FF in the whole sign-off.
+
+       Planted fault: tests/cases/fault_R2_weak_macro_clock_gate.py makes the write clock gate of one macro an ICGx1 that drives the pin without a buffer, in a copy of the final DEF. make clock-report, on parasitics extracted from that copy, fails on a clk_h skew of 90.3 ps at SS. The sign-off clocks and electrical checks pass the same copy, because neither holds the macro pin to a slew limit. The clocks check reads the register clock pins, and the electrical check holds the gate output to its own 320 ps limit (314 ps).
    * - R3
      - The area estimate took cell widths for areas and came out three times too large. The outline was 360 x 180 um (19% utilization) instead of about 216 x 108 um at 52%, and the macro stacks and route lengths were derived from it.
      - medium
@@ -49,16 +55,22 @@ layout.
      - medium
      - The verdict is made when the Chien search ends. An uncorrectable codeword is delivered with the corrections that its roots gave. Its counts are held and added only if the root count equals the degree, and otherwise only the uncorrectable counter counts it.
      - +test=uncorrectable_a, +test=uncorrectable_b and +test=uncorrectable_c (514 distinct codewords with 8 to 15 symbol errors per link, every word and all four counters checked against the model). Locators of degree above 7 in make decode-test, six cases. A locator of degree 8 as such cannot be built, because the result register holds eight coefficients.
+
+       Planted fault: tests/cases/fault_R5_degree_verdict.patch fails bench (+test=uncorrectable_a).
    * - R6
      - Bit offset 0 put a codeword's last bit one PMA word earlier than offsets 1 to 79, so either its latency differed by 4 cycles or the fixed schedule grew to 102 cycles at four links.
      - medium
      - The slip offset takes values 1 to 80 in a window of the current and the previous PMA word, so the word that holds the last bit is always the current one.
      - +test=offsets (all 80 offsets, relocks from offset 79 to 0 and from 0 to 79). rx_latency_cycles is 70 in every run.
+
+       Planted fault: tests/cases/fault_R6_offset_zero.patch fails bench (+test=offsets).
    * - R7
      - Requests can arrive in 80 of 132 clk_h cycles, but responses leave only in the 52 free fr_rx cycles. Back-to-back reads lost responses, and a clear-on-read could erase a count that was never reported. A clear and an increment in one cycle had no stated outcome.
      - medium
      - A link has one request outstanding. A request that arrives while a response is pending is discarded without effect. A counter is captured and cleared in the cycle its response is sent, an increment in that cycle is kept, and counters saturate.
      - +test=config (requests in every ready cycle during traffic with injected errors, answered reads plus a final read of each counter summing to the injected corrections, discarded requests changing nothing).
+
+       Planted fault: tests/cases/fault_R7_request_overrun.patch fails bench (+test=config).
    * - R8
      - The kit's fakeregfile_32x46 model ORs a write into the word and reads unknown with ren_in low. In a four-state run every zero bit written read back unknown, and fr_rx_ctrl went unknown at the first codeword. In two states the second codeword was ORed with the first once the ring wrapped.
      - medium
@@ -69,21 +81,29 @@ layout.
      - high
      - tx_ingress takes a request for the configuration path before the reserve, so it uses no line slot. An underrun, where the encoder needs a block and the reserve is empty, sends an idle block.
      - +test=hyperframe: a request every 20 to 40 clk_h cycles among sustained traffic with no idle word allowed and every word checked in its line slot, then withheld data on both links with the received stream equal to the sent words plus exactly the predicted number of idle words in one place. +test=config: requests in every ready cycle.
+
+       Planted fault: tests/cases/fault_S1_request_slot.patch fails bench (+test=hyperframe).
    * - S2
      - An all-zero line has zero syndromes at every alignment, so the hunt locked on its first candidate at any bit offset, and the dead line was delivered as data words.
      - high
      - A candidate, or a codeword judged while locked, with fewer than 8 nonzero received symbols is bad. A zero line does not gain lock, and a locked link loses it after 4 such codewords.
      - +test=zeroline.
+
+       Planted fault: tests/cases/fault_S2_zero_line_lock.patch fails bench (+test=zeroline).
    * - S3
      - A disabled link held fr_tx_ready low, so the request that enables it again could not be taken, and only a reset brought the link back.
      - high
      - A disabled link keeps fr_tx_ready high from the ungated configuration path, executes and answers requests, and discards data words. link_enable resets to 1.
-     - +test=config (disable, requests and data words while disabled, enable, hunt from A_init).
+     - +test=resets (disable, requests and data words while disabled, enable, hunt from A_init).
+
+       Planted fault: tests/cases/fault_S3_disabled_ready.patch fails bench (+test=resets).
    * - S4
      - Asynchronously asserted resets drove synchronous reset inputs, so port registers could clear on different edges, and the divider clear could be cut short.
      - high
      - Each reset pin enters an asynchronous capture stage of two flip-flops, followed by two plain clk_f flip-flops, before it reaches any synchronous reset or the divider clear.
      - +test=resets (outputs at reset values within 8 clk_f cycles of the pin falling). The crossing check of the reset pins in the whole sign-off.
+
+       Planted fault: tests/cases/fault_S4_raw_reset.py wires the inverted rst_n pin past the synchronizer stages in a copy of the final DEF, which fails crossings (reset/rst_n).
    * - S5
      - The functional constraints fix test_mode = 0 and the shift constraints fixed scan_en = 1, so the scan capture cycle (test_mode = 1, scan_en = 0) was timed in neither mode.
      - medium
@@ -94,11 +114,15 @@ layout.
      - medium
      - The clear forces both divided clocks low and is held for 4 clk_f cycles, so clk_q rising edges stay at least 4 clk_f cycles apart and clk_h rising edges at least 2.
      - +test=resets (divider phase and release edge over 20 rst_n pulses). Every run checks that clk_q_out rises at least 4 and clk_h_out at least 2 clk_f cycles after its previous rise, the gate-level runs from random starts included.
+
+       Planted fault: tests/cases/fault_S6_divider_restart.patch fails bench (+test=resets). It also removes the pulse guard of G1, which would otherwise hide the short period.
    * - C1
      - With the result written at the end of the link's slot, a syn_load in the last cycle before the slot missed that slot and waited a whole rotation, 14 x LINKS + 15 cycles in all. The result then arrived in the cycle in which pair 0 of the read-back reached chien_forney, one cycle too late.
      - high
      - A syn_load in the cycle before the link's slot is bypassed into the first iteration, and the result is written at the end of the slot. The worst phase is then a syn_load in the slot's first cycle, with the result 14 x LINKS + 14 cycles after syn_load, one cycle before pair 0 reaches chien_forney.
      - Every bench run that decodes (rx_latency_cycles 70 in every run). make decode-test over every slot phase.
+
+       Planted fault: tests/cases/fault_C1_no_slot_bypass.patch fails make decode-verilator, the Verilator half of make decode-test. The bench passes it, because at two links no syn_load falls in the cycle before its slot.
    * - C2
      - A bypassed syn_load starts the array in a cycle in which the link has no codeword pending yet. An array clock gate enabled from the pending flags alone stays closed in that slot, and the codeword gets no result.
      - low
@@ -124,6 +148,8 @@ layout.
      - high
      - The bypass is its own cells (an AO22 and two inverters). The divider suppresses a clk_h pulse within 2 and a clk_q pulse within 4 clk_f cycles of the last one. The scan port delays count from the mean arrival, and hold repair aims 40 ps above its margin on the scan inputs.
      - The crossings, gate-level and port budget checks of the whole sign-off.
+
+       Planted fault: tests/cases/fault_G1_merged_bypass.patch writes the bypass as a plain multiplexer again, and the resynthesized netlist fails crossings (reset/rst_n) as in the first whole sign-off. The other two causes have no entry of their own. The pulse guard goes in the S6 fault, and scan port delays on the ideal edge fail the sign-off sdc check (input_delay/func), which takes about 20 minutes on the final layout.
 
 The same checks found these parts of the plan sound: the rates in every
 domain (80 words, 514 symbols and 66 PMA words per 264 clk_f cycles),
