@@ -533,8 +533,8 @@ Scan
 Scan is full mux-D scan in 16 chains (scan_in[15:0] to scan_out[15:0]). Each
 chain stays within one functional clock domain and is stitched by location.
 Shift hold is then checked within one clock tree. The synthesized netlist
-has 9,088 flip-flops. The 31 flip-flops of the reset synchronizers, the
-reset hold counters and the divider stay off the chains, and test_mode
+has 9,092 flip-flops. The 35 flip-flops of the reset synchronizers, the
+reset hold counters and the divider with its pulse guard stay off the chains, and test_mode
 bypasses the synchronizers and hold counters. The other 9,057 are shared out among the chains by clock domain, in
 proportion to the flip-flop count of each domain.
 
