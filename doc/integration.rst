@@ -10,7 +10,10 @@ holds 12 fakeregfile_32x46 macros, six a link, and 58,280 standard cells
 
 Each measured figure below names the run that made it (runs/runs.csv and
 the run records), and each limit is that of Adelboden-FEC specification.
-The views are those of the r14 layout, written in run v01.
+The views of release 1.0 are those of the layout after the post-route ECO
+stage, written in the release run s05. Where a figure names v01, it was
+read on the views of the r14 layout, which differ from the release views
+only in the one buffer that the ECO resized (r16).
 
 Link count
 ----------
@@ -346,18 +349,19 @@ clk_q_out are clk_f divided by 1.
 Block timing
 ------------
 
-Worst slack of the block in ps, from the whole sign-off of the r14 layout,
-from the views alone, and from the sign-off of the layout after the
-post-route ECO stage:
+Worst slack of the block in ps, from the whole sign-off and from the views
+alone, on the r14 layout and on the layout after the post-route ECO stage:
 
 .. list-table::
    :header-rows: 1
 
    * - Mode, corner, check
-     - Sign-off (s03)
-     - Views (v01)
-     - After the ECO (r16)
+     - Sign-off, r14 (s03)
+     - Views, r14 (v01)
+     - Sign-off after the ECO (s04)
+     - Views of release 1.0 (s05)
    * - func SS setup
+     - 17.1
      - 17.1
      - 17.1
      - 17.1
@@ -365,11 +369,14 @@ post-route ECO stage:
      - 18.4
      - 18.4
      - 18.4
+     - 18.4
    * - func FF setup
      - 358.1
      - 357.8
      - 358.1
+     - 357.8
    * - func FF hold
+     - 8.0
      - 8.0
      - 8.0
      - 8.0
@@ -377,11 +384,14 @@ post-route ECO stage:
      - 187.9
      - 187.9
      - 187.9
+     - 187.9
    * - shift SS hold
      - 18.1
      - 17.7
      - 18.4
+     - 18.4
    * - shift FF setup
+     - 588.4
      - 588.4
      - 588.4
      - 588.4
@@ -389,6 +399,7 @@ post-route ECO stage:
      - 1.1
      - 1.5
      - 2.7
+     - 3.1
 
 By capture clock, func setup at SS is 17.1 ps on clk_f, 86.8 ps on clk_h and
 179.5 ps on clk_q (s03). The views give 178.4 ps on clk_q (v01). The ECO
@@ -624,8 +635,6 @@ Known limits
   views give 178.4 ps of clk_q setup against sign-off's 179.5 ps (v01).
 - ``make views`` needs the sign-off report of the same DEF and constraints,
   so after a rebuild sign-off must run before the views are written.
-- The views are of the r14 layout. The layout after the ECO stage (r16) has
-  passed the slack and electrical checks of sign-off but has no views yet.
 - The flow's agreement with sign-off was measured on one layout, and the
   typical corner is not in the flow's reports (r15).
 - The IR figure models each macro at 1.0 mW, 12 mW in all, while the
