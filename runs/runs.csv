@@ -23,3 +23,4 @@ r15,6653226,5_3_fillcell (rebuild of r14; routed stages timed on the SPEF of the
 r16,6653226,eco and finish (1 buffer resized),16.6,86.3,181.8,0,4.1 (shift FF),0,0,8470,58280
 r16 sign-off,6653226,slack and electrical pass,17.1,86.8,179.5,0,2.7 (shift FF),,,8470,58280
 s04,ca1898b,whole sign-off PASS of the clean rebuild with the ECO (recorded),17.1,86.8,179.5,0,2.7 (shift FF; func FF 8.0),0,0,8470,58280
+s05,f7e661f,release 1.0: signoff --release PASS (views written; 30 checks passed),17.1,86.8,179.5,0,2.7 (shift FF; func FF 8.0),0,0,8470,58280
