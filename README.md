@@ -13,9 +13,9 @@ gave 50,618 cells at two links and 71,894 at three, against the plan's 52,000 at
 
 The whole sign-off (`signoff`, version 1.6d) gives **SIGNOFF PASS** on a clean rebuild of commit `ca1898b`, ECO
 stage included, with the outline goal and twelve planted faults of the review findings (run s04 in `runs/`, figures
-recorded in `runs/signoff.csv`). **Release 1.0** is built from commit `f7e661f` (tag `v1.0`): `signoff run
---release` gives SIGNOFF PASS with 30 checks passed and nothing open (run s05), and `make views` wrote its hand-off
-views. The figures below come from s04 unless the table says otherwise.
+recorded in `runs/signoff.csv`). **Release 1.0** is built from commit `f7e661f` (tag `v1.0`):
+`signoff run --release` gives SIGNOFF PASS with 30 checks passed and nothing open (run s05), and `make views` wrote
+its hand-off views. The figures below come from s04 unless the table says otherwise.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
