@@ -88,3 +88,12 @@ max = 0
 [[goal]]
 figure = "die_area_um2"
 max = 21054
+
+# release 1.0's cell area and workload power at TT (run s05): no later release of this block exceeds them
+[[goal]]
+figure = "cell_area_um2"
+max = 8470
+
+[[goal]]
+figure = "power_mw"
+max = 44.06
