@@ -34,6 +34,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
     OPENROAD_EXE=$(ROUTER_EXE) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
     DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=$(FLOW_THREADS) OUTLINE=$(abspath $(SYNTH_DIR)/outline.mk) \
+    HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 FLOOR_FILES := $(addprefix flow/,config.mk floorplan.mk floorplan.tcl macros.tcl regions.tcl taps.tcl pdn.tcl scan_swap.tcl) $(SDC_FUNC)
 
@@ -58,7 +59,8 @@ $(eval $(call stamp,synth,$(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk))
 $(eval $(call stamp,outline,flow/netlist_area.py flow/floorplan.mk))
 $(eval $(call stamp,floorplan,$(FLOOR_FILES)))
 $(eval $(call stamp,place,flow/scan_stitch.tcl))
-$(eval $(call stamp,cts,flow/cts_repair.tcl))
+$(eval $(call stamp,cts,flow/cts_repair.tcl flow/scan_order.tcl tools/eco.mk))
+$(eval $(call stamp,grt,flow/grt_repair.tcl tools/eco.mk))
 $(eval $(call stamp,eco,flow/eco.tcl tools/eco.mk $(SDC_FUNC) $(SDC_SHIFT)))
 
 # synthesis
@@ -98,7 +100,7 @@ $(RESULTS)/4_cts.def: $(RESULTS)/3_place.def $(STAMPS)/cts.sum
 
 route: $(RESULTS)/5_3_fillcell.def
 
-$(RESULTS)/5_3_fillcell.def: $(RESULTS)/4_cts.def
+$(RESULTS)/5_3_fillcell.def: $(RESULTS)/4_cts.def $(STAMPS)/grt.sum
 	$(FLOW) do-grt
 	$(call stage_views,5_1_grt,global_routing,1)
 	$(FLOW) do-5_2_route do-5_3_fillcell
@@ -106,14 +108,14 @@ $(RESULTS)/5_3_fillcell.def: $(RESULTS)/4_cts.def
 
 # post-route ECO on the routed and filled database: both modes at both corners on the parasitics extracted from its
 # DEF, the last misses repaired by sizing and buffering with incremental routing; its database is the routed stage
-# that finish reads. On r14 the router's timer read up to 1.4 ps less hold than sign-off's from the same
+# that finish reads. On r14 the router's timer read up to 1.4 ps more hold than sign-off's from the same
 # parasitics (runs/r15_timing_agreement.rst), so hold repair aims 3 ps above the constraints.
 ECO_HOLD_MARGIN := 3
 ECO_SETUP_MARGIN := 0
 eco: $(RESULTS)/5_route.def
 
 $(RESULTS)/5_route.def: $(RESULTS)/5_3_fillcell.def $(STAMPS)/eco.sum
-	NUM_CORES=$(FLOW_THREADS) DONT_USE='$(DONT_USE)' ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)' FLOW_HOME=$(FLOW_HOME) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE='$(DONT_USE)' HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' FLOW_HOME=$(FLOW_HOME) \
 	ECO_REPORTS=$(REPORTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	STAGE_IN=$(RESULTS)/5_3_fillcell SPEF_IN=$(RESULTS)/5_3_fillcell_extracted.spef STAGE_OUT=$(RESULTS)/5_4_eco \
 	SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) \

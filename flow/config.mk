@@ -48,7 +48,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export FUNC_SDC = $(PROJECT)/constraints/func.sdc
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# hold repair aims at the ECO's margin: routed timing agrees with sign-off's within 1.4 ps (r15)
+export HOLD_SLACK_MARGIN = 3
 
-# routing: design and timing repair again on the global routes
-export SKIP_INCREMENTAL_REPAIR = 0
+# routing: design and timing repair again on the global routes, by the project's hook
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl

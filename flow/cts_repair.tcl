@@ -8,22 +8,62 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_f] -max 200 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_f] -min 0 [get_ports scan_en]
 
-# detailed routing took up to 30 ps of hold from the scan inputs, whose first cells are often clk_h or clk_q
-# registers away from the mean clk_f arrival (r11), so their repair aims 40 ps above the flow's margin
-set_input_delay {*}[at_mean_arrival clk_f] -min -40 [get_ports scan_in*]
 estimate_parasitics -placement
 
-# extraction reads hold at the macro ports about 15 ps shorter at the fast corner than the estimates do, so
-# their hold repair aims 20 ps above the flow's margin; it stays in the stage constraints for the repair at
-# global route
-set_clock_uncertainty -hold 28 [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_32x46" *] -filter "name =~ *clk"]
+# the scan chains take the order that the clock arrivals of the tree suggest, before any hold repair
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
+# flip-flops with wide setup slack take the RVT flavour, which spends about 5% less energy an edge at TT and
+# launches about 30 ps later at SS, so the hold repair below needs fewer cells as well. A flip-flop swaps where
+# every path through it has the slack that keeps its clock's worst path of release 1.0 (17, 87 and 180 ps) with
+# both ends swapped (38 ps), and 20 ps more for the estimates
+set swap_slack {clk_f 75 clk_h 145 clk_q 240}
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(SDFH.*_ASAP7_75t)_L$} $master -> base]} {
+        continue
+    }
+    set clocks [get_property [sta::find_pin [$inst getName]/CLK] clocks]
+    if {[llength $clocks] != 1} {
+        continue
+    }
+    set slack inf
+    foreach pin {D QN} {
+        set pin_slack [get_property [sta::find_pin [$inst getName]/$pin] slack_max]
+        if {$pin_slack ne "INF" && $pin_slack ne ""} {
+            set slack [expr {min($slack, $pin_slack)}]
+        }
+    }
+    if {$slack > [dict get $swap_slack [get_name [lindex $clocks 0]]]} {
+        $inst swapMaster [[ord::get_db] findMaster ${base}_R]
+        incr swapped
+    }
+}
+puts "flip-flops swapped to RVT: $swapped"
+estimate_parasitics -placement
+
+# at the macro inputs, hold read from the extracted routes came out up to 4 ps shorter than the estimates after
+# the tree on 95% of the pins, and later resizing took up to 41 ps from a few (r18), so their repair aims 10 ps
+# above the constraints' 8 ps; it stays in the stage constraints for the repair at global route, and the ECO
+# repairs what is left on the extracted routes
+set_clock_uncertainty -hold 18 [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_32x46" *] -filter "name =~ *clk"]
 
 repair_timing_helper -setup
-repair_timing_helper -hold
+
+# the kit's hold buffers, which the platform's dont-use pattern bars, are freed for hold repair alone; ends that
+# meet the margin get no padding, since the ECO repairs hold on the extracted routes
+set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose
 
 # the last hold cell ahead of each shared macro input drives six pins, so its slew is mended and hold checked again
+set_dont_use $hold_cells
 repair_design_helper
-repair_timing_helper -hold
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -77,7 +77,10 @@ set masters_before [cell_masters]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin {*}$::env(ECO_HOLD_ARGS)
+set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS)
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $report_dir/5_4_eco_drc.rpt

@@ -62,45 +62,33 @@ foreach inst [$block getInsts] {
         [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# chains shared out by flip-flop count, at least one a domain
-set total 0
-dict for {domain flops} $members {
-    incr total [llength $flops]
-}
-set shares [dict create]
-set given 0
-set remainders {}
-dict for {domain flops} $members {
-    set exact [expr {double($chain_count) * [llength $flops] / $total}]
-    set whole [expr {max(1, int($exact))}]
-    dict set shares $domain $whole
-    incr given $whole
-    lappend remainders [list $domain [expr {$exact - $whole}]]
-}
-foreach entry [lsort -real -decreasing -index 1 $remainders] {
-    if {$given >= $chain_count} {
-        break
+# sixteen chains of equal length over the domains in turn, so that the shift time is that of the mean chain; a
+# chain that passes from one clock tree to the next gets a lock-up latch there
+set order {}
+foreach domain {clk_f clk_h clk_q} {
+    foreach entry [lsort -integer -index 1 [dict get $members $domain]] {
+        lappend order [list $domain {*}$entry]
     }
-    dict incr shares [lindex $entry 0]
-    incr given
 }
-
-# each chain takes a column of its domain: up the west half, down the east half,
-# so that both ends lie on the south side near the scan pins
+set total [llength $order]
 set chains {}
-dict for {domain flops} $members {
-    set count [dict get $shares $domain]
-    set by_x [lsort -integer -index 1 $flops]
-    set size [llength $by_x]
-    for {set column 0} {$column < $count} {incr column} {
-        set first [expr {$column * $size / $count}]
-        set last [expr {($column + 1) * $size / $count - 1}]
-        set group [lrange $by_x $first $last]
+for {set index 0} {$index < $chain_count} {incr index} {
+    set first [expr {$index * $total / $chain_count}]
+    set last [expr {($index + 1) * $total / $chain_count - 1}]
+    set segments {}
+    foreach entry [lrange $order $first $last] {
+        dict lappend segments [lindex $entry 0] [lrange $entry 1 end]
+    }
+
+    # each segment runs up the west half of its strip and down the east half
+    set chain {}
+    dict for {domain group} $segments {
         set half [expr {[llength $group] / 2}]
         set west [lsort -integer -index 2 [lrange $group 0 [expr {$half - 1}]]]
         set east [lsort -integer -decreasing -index 2 [lrange $group $half end]]
-        lappend chains [list $domain [lmap entry [concat $west $east] {lindex $entry 0}]]
+        lappend chain [list $domain [lmap entry [concat $west $east] {lindex $entry 0}]]
     }
+    lappend chains $chain
 }
 
 # a buffer at each scan port, placed at the pin
@@ -136,13 +124,26 @@ foreach pin [$enable_input getITerms] {
 [$enable_buffer findITerm Y] connect $enable_net
 $enable_buffer setDoNotTouch 1
 
-set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
+# lock-up latch: transparent while the launching tree's clock is low, so the next tree captures the value of
+# the cycle before whatever the skew between the trees
+set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+proc lockup_latch {block master name last} {
+    set inst [odb::dbInst_create $block $master $name]
+    set box [$last getBBox]
+    $inst setLocation [$box xMax] [$box yMin]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm CLK] connect [[$last findITerm CLK] getNet]
+    [$inst findITerm D] connect [[$last findITerm QN] getNet]
+    return $inst
+}
+
+set record [open $::env(RESULTS_DIR)/scan_chains_placed.txt w]
 puts $record "# scan chains stitched after global placement by flow/scan_stitch.tcl"
-puts $record "# chain N DOMAIN SCAN_IN SCAN_OUT LENGTH INVERTED, then the cells in shift order from scan_in;"
-puts $record "# each cell passes QN on, so scan_out is scan_in inverted when the length is odd"
+puts $record "# chain N DOMAINS SCAN_IN SCAN_OUT LENGTH INVERTED, then the cells in shift order from scan_in;"
+puts $record "# each flip-flop passes QN on, so scan_out is scan_in inverted when the length is odd, and a lock-up"
+puts $record "# latch between two clock trees passes its input on unchanged"
 set index 0
 foreach chain $chains {
-    lassign $chain domain cells
     set in_name "scan_in\[$index\]"
     set out_name "scan_out\[$index\]"
 
@@ -154,15 +155,29 @@ foreach chain $chains {
     [$in_buffer findITerm Y] connect $previous
     $in_buffer setDoNotTouch 1
 
-    foreach inst $cells {
-        set scan_input [$inst findITerm SI]
-        $scan_input disconnect
-        $scan_input connect $previous
-        set output [$inst findITerm QN]
-        if {[$output getNet] eq "NULL"} {
-            $output connect [new_net $block "scan_chain_${index}_[$inst getId]"]
+    set cells {}
+    set domains {}
+    foreach segment $chain {
+        lassign $segment domain segment_cells
+        if {[llength $cells]} {
+            set latch [lockup_latch $block $latch_master "scan_lockup_${index}_[llength $cells]" [lindex $cells end]]
+            set previous [new_net $block "scan_chain_${index}_lockup_[llength $cells]"]
+            [$latch findITerm Q] connect $previous
+            $latch setDoNotTouch 1
+            lappend cells $latch
         }
-        set previous [$output getNet]
+        lappend domains $domain
+        foreach inst $segment_cells {
+            set scan_input [$inst findITerm SI]
+            $scan_input disconnect
+            $scan_input connect $previous
+            set output [$inst findITerm QN]
+            if {[$output getNet] eq "NULL"} {
+                $output connect [new_net $block "scan_chain_${index}_[$inst getId]"]
+            }
+            set previous [$output getNet]
+            lappend cells $inst
+        }
     }
 
     # the tie cell on scan_out, with any buffer after it, gives way to a buffer from the last cell
@@ -189,12 +204,12 @@ foreach chain $chains {
     [$out_buffer findITerm Y] connect $out_net
     $out_buffer setDoNotTouch 1
 
-    set length [llength $cells]
-    puts $record "chain $index $domain $in_name $out_name $length [expr {$length % 2}]"
+    set length [llength [lsearch -all -not -glob [lmap inst $cells {$inst getName}] scan_lockup_*]]
+    puts $record "chain $index [join $domains +] $in_name $out_name $length [expr {$length % 2}]"
     foreach inst $cells {
         puts $record [string map {\\ {}} [$inst getName]]
     }
-    puts "scan chain $index: $domain, $length cells"
+    puts "scan chain $index: [join $domains +], $length flip-flops"
     incr index
 }
 close $record

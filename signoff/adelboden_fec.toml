@@ -24,6 +24,11 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace plain ones after the floorplan and the chains are stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes from the clk_f tree to the clk_h tree and from the clk_h tree to the clk_q tree; they sit on the scan path alone"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_link_n"]
