@@ -446,7 +446,8 @@ proc chain_end {net} {
     }
     return ""
 }
-# the net that carries the chain on, through up to depth buffers or inverters
+# the net that carries the chain on, through up to depth buffers, inverters or lock-up latches; the latches
+# passed are kept in ::step_latches
 proc chain_step {net depth} {
     if {[chain_end $net] ne "" || [llength [scan_sinks $net]]} {
         return $net
@@ -456,17 +457,29 @@ proc chain_step {net depth} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|DLL)} $master] && [[$iterm getMTerm] getName] ne "CLK"} {
             set output [scan_output $inst]
             if {$output ne "" && [net_of $output] ne ""} {
                 set found [chain_step [net_of $output] [expr {$depth - 1}]]
                 if {$found ne ""} {
+                    if {[string match DLL* $master]} {
+                        lappend ::step_latches $inst
+                    }
                     return $found
                 }
             }
         }
     }
     return ""
+}
+
+proc cell_clocks {inst} {
+    set clock_pin [sta::find_pin [$inst getName]/CLK]
+    if {$clock_pin eq "NULL" || $clock_pin eq ""} {
+        return ""
+    }
+    return [lsort [lmap clock [get_property $clock_pin clocks] {get_name $clock}]]
 }
 
 set claims [dict filter $settings script {name value} {
@@ -483,9 +496,11 @@ foreach bterm [$block getBTerms] {
 foreach bterm $scan_inputs {
     set net [net_of $bterm]
     set members {}
+    set latches {}
     set end ""
     set seen {}
     while {$net ne ""} {
+        set ::step_latches {}
         set net [chain_step $net 4]
         if {$net eq "" || [dict exists $seen [$net getName]]} {
             break
@@ -502,11 +517,12 @@ foreach bterm $scan_inputs {
         }
         set inst [[lindex $sinks 0] getInst]
         lappend members $inst
+        lappend latches $::step_latches
         set output [scan_output $inst]
         set net [expr {$output eq "" ? "" : [net_of $output]}]
     }
     if {[llength $members]} {
-        dict set chains [$bterm getName] [list $end $members]
+        dict set chains [$bterm getName] [list $end $members $latches]
     }
 }
 if {![dict size $chains]} {
@@ -525,27 +541,39 @@ if {![dict size $chains]} {
     }
     set lengths {}
     set on_chains 0
+    # a chain keeps to one clock tree, or passes to the next through a lock-up latch on the tree it leaves
     dict for {port chain} $chains {
-        lassign $chain end members
+        lassign $chain end members latches
         if {$end eq ""} {
             lappend chain_faults "$port reaches no scan output"
         }
-        set domains {}
-        foreach inst $members {
-            set clock_pin [sta::find_pin [$inst getName]/CLK]
-            if {$clock_pin eq "NULL" || $clock_pin eq ""} {
-                lappend chain_faults "[$inst getName] has no clock pin"
+        set previous ""
+        foreach inst $members before $latches {
+            set clocks [cell_clocks $inst]
+            if {$clocks eq ""} {
+                lappend chain_faults "[$inst getName] has no clock"
                 continue
             }
-            foreach clock [get_property $clock_pin clocks] {
-                dict set domains [get_name $clock] 1
+            if {$previous ne "" && $clocks ne $previous} {
+                if {[llength $before] != 1 || [cell_clocks [lindex $before 0]] ne $previous} {
+                    lappend chain_faults "$port passes from $previous to $clocks without a lock-up latch on $previous"
+                }
+            } elseif {[llength $before]} {
+                lappend chain_faults "$port has a latch within one clock tree"
             }
-        }
-        if {[dict size $domains] != 1} {
-            lappend chain_faults "$port has clocks [dict keys $domains]"
+            set previous $clocks
         }
         lappend lengths [llength $members]
         incr on_chains [llength $members]
+    }
+
+    # every chain within a tenth of the mean length, since the longest sets the shift time
+    set mean [expr {double($on_chains) / max(1, [dict size $chains])}]
+    dict for {port chain} $chains {
+        set length [llength [lindex $chain 1]]
+        if {abs($length - $mean) > 0.1 * $mean} {
+            lappend chain_faults [format "%s has %d flip-flops, over 10%% from the mean of %.1f" $port $length $mean]
+        }
     }
     if {[dict size $chains] != [llength $scan_inputs]} {
         lappend chain_faults "[dict size $chains] of [llength $scan_inputs] scan inputs start a chain"
