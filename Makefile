@@ -108,15 +108,12 @@ $(RESULTS)/5_3_fillcell.def: $(RESULTS)/4_cts.def $(STAMPS)/grt.sum
 
 # post-route ECO on the routed and filled database: both modes at both corners on the parasitics extracted from its
 # DEF, the last misses repaired by sizing and buffering with incremental routing; its database is the routed stage
-# that finish reads. On r14 the router's timer read up to 1.4 ps more hold than sign-off's from the same
-# parasitics (runs/r15_timing_agreement.rst), so hold repair aims 3 ps above the constraints.
-ECO_HOLD_MARGIN := 3
-ECO_SETUP_MARGIN := 0
+# that finish reads
 eco: $(RESULTS)/5_route.def
 
 $(RESULTS)/5_route.def: $(RESULTS)/5_3_fillcell.def $(STAMPS)/eco.sum
 	NUM_CORES=$(FLOW_THREADS) DONT_USE='$(DONT_USE)' HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' FLOW_HOME=$(FLOW_HOME) \
-	ECO_REPORTS=$(REPORTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_REPORTS=$(REPORTS) \
 	STAGE_IN=$(RESULTS)/5_3_fillcell SPEF_IN=$(RESULTS)/5_3_fillcell_extracted.spef STAGE_OUT=$(RESULTS)/5_4_eco \
 	SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) \
 	$(ROUTER) flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 || (tail -20 $(LOGS)/5_4_eco.log; false)

@@ -2,8 +2,12 @@ set_thread_count $::env(NUM_CORES)
 
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set report_dir $::env(ECO_REPORTS)
-set hold_margin $::env(ECO_HOLD_MARGIN)
-set setup_margin $::env(ECO_SETUP_MARGIN)
+
+# hold ends at release 1.0's worst functional hold at FF (8.0 ps) or above, and the router's timer read up to
+# 1.4 ps more hold than sign-off's from the same parasitics on r14 (runs/r15_timing_agreement.rst), so hold
+# repair aims 9.5 ps above the constraints; setup repair aims at 0, where the router read setup within 0.5 ps
+set hold_margin 9.5
+set setup_margin 0
 
 # libraries of both corners; the macro has one typical view for both, read after the cells, whose first
 # library sets the time unit
