@@ -71,11 +71,21 @@ ci-early: ci-place
 	$(call timed,early,$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(CI_DIR)/early)
 
 ci-floorplan: ci-place
+	$(call timed,floorplan check,$(MAKE) --no-print-directory floorplan-check)
+
+# the floorplan check on the placed design as it stands, and a damaged copy written over it for the planted faults
+.PHONY: floorplan-check floorplan-damage
+floorplan-check:
 	mkdir -p $(CI_DIR)/floorplan
-	$(call timed,floorplan check,\
-	    FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk SDC=$(SDC_FUNC) \
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk SDC=$(SDC_FUNC) \
 	    $(ROUTER) scripts/check_floorplan.tcl > $(CI_DIR)/floorplan/check.log 2>&1; status=$$?; \
-	    grep -E '^(pass|FAIL|note) |items pass' $(CI_DIR)/floorplan/check.log || status=1; exit $$status)
+	    grep -E '^(pass|FAIL|note) |items pass' $(CI_DIR)/floorplan/check.log || status=1; exit $$status
+
+floorplan-damage:
+	test -n "$(CASE)"
+	mkdir -p $(CI_DIR)/floorplan
+	SOURCE_DEF=$(PLACED_DEF) CASE=$(CASE) BAD_DEF=$(PLACED_DEF) \
+	    $(ROUTER) scripts/write_bad_copy.tcl > $(CI_DIR)/floorplan/damage.log 2>&1 || (tail -5 $(CI_DIR)/floorplan/damage.log; false)
 
 # the check has to reject a damaged copy of the placed design on the expected item, and not by crashing
 ci-floorplan-bad: ci-place

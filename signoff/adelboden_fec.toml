@@ -146,3 +146,14 @@ says = "DECODE FAIL cycle"
 patch = "tests/cases/fault_G1_merged_bypass.patch"
 build = "make synth SYNTH_THREADS=4 && NETLIST=build/synth/adelboden_fec.v DEF=build/flow/results/asap7/adelboden_fec/base/6_final.def openroad -no_init -exit tests/cases/fault_netlist_def.tcl"
 fails = "crossings:reset/rst_n"
+
+# H1: in a damaged copy of the placed design, both lock-up latches are bypassed, so chains 9 and 15 pass from
+# one clock tree to the next without a latch. The zero-delay scan shift test cannot see this; the floorplan
+# check, which requires the latch on the tree that the chain leaves, fails it.
+[[fault]]
+name = "H1_no_lockup"
+needs = ["build/flow/results/asap7/adelboden_fec/base/2_floorplan.def",
+         "build/flow/results/asap7/adelboden_fec/base/3_place.def"]
+build = "make floorplan-damage CASE=tests/cases/bad_floorplan_no_lockup.tcl"
+command = "make floorplan-check"
+says = "without a lock-up latch"
