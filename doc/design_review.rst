@@ -10,7 +10,10 @@ to S6 in the plan after those fixes. C1 to C5 were found in the changes that
 followed the first synthesis: two links per block, divided clocks made by
 clock gates on clk_f, and a solver result written at the end of the slot. G1
 collects the faults that the first whole sign-off found in the built
-design. A
+design. H1 to H3 were found in the changes of release 1.1: chains of equal
+length that pass between clock trees through lock-up latches, the chain
+order taken again after the tree, and RVT flip-flops where the slack
+allows. A
 fault is closed when the test or run named for it passes. Open marks a check
 that does not exist yet. Whole sign-off below means run s02 on the final
 layout. A planted fault brings a finding back in a copy of the project, from
@@ -150,6 +153,24 @@ sign-off requires the named check to fail on it.
      - The crossings, gate-level and port budget checks of the whole sign-off.
 
        Planted fault: tests/cases/fault_G1_merged_bypass.patch writes the bypass as a plain multiplexer again, and the resynthesized netlist fails crossings (reset/rst_n) as in the first whole sign-off. The other two causes have no entry of their own. The pulse guard goes in the S6 fault, and scan port delays on the ideal edge fail the sign-off sdc check (input_delay/func), which takes about 20 minutes on the final layout.
+
+   * - H1
+     - The lock-up latch is clocked from the leaf of the flip-flop that launched into it at placement. Once the chain is ordered again after the tree, another flip-flop ends the segment. Where its leaf is clocked earlier than the latch's, the latch is still open when the new bit arrives and passes it on in the same cycle, so a late-clocked first flip-flop of the next tree captures the wrong bit at speed. The zero-delay shift test cannot see this.
+     - high
+     - The order script moves the latch's clock pin to the leaf of the flip-flop that now ends the segment, so launch and latch share one leaf.
+     - Shift-mode hold at FF through both latches in the whole sign-off (slack), make scan-shift on the final netlist, and the floorplan check, which requires the latch to be on the tree the chain leaves.
+
+       Planted fault: tests/cases/bad_floorplan_no_lockup.tcl bypasses both latches, and the floorplan check fails chains (passes from clk_f to clk_h without a lock-up latch).
+   * - H2
+     - The placement's repair buffers some scan links. Ordering the chain again moves the scan inputs off those buffers, and a buffer that also drives functional loads would lose its scan branch only, while one left without loads would stay as a floating cell. Removing every buffer on a link would cut the functional loads that share it.
+     - medium
+     - Before the new order, each scan input and latch input is taken back to the net of the cell that launches into it, and only buffers left with no load are removed (62 on the release 1.1 layout). The later repairs buffer the new links where needed.
+     - make scan-shift, the equivalence of the final netlist in the whole sign-off (equiv and rtl), and the structure check (no unread input or floating output).
+   * - H3
+     - A flip-flop made RVT launches about 30 ps later and needs about 8 ps more setup at SS. A path between two swapped flip-flops that had 40 ps of slack over its clock's worst path would become the new worst path and spend release 1.0's setup margin.
+     - medium
+     - A flip-flop swaps only where every path through it keeps its clock's worst slack of release 1.0 after both ends swap, with 20 ps more for the estimates: 75, 145 and 240 ps for clk_f, clk_h and clk_q. 8,301 of 9,057 scan flip-flops swap.
+     - The worst setup slack per clock at SS in the whole sign-off against release 1.0 (runs/s06_signoff_record.rst).
 
 The same checks found these parts of the plan sound: the rates in every
 domain (80 words, 514 symbols and 66 PMA words per 264 clk_f cycles),

@@ -494,57 +494,58 @@ Scan
 ----
 
 The block has full mux-D scan in 16 chains, from scan_in[n] to scan_out[n].
-Each chain stays within one clock domain and is stitched by placement. The
-chains shift on clk_f at up to 250 MHz with test_mode = 1 and scan_en = 1,
-and the capture cycle (scan_en = 0) is timed at the same 4.0 ns. The longest
-chain loads in 643 x 4.0 ns = 2.6 us.
+The chains shift on clk_f at up to 250 MHz with test_mode = 1 and scan_en =
+1, and the capture cycle (scan_en = 0) is timed at the same 4.0 ns. Every
+chain holds 566 or 567 flip-flops, so the longest loads in 567 x 4.0 ns =
+2.3 us. Chains 9 and 15 pass from one clock tree to the next through a
+lock-up latch (scan_lockup_9_431 from clk_f to clk_h, scan_lockup_15_247
+from clk_h to clk_q), which adds no shift cycle and does not invert.
 
-.. list-table:: Scan chains (r12, and make scan-shift on the r14 netlist)
+.. list-table:: Scan chains (make scan-shift on the release 1.1 netlist)
    :header-rows: 1
 
    * - Chains
-     - Domain
+     - Clock trees
      - Length
      - scan_out inverted
-   * - 0, 2, 4, 6, 8
+   * - 0 to 8
      - clk_f
-     - 552
+     - 566
      - no
-   * - 1, 3, 5, 7, 9
-     - clk_f
-     - 553
-     - yes
-   * - 10, 11, 13
-     - clk_h
-     - 642
+   * - 9
+     - clk_f, then clk_h
+     - 566
      - no
-   * - 12, 14
+   * - 10 to 14
      - clk_h
-     - 643
-     - yes
+     - 566
+     - no
    * - 15
-     - clk_q
-     - 320
-     - no
+     - clk_h, then clk_q
+     - 567
+     - yes
 
 The chains hold 9,057 scan flip-flops. The ASAP7 scan flip-flops have only a
 QN output, which drives the next scan input, so each stage inverts and a
 chain's scan_out is its scan_in inverted when its length is odd. The 35
 flip-flops of the reset synchronizers, the reset hold counters and the
-divider are plain flip-flops off the chains (view netlist of v01). The
-scan shift test of the final netlist compares 16,543 bits over the 16 chains
-with no failure (r12, make scan-shift).
+divider are plain flip-flops off the chains. The scan shift test of the
+final netlist compares 16,543 bits over the 16 chains with no failure (make
+scan-shift).
 
 The views carry no chain file, so the chain order is read from the netlist.
 scan_in[n] reaches the SI pin of the first scan flip-flop (SDFH cells)
 through buffers, among them scan_in_buffer_n. From each flip-flop's QN the
 chain goes through buffers, and in a few places a pair of inverters, to the
-SI pin of the next one. The QN net also feeds functional logic, so only the
-path that ends at an SI pin belongs to the chain. The QN of the last
+SI pin of the next one, or to the D pin of a lock-up latch (DLLx1), whose Q
+goes on to the next SI pin. The QN net also feeds functional logic, so only
+the path that ends at an SI pin belongs to the chain. The QN of the last
 flip-flop drives scan_out_buffer_n, which drives scan_out[n]. The repair
-steps added only buffers and inverter pairs to these paths, so each stage
-inverts once (view netlist of v01). The flow also writes the order as
-scan_chains.txt beside the final database, which the scan shift test reads.
+steps add only buffers, hold cells and inverter pairs to these paths, so
+each flip-flop inverts once. Within a clock tree the order follows the
+tree's leaves from the latest clock arrival to the earliest. The flow also
+writes the order as scan_chains.txt beside the final database, which the
+scan shift test reads.
 
 Power
 -----

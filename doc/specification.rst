@@ -500,6 +500,15 @@ Macro inputs need 50 ps of hold at every corner. The write data and address
 nets are shared by the six macros of a link, and their hold buffers are
 placed before the nets branch.
 
+Hold is repaired after the clock tree and on the global routes 3 ps above
+the constraints, and in the ECO on the extracted routes 9.5 ps above them,
+each time only at the ends that miss the aim. The ECO's aim keeps every end
+at 8.0 ps or more, the worst functional hold of release 1.0, with the 1.4
+ps by which the router's timer read hold above sign-off's. Macro inputs are
+repaired 10 ps above the constraints before routing, because later resizing
+takes hold from a few of them. The kit's hold buffers (HB1xp67 to HB4xp67,
+RVT and LVT) are allowed for hold repair alone.
+
 Port timing
 -----------
 
@@ -530,30 +539,44 @@ buffers where these paths are short.
 Scan
 ----
 
-Scan is full mux-D scan in 16 chains (scan_in[15:0] to scan_out[15:0]). Each
-chain stays within one functional clock domain and is stitched by location.
-Shift hold is then checked within one clock tree. The synthesized netlist
-has 9,092 flip-flops. The 35 flip-flops of the reset synchronizers, the
-reset hold counters and the divider with its pulse guard stay off the chains, and test_mode
-bypasses the synchronizers and hold counters. The other 9,057 are shared out among the chains by clock domain, in
-proportion to the flip-flop count of each domain.
+Scan is full mux-D scan in 16 chains (scan_in[15:0] to scan_out[15:0]). The
+synthesized netlist has 9,092 flip-flops. The 35 flip-flops of the reset
+synchronizers, the reset hold counters and the divider with its pulse guard
+stay off the chains, and test_mode bypasses the synchronizers and hold
+counters. The other 9,057 are shared out in equal parts, so every chain has
+566 or 567 flip-flops and the longest shifts in 567 x 4.0 ns = 2.3 us. The
+flip-flops are taken domain by domain (clk_f, clk_h, clk_q) in strips from
+west to east, so two chains pass from one clock tree to the next.
 
-======  ==========  ======  =================
-Domain  Flip-flops  Chains  Flip-flops/chain
-======  ==========  ======  =================
-clk_f   5,525       10      552 or 553
-clk_h   3,212       5       642 or 643
-clk_q   320         1       320
-======  ==========  ======  =================
+======  ==========  ===================================
+Domain  Flip-flops  Chains
+======  ==========  ===================================
+clk_f   5,525       0 to 8, and the first 431 of chain 9
+clk_h   3,212       the rest of 9, 10 to 14, the first 247 of 15
+clk_q   320         the rest of 15
+======  ==========  ===================================
 
-The longest chain then shifts in 643 x 4.0 ns = 2.6 us. scan_en drives the
-test enable of every clock gate except the two divider gates, which
-test_mode holds open.
+Where a chain passes from one tree to the next, a lock-up latch
+(DLLx1, transparent while its clock is low) sits between the last flip-flop
+of the first tree and the first of the next, clocked from the leaf of the
+last flip-flop. It holds the shifted bit through the high phase, so the
+next tree captures the bit of the cycle before whatever the skew between
+the trees. The latch passes its input on unchanged and adds no shift cycle.
+
+The chains are stitched by location after global placement and ordered
+again once the clock tree stands. Within each segment of one tree the
+flip-flops are taken leaf net by leaf net of the tree, from the latest
+clock arrival to the earliest, in bands of 10 ps in which the nearest leaf
+comes next. A shift path then seldom runs from a flip-flop into one clocked
+later than itself, which is where shift hold needs delay cells. scan_en
+drives the test enable of every clock gate except the two divider gates,
+which test_mode holds open.
 
 ASAP7 scan flip-flops have only a QN output, and each one drives the next
 scan input from QN. Every stage therefore inverts. The shift simulation and
 the test patterns account for one inversion per stage. In the RTL scan_out
-is tied to 0, and the chains are stitched after global placement.
+is tied to 0. The order of each chain is written beside the final database
+(scan_chains.txt), and the scan shift test reads its lengths from there.
 
 Power grid
 ----------
@@ -575,6 +598,13 @@ Threshold voltages
 LVT is the main threshold voltage. RVT serves paths with wide slack. SLVT is
 used only where LVT cannot close a path, and at most 25% of the cells are
 SLVT.
+
+After the clock tree, a scan flip-flop becomes RVT where every path through
+it keeps the slack that holds its clock's worst path of release 1.0 (17, 87
+and 180 ps at SS for clk_f, clk_h and clk_q) with both ends swapped, and 20
+ps more for the estimates: 75, 145 and 240 ps. An RVT flip-flop takes about
+5% less energy an edge at TT and launches about 30 ps later at SS, and
+about 8 ps later at FF, which also spares hold cells.
 
 Other link counts
 -----------------
