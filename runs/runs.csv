@@ -24,3 +24,11 @@ r16,6653226,eco and finish (1 buffer resized),16.6,86.3,181.8,0,4.1 (shift FF),0
 r16 sign-off,6653226,slack and electrical pass,17.1,86.8,179.5,0,2.7 (shift FF),,,8470,58280
 s04,ca1898b,whole sign-off PASS of the clean rebuild with the ECO (recorded),17.1,86.8,179.5,0,2.7 (shift FF; func FF 8.0),0,0,8470,58280
 s05,f7e661f,release 1.0: signoff --release PASS (views written; 30 checks passed),17.1,86.8,179.5,0,2.7 (shift FF; func FF 8.0),0,0,8470,58280
+r17,f7e661f,hold buffer classes of release 1.0 (make hold-report),17.1,86.8,179.5,0,8.0 (func FF; 3705 hold buffers),,,8470,58280
+r18 E1,working tree,cts (hold margin 3 ps; kit hold cells; no scan_in extra),,,,,,,,1116 hold buffers after the tree
+r18 E2,working tree,finish (16 chains of 566-567 with lock-up latches; order by leaf arrival),22.4,73.6,304.9,0,3.2 (shift FF),0,0,,952 hold buffers
+r18 E3,working tree,finish (8301 RVT flip-flops); sign-off slack electrical clocks structure crossings equiv pass,28.5,96.1,285.6,0,3.2 (FF),0,0,8224,55136 (823 hold buffers; 42.91 mW)
+r18 E4,6bef2e7,finish (macro hold extra 20 -> 10 ps),27.4,97.4,284.7,0,3.2 (FF),0,0,,832 hold buffers
+r18 tree,6bef2e7+,finish (tree of BUFx4f to BUFx8 alone; set aside),34.1,92.1,310.1,0,3.1 (FF),0,0,,485 hold buffers; 43.01 mW
+r18 E5,20d8c85,finish (ECO hold aim 9.5 ps; 52 cells added),27.4,97.4,284.7,0,9.6 (FF),0,0,,881 hold buffers
+s06,20d8c85,whole sign-off PASS of the clean rebuild (recorded; 12 faults; goals with cell area and power),30.7,96.8,282.7,0,9.0 (shift FF; func FF 9.6),0,0,8225,55194

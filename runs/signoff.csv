@@ -1,17 +1,17 @@
 name,figure,value
 adelboden_fec,bench_codeword_cycles,264
 adelboden_fec,bench_rx_latency_cycles,70
-adelboden_fec,cell_area_um2,8469.81
+adelboden_fec,cell_area_um2,8224.59
 adelboden_fec,core_area_um2,20393.3
 adelboden_fec,die_area_um2,21053.5
 adelboden_fec,excepted_endpoints,8040
 adelboden_fec,exceptions,7
-adelboden_fec,hold_slack_ns,0.002669
+adelboden_fec,hold_slack_ns,0.009029
 adelboden_fec,max_delays_ns,1.822
 adelboden_fec,period_ns,0.822
-adelboden_fec,power_mw,44.0562
+adelboden_fec,power_mw,42.9023
 adelboden_fec,rx_latency_spread_cycles,0
-adelboden_fec,setup_slack_ns,0.017145
+adelboden_fec,setup_slack_ns,0.03066
 adelboden_fec,synth_cells,50807
-adelboden_fec,timed_endpoints,47501
-adelboden_fec,wire_length_um,302404
+adelboden_fec,timed_endpoints,47505
+adelboden_fec,wire_length_um,285147
