@@ -5,15 +5,15 @@ Adelboden-FEC is a hard block that codes, protects and decodes two CPRI
 option-10 links (LINKS = 2) between the chip's framer and its PMA. It is a
 205.2 x 102.6 um rectangle with a notch of 71.82 x 41.04 um cut from its
 southeast corner (v01), in which the chip places its link clock unit. It
-holds 12 fakeregfile_32x46 macros, six a link, and 58,280 standard cells
-(r14). The chip therefore places six blocks for its twelve links.
+holds 12 fakeregfile_32x46 macros, six a link, and 55,194 standard cells
+(s06). The chip therefore places six blocks for its twelve links.
 
 Each measured figure below names the run that made it (runs/runs.csv and
 the run records), and each limit is that of Adelboden-FEC specification.
-The views of release 1.0 are those of the layout after the post-route ECO
-stage, written in the release run s05. Where a figure names v01, it was
-read on the views of the r14 layout, which differ from the release views
-only in the one buffer that the ECO resized (r16).
+The views of release 1.1 are those of the layout signed off in s06 and
+written for the release run s07. Where a figure names v01, it was read on
+the views of release 1.0's r14 layout and holds for release 1.1 too: the
+outline, the pins, the grid and the LEF do not depend on the placement.
 
 Link count
 ----------
@@ -164,8 +164,9 @@ clocks carry clk_f.
 
 The chip's registers at the fr_* and pma_* ports should be clocked at the
 block's mean arrival at its port registers, because the port budgets count
-from that mean. The timing models give the forwarded clocks at their pins as
-arcs from clk_f (rise, 20 ps input slew, 5 fF, early and late values):
+from that mean. The forwarded clocks at their pins are given below as timed
+on the view SPEF with the SDC's port driver and load, without derates (rise,
+early and late), against the sign-off's mean arrival at the port registers:
 
 .. list-table::
    :header-rows: 1
@@ -175,27 +176,28 @@ arcs from clk_f (rise, 20 ps input slew, 5 fF, early and late values):
      - FF
      - Run
    * - clk_h_out at its pin
-     - 282.3 to 298.1
-     - 161.3 to 169.8
-     - v01
+     - 278.1 to 299.2
+     - 149.1 to 158.9
+     - s07
    * - mean arrival at the clk_h port registers
-     - 287.2
-     - not recorded
-     - v01
+     - 262.7
+     - 144.0
+     - s06
    * - clk_q_out at its pin
-     - 196.2 to 204.1
-     - 109.1 to 113.1
-     - v01
+     - 192.1 to 206.8
+     - 100.5 to 107.0
+     - s07
    * - mean arrival at the clk_q port registers
-     - 301.0
-     - not recorded
-     - v01
+     - 271.7
+     - 146.7
+     - s06
 
-clk_h_out leaves the block at about the mean clk_h arrival, so the whole
-insertion delay of the chip's clk_h_out tree counts as offset from the mean
-in the chip's 820 ps share. clk_q_out leaves the block about 100 ps ahead of
-the mean clk_q arrival at SS (v01). A chip tree of about 100 ps at SS on
-clk_q_out therefore puts the chip's PMA registers at the mean. With a
+clk_h_out leaves the block 15 to 36 ps after the mean clk_h arrival at SS,
+so that lag and the whole insertion delay of the chip's clk_h_out tree count
+as offset from the mean in the chip's 820 ps share. clk_q_out leaves the
+block 65 to 80 ps ahead of the mean clk_q arrival at SS and 40 to 46 ps
+ahead at FF (s06, s07). A chip tree of about 70 ps at SS on clk_q_out
+therefore puts the chip's PMA registers at the mean. With a
 shorter tree the chip's registers are clocked early by the difference. Its
 captures of pma_tx_data then lose that much of the 1,480 ps share, and its
 pma_rx_data outputs must hold that much longer, because the minimum input
@@ -272,8 +274,9 @@ The Liberty models describe the block in functional mode as a cell with one
 clock, clk_f. Each check and arc is related to the clk_f pin and includes
 the block's insertion delay, so the chip times them with propagated clocks.
 clk_h_out and clk_q_out are combinational arcs from clk_f, and each port
-arc is a setup and hold check or a clock to output delay against clk_f
-(v01):
+arc is a setup and hold check or a clock to output delay against clk_f.
+The arcs below were read on the models of release 1.0 (v01); release 1.1's
+models are written by the same steps (s07) and were not tabulated again:
 
 .. list-table:: Arcs at 20 ps input slew and 5 fF, rise, ps
    :header-rows: 1
@@ -350,66 +353,66 @@ Block timing
 ------------
 
 Worst slack of the block in ps, from the whole sign-off and from the views
-alone, on the r14 layout and on the layout after the post-route ECO stage:
+alone, for release 1.0 and release 1.1:
 
 .. list-table::
    :header-rows: 1
 
    * - Mode, corner, check
-     - Sign-off, r14 (s03)
-     - Views, r14 (v01)
-     - Sign-off after the ECO (s04)
-     - Views of release 1.0 (s05)
+     - Sign-off, 1.0 (s04)
+     - Views of 1.0 (s05)
+     - Sign-off, 1.1 (s06)
+     - Views of 1.1 (s07)
    * - func SS setup
      - 17.1
      - 17.1
-     - 17.1
-     - 17.1
+     - 30.7
+     - 30.7
    * - func SS hold
      - 18.4
      - 18.4
-     - 18.4
-     - 18.4
+     - 19.9
+     - 19.9
    * - func FF setup
      - 358.1
      - 357.8
-     - 358.1
-     - 357.8
+     - 246.3
+     - 246.3
    * - func FF hold
      - 8.0
      - 8.0
-     - 8.0
-     - 8.0
+     - 9.6
+     - 9.6
    * - shift SS setup
      - 187.9
      - 187.9
-     - 187.9
-     - 187.9
+     - 254.4
+     - 254.4
    * - shift SS hold
-     - 18.1
-     - 17.7
      - 18.4
      - 18.4
+     - 19.9
+     - 19.9
    * - shift FF setup
      - 588.4
      - 588.4
-     - 588.4
-     - 588.4
+     - 593.6
+     - 593.6
    * - shift FF hold
-     - 1.1
-     - 1.5
      - 2.7
      - 3.1
+     - 9.0
+     - 9.0
 
-By capture clock, func setup at SS is 17.1 ps on clk_f, 86.8 ps on clk_h and
-179.5 ps on clk_q (s03). The views give 178.4 ps on clk_q (v01). The ECO
-stage resized one buffer, the input buffer of pma_rx_data[148], and changed
-only shift-mode hold (r16). The flow's reports on the routed stages
-agree with sign-off within 5 ps, except func hold on the pma_rx_data paths,
-whose worst the flow reads 9.7 ps lower at SS (r15).
+By capture clock, func setup at SS is 30.7 ps on clk_f, 96.8 ps on clk_h and
+282.7 ps on clk_q, and func hold at FF 9.7, 9.6 and 16.0 ps (s07 views, r20).
+The ECO stage of release 1.1 lifts every hold end to 9.5 ps above the
+constraints on the extracted routes (r18). The flow's reports on the routed
+stages agree with sign-off within 5 ps, except func hold on the pma_rx_data
+paths, whose worst the flow reads 9.7 ps lower at SS (r15).
 
 The clock report counts from the clk_f pin without derates, with the macro
-clock pins among the sinks (v01):
+clock pins among the sinks (s07):
 
 .. list-table::
    :header-rows: 1
@@ -421,27 +424,27 @@ clock pins among the sinks (v01):
      - Skew, FF (ps)
      - Limits
    * - clk_f
-     - 294.8 to 318.2
-     - 23.4
-     - 150.6 to 173.8
-     - 23.2
+     - 266.4 to 282.5
+     - 16.1
+     - 133.1 to 162.8
+     - 29.6
      - 350 ps, 80 ps
    * - clk_h
-     - 287.2 to 308.2
-     - 21.0
-     - 155.7 to 169.9
-     - 14.1
+     - 264.1 to 284.7
+     - 20.6
+     - 140.8 to 155.0
+     - 14.2
      - 420 ps, 80 ps
    * - clk_q
-     - 298.0 to 314.4
-     - 16.4
-     - 156.2 to 174.0
-     - 17.9
+     - 273.4 to 289.1
+     - 15.7
+     - 142.8 to 159.1
+     - 16.3
      - 420 ps, 80 ps
 
-The worst launch-to-capture skew of a crossing is 40.9 ps at SS (clk_f to
-clk_h) and 19.6 ps at FF, against 80 ps allowed. clk_h and clk_q have no
-paths between them (v01).
+The worst launch-to-capture skew of a crossing is 41.4 ps at SS (clk_q to
+clk_f) and 20.3 ps at FF (clk_f to clk_h), against 80 ps allowed. clk_h and
+clk_q have 2 paths between them, from clk_h to clk_q (s07).
 
 Resets and test mode
 --------------------
@@ -476,7 +479,8 @@ rst_link_n and 20 relocks, both give identical tables. clk_h_out rises at
 clk_f cycles 0 and 2 and clk_q_out at cycle 0, modulo 4 from the latest
 rst_n release, in all rows. The release comes 21 clk_f edges after the
 rst_n pin and 13 to 16 after a link's pin, and the receive latency is 70
-clk_f cycles throughout (h01, s03).
+clk_f cycles throughout (h01, s03). The report on the RTL and on the netlist
+of release 1.1 again gives 80 rows with no failure (s07).
 
 In a four-state simulation of the chip that starts from unknown values, the
 first rst_n assertion cannot clear the divider phase, because the clear is
@@ -610,7 +614,8 @@ clock_FF.txt hold the clock report on the final DEF and the view SPEF
 and relock report (section Resets and test mode). timing_check.txt holds the
 worst slacks of both modes at SS and FF timed in OpenSTA on the views alone,
 which must agree with the sign-off report of the same layout within 2 ps.
-They agree within 0.4 ps (v01).
+They agree within 0.4 ps on release 1.0 (v01) and within 0.1 ps on release
+1.1 (s07).
 
 Known limits
 ------------
@@ -631,9 +636,6 @@ Known limits
   a load (v01).
 - The view timing check compares the worst slack of each mode and corner
   only. The figures by clock are printed but not compared.
-- The func pma_* reference pin of the view SDC was chosen by the router's
-  timer and lies about 1 ps from the clk_q mean in OpenSTA, which is why the
-  views give 178.4 ps of clk_q setup against sign-off's 179.5 ps (v01).
 - ``make views`` needs the sign-off report of the same DEF and constraints,
   so after a rebuild sign-off must run before the views are written.
 - The flow's agreement with sign-off was measured on one layout, and the
@@ -641,8 +643,6 @@ Known limits
 - The IR figure models each macro at 1.0 mW, 12 mW in all, while the
   workload run gives the macros 19.9 mW. The drop at the workload's macro
   power has not been measured.
-- The mean arrival at the port registers at FF is not recorded, so the lead
-  of clk_q_out at FF is not given.
 - The reset and relock report runs at zero delay with one seed. Its relocks
   stay between bit offsets 0 and 14, and link disable and enable, FEC off,
   configuration traffic and symbol errors are not among its events (h01).
