@@ -21,8 +21,9 @@ E2, scan chains. The chains were stitched again as sixteen chains of 566 or 567 
 in turn in strips from west to east, with a lock-up latch (DLLx1) where chains 9 and 15 pass from one clock tree
 to the next. After the tree, flow/scan_order.tcl takes each segment leaf net by leaf net of the tree, from the
 latest clock arrival to the earliest in 10 ps bands, nearest leaf first, and moves each latch's clock to the
-leaf of the flip-flop that now launches into it (review row H1). In r17 every served scan link captured 4 to 35
-ps later than it launched.
+leaf of the flip-flop that now launches into it (review row H1). A shift path thus runs from a later-clocked
+flip-flop to an earlier-clocked one, which gives hold the difference, and avoids the opposite step, which takes
+it away: in r17 every scan link that needed hold cells captured 4 to 35 ps later than it launched.
 
 E3, RVT flip-flops. After the tree, 8,301 of the 9,057 scan flip-flops became RVT, where every path through
 them keeps its clock's worst slack of release 1.0 with both ends swapped and 20 ps more (75, 145 and 240 ps
