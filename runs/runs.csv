@@ -32,3 +32,4 @@ r18 E4,6bef2e7,finish (macro hold extra 20 -> 10 ps),27.4,97.4,284.7,0,3.2 (FF),
 r18 tree,6bef2e7+,finish (tree of BUFx4f to BUFx8 alone; set aside),34.1,92.1,310.1,0,3.1 (FF),0,0,,485 hold buffers; 43.01 mW
 r18 E5,20d8c85,finish (ECO hold aim 9.5 ps; 52 cells added),27.4,97.4,284.7,0,9.6 (FF),0,0,,881 hold buffers
 s06,20d8c85,whole sign-off PASS of the clean rebuild (recorded; 12 faults; goals with cell area and power),30.7,96.8,282.7,0,9.0 (shift FF; func FF 9.6),0,0,8225,55194
+s07,1dc9d7e,release 1.1: signoff --release PASS (views written; 30 checks passed; 13 faults),30.7,96.8,282.7,0,9.0 (shift FF; func FF 9.6),0,0,8225,55194

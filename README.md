@@ -9,32 +9,39 @@ clock gates divide from it on the block. The number of links is the top paramete
 gave 50,618 cells at two links and 71,894 at three, against the plan's 52,000 at three, so it is 2, with six
 32x46 register-file macros per link (`runs/r00_links.rst`).
 
-![Final layout, 205.2 x 102.6 um, with the notch at the southeast corner](doc/layout.png)
+![Final layout of release 1.1, 205.2 x 102.6 um, with the notch at the southeast corner](doc/layout.png)
 
-The whole sign-off (`signoff`, version 1.6d) gives **SIGNOFF PASS** on a clean rebuild of commit `ca1898b`, ECO
-stage included, with the outline goal and twelve planted faults of the review findings (run s04 in `runs/`, figures
-recorded in `runs/signoff.csv`). **Release 1.0** is built from commit `f7e661f` (tag `v1.0`):
-`signoff run --release` gives SIGNOFF PASS with 30 checks passed and nothing open (run s05), and `make views` wrote
-its hand-off views. The figures below come from s04 unless the table says otherwise.
+![The units of release 1.1 in colour, with the clock tree in white](doc/layout_units.png)
 
-| target (specification) | limit | measured | source |
+**Release 1.1** is built from commit `1dc9d7e` (tag `v1.1`). The whole sign-off (`signoff`, version 1.6d) gives
+**SIGNOFF PASS** on a clean rebuild of commit `20d8c85`, with the outline, cell area and power goals, the planted
+faults and the lock (run s06, figures recorded in `runs/signoff.csv`), and `signoff run --release` on 1.1 gives
+SIGNOFF PASS with 30 checks passed, 13 planted faults caught and nothing open (run s07). Against release 1.0 it has
+881 hold buffers instead of 3,705, 55,194 placed cells instead of 58,280, and 42.90 mW of workload power instead of
+44.06, with every worst slack of 1.0 kept or improved (`runs/s06_signoff_record.rst`, `runs/r18_hold_recovery.rst`,
+`runs/r19_power.rst`). **Release 1.0** was built from commit `f7e661f` (tag `v1.0`, runs s04 and s05). The figures
+below come from s06 unless the table says otherwise.
+
+| target (specification) | limit | measured, release 1.1 | source |
 |---|---|---|---|
-| setup, func, SS, 5% OCV | >= 0 | clk_f +17.1 ps, clk_h +86.8 ps, clk_q +179.5 ps | s04, sign-off slack |
-| hold, func, FF and SS | >= 0 | +8.0 ps (FF), +18.4 ps (SS) | s04, sign-off slack |
-| setup and hold, shift at 4.0 ns | >= 0 | setup +187.9 ps (SS), hold +2.7 ps (FF) | s04, sign-off slack |
-| port budgets (pma 1,480 ps on clk_q, fr 820 ps on clk_h) | as set | met, port skew 15.8 ps | s04, sign-off sdc and clocks |
-| insertion delay clk_f / clk_h / clk_q | 350 / 420 / 420 ps | 318 / 308 / 314 ps (SS), 174 / 170 / 174 ps (FF) | `make clock-report`, s04 |
-| skew per clock | 80 ps | 23.4 / 21.0 / 16.4 ps (SS) | `make clock-report`, s04 |
-| launch-to-capture skew per crossing | 80 ps | 40.9 ps worst (clk_f to clk_h, SS), 19.6 ps (FF) | `make clock-report`, s04 |
-| SLVT share | 25% of cells | 1.8% of 58,280 | `make vt-share`, s04 |
-| static IR drop, each macro at 1.0 mW | 3% per rail | 0.81% (5.7 mV) | s04, sign-off ir |
-| receive latency | 100 clk_f cycles, identical | 70 in every bench run, and after 80 resets and relocks on the RTL and the final netlist | s04 bench, `make relock-report` |
-| codeword period | 264 clk_f cycles | 264, largest interval on any link | s04, bench |
-| outline (RTL freeze) | die at most 21,054 um2 | 205.2 x 102.6 um, 21,053.5 um2 | s04, sign-off goals |
-| utilization of the L-shaped core at the floorplan | 52% | 51.7% | floorplan check, s04 |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | s04 |
-| cells | about 52,000 (ceiling 104,000) | 50,807 synthesized, 58,280 placed with hold buffers | s04 |
-| placed timing, SS, ideal clocks (within 5% of each period) | -41 / -82 / -164 ps | +22.7 / +79.2 / +296.6 ps | r14, flow report after placement |
+| setup, func, SS, 5% OCV | >= 0 | clk_f +30.7 ps, clk_h +96.8 ps, clk_q +282.7 ps | s06 slack, r20 |
+| hold, func, FF and SS | >= 0 | +9.6 ps (FF), +19.9 ps (SS) | s06, sign-off slack |
+| setup and hold, shift at 4.0 ns | >= 0 | setup +254.4 ps (SS), hold +9.0 ps (FF) | s06, sign-off slack |
+| port budgets (pma 1,480 ps on clk_q, fr 820 ps on clk_h) | as set | met, port skew 16.2 ps | s06, sign-off sdc and clocks |
+| insertion delay clk_f / clk_h / clk_q | 350 / 420 / 420 ps | 283 / 285 / 289 ps (SS), 163 / 155 / 159 ps (FF) | `make clock-report`, s06 |
+| skew per clock | 80 ps | 16.1 / 20.6 / 15.7 ps (SS), 29.6 / 14.2 / 16.3 ps (FF) | `make clock-report`, s06 |
+| launch-to-capture skew per crossing | 80 ps | 41.4 ps worst (clk_q to clk_f, SS), 20.3 ps (FF) | `make clock-report`, s06 |
+| SLVT share | 25% of cells | 3.4% of 55,194 | `make vt-share`, s06 |
+| static IR drop, each macro at 1.0 mW | 3% per rail | 0.90% (6.3 mV) | s06, sign-off ir |
+| receive latency | 100 clk_f cycles, identical | 70 in every bench run, and after 80 resets and relocks on the RTL and the final netlist | s06 bench, `make relock-report` (s07) |
+| codeword period | 264 clk_f cycles | 264, largest interval on any link | s06, bench |
+| outline (RTL freeze) | die at most 21,054 um2 | 205.2 x 102.6 um, 21,053.5 um2 | s06, sign-off goals |
+| cell area (release 1.0's figure) | at most 8,470 um2 | 8,224.6 um2 | s06, sign-off goals |
+| workload power at TT (release 1.0's figure) | at most 44.06 mW | 42.90 mW | s06, sign-off goals, `runs/r19_power.rst` |
+| utilization of the L-shaped core at the floorplan | 52% | 51.7% | floorplan check, s06 |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | s06 |
+| cells | about 52,000 (ceiling 104,000) | 50,807 synthesized, 55,194 placed, 881 of them hold buffers | s06, `make hold-report` |
+| scan | 16 chains | 566 or 567 flip-flops each, two lock-up latches | `make scan-shift`, s06 |
 
 The clock report counts from the clk_f port without derates, with macro clock pins among the sinks. The macro
 has a typical timing view only, so figures on macro paths are estimates.
@@ -44,17 +51,19 @@ has a typical timing view only, so figures on macro paths are estimates.
 Closed: the RTL at two links, the self-checking testbench (12 runs, all BENCH PASS in about 25 s), coverage
 (98.2% of lines, 96.6% of branches), mutants (27 of 30 caught in the draw over all modules against a bar of 26,
 17 of 20 in control logic against 14), equivalence of the placed netlist, the layout through GDS with a post-route
-ECO stage, and the whole sign-off with the outline goal and the planted faults of twelve review findings
-(`doc/design_review.rst`). The flow's own timing of the routed stages agrees with the sign-off's within 5 ps
-except on port hold paths, where it is the more pessimistic (`runs/r15_timing_agreement.rst`). The project's own
-checks pass on the s04 layout: the four-state reset test (`make xstate`), the scan shift through all 16 chains
-(`make scan-shift`), the decode unit test (`make decode-test`), the clock checks from every divider state and on
-a disabled link (`make clock-checks`), the clock report at SS and FF, the SLVT share and the floorplan check.
-`make views` writes the hand-off views, which reproduce the sign-off's worst slacks in OpenSTA from the views
-alone, and the reset and relock report (`runs/v01_views.rst`, `runs/h01_relock.rst`).
+ECO stage, and the whole sign-off with the outline, cell area and power goals and the planted faults of the
+review findings (`doc/design_review.rst`). Release 1.1 recovered at their causes the hold buffers, area and power
+that release 1.0's margins had cost (`runs/r17_hold_buffers.rst`, `runs/r18_hold_recovery.rst`): hold repair
+aims 3 ps above the constraints before routing and 9.5 ps in the ECO on the extracted routes, the kit's hold
+cells are allowed for hold repair, the 16 scan chains are of equal length with lock-up latches between clock
+trees and are ordered after the tree by clock arrival, and scan flip-flops with wide slack are RVT. The project's
+own checks pass on the s06 layout: the four-state reset test (`make xstate`), the scan shift through all 16
+chains (`make scan-shift`), the decode unit test (`make decode-test`), the clock checks from every divider state
+and on a disabled link (`make clock-checks`), the clock report at SS and FF, the SLVT share and the floorplan
+check. `make views` writes the hand-off views and the reset and relock report.
 
-RTL freeze is at commit `2f0efdd`. Later RTL changes need a reason from a report, a review finding or a failing
-test.
+RTL freeze is at commit `2f0efdd`; release 1.1 changes no RTL. Later RTL changes need a reason from a report, a
+review finding or a failing test.
 
 Open:
 
@@ -64,9 +73,12 @@ Open:
   by `make clock-checks`, because the sign-off bench sees the ports alone; four more change no port in a run from
   reset (`runs/mutants.rst`).
 - The planted fault of review row R2 (a weak clock gate on a macro clock pin) is caught by the project's clock
-  report only; the sign-off clocks and electrical checks pass it.
+  report only; the sign-off clocks and electrical checks pass it. That of H1 (lock-up latches bypassed) is caught
+  by the floorplan check only, since the scan shift test runs without delays.
 - From 512 of the divider's power-up states clk_q_out rises once without clk_h_out before the first reset
   (`make clock-checks`); every state is cleared by the first release.
+- The macro inputs end at a median 58 ps of hold with their hold cells, where they need about 14 ps; meeting their
+  hold where the shared write data branches was not tried (`runs/r18_hold_recovery.rst`).
 - The timing models cover functional mode, and relate every arc to clk_f (`doc/integration.rst`).
 - The IR drop figure feeds the grid over the block's M6 pin shapes; the chip's own drop comes on top.
 
@@ -79,6 +91,7 @@ make signoff   # the whole sign-off on the final layout, then the project's own 
 make views     # hand-off views in build/views: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC of both modes,
                # the clock report and the reset and relock report
 make xstate scan-shift decode-test clock-checks clock-report vt-share relock-report   # the project's own checks
+make hold-report worst-paths power-table units-picture   # hold buffers by class, worst paths, power by group
 ```
 
 `make ci` runs the sign-off's lock, design, bench, mutants and coverage checks beside the flow through global
@@ -102,7 +115,7 @@ working tree, and a plain folder in a fresh clone.
 | `tests/cases/` | generated vectors and the damaged inputs of the checks |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | floorplan, power grid, scan, clock tree and repair hooks for the flow |
-| `scripts/` | floorplan, placement, clock and threshold-voltage checks |
+| `scripts/` | floorplan, placement, clock and threshold-voltage checks, hold, path and power reports |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | run table and records |
 | `tools/` | tool bindings |
