@@ -35,13 +35,40 @@ module bm_solver #(
         end
     end
 
+    wire [LINKS-1:0] link_reset = rst_link | {LINKS{rst_f}};
+
+    // at three links and more the syndrome routes from the outer links are too long for the slot start, so the
+    // syndromes take a transport stage here, and the results another one at the end; codeword_buffer reads
+    // back two cycles later to match
+    wire [LINKS-1:0]     load_in;
+    wire [140*LINKS-1:0] value_in;
+
+    genvar link;
+    generate
+        if (LINKS > 2) begin : g_syndrome_transport
+            reg [LINKS-1:0]     load_far;
+            reg [140*LINKS-1:0] value_far;
+
+            always @(posedge clk_f)
+                value_far <= syn_value;
+
+            always @(posedge clk_f)
+                load_far <= syn_load & ~link_reset;
+
+            assign load_in  = load_far;
+            assign value_in = value_far;
+        end else begin : g_syndrome_direct
+            assign load_in  = syn_load;
+            assign value_in = syn_value;
+        end
+    endgenerate
+
     // holding registers
     reg [140*LINKS-1:0] holding;
     reg [LINKS-1:0]     pending;
-    wire [LINKS-1:0]    link_reset = rst_link | {LINKS{rst_f}};
-    wire [LINKS-1:0]    take = slot_start & ~link_reset & (pending | syn_load);
+    wire [LINKS-1:0]    take = slot_start & ~link_reset & (pending | load_in);
 
-    // a syn_load in the last cycle before its slot bypasses the holding
+    // a load in the last cycle before its slot bypasses the holding
     // register, because waiting a whole rotation would miss the result
     // deadline by one cycle
     reg [139:0] start_syndromes;
@@ -51,10 +78,9 @@ module bm_solver #(
         for (source = 0; source < LINKS; source = source + 1)
             if (slot_start[source])
                 start_syndromes = start_syndromes |
-                    (syn_load[source] ? syn_value[140*source +: 140] : holding[140*source +: 140]);
+                    (load_in[source] ? value_in[140*source +: 140] : holding[140*source +: 140]);
     end
 
-    genvar link;
     generate
         for (link = 0; link < LINKS; link = link + 1) begin : g_holding
             always @(posedge clk_f) begin
@@ -62,11 +88,11 @@ module bm_solver #(
                     holding[140*link +: 140] <= 140'd0;
                     pending[link] <= 1'b0;
                 end else begin
-                    if (syn_load[link])
-                        holding[140*link +: 140] <= syn_value[140*link +: 140];
+                    if (load_in[link])
+                        holding[140*link +: 140] <= value_in[140*link +: 140];
                     if (slot_start[link])
                         pending[link] <= 1'b0;
-                    else if (syn_load[link])
+                    else if (load_in[link])
                         pending[link] <= 1'b1;
                 end
             end
@@ -157,15 +183,44 @@ module bm_solver #(
     wire [79:0] lambda_out = {delta[10*(2*T+1)-1:10*(T+1)], degree_over ? 10'd0 : delta[10*T +: 10]};
     wire [69:0] omega_out  = delta[10*T-1:0];
 
+    wire [LINKS-1:0] result_write = {LINKS{slot_last & running}} & slot_owner;
+
     generate
-        for (link = 0; link < LINKS; link = link + 1) begin : g_result
-            always @(posedge clk_f) begin
-                if (link_reset[link]) begin
-                    res_lambda[80*link +: 80] <= 80'd0;
-                    res_omega[70*link +: 70]  <= 70'd0;
-                end else if (slot_last & running & slot_owner[link]) begin
-                    res_lambda[80*link +: 80] <= lambda_out;
-                    res_omega[70*link +: 70]  <= omega_out;
+        if (LINKS > 2) begin : g_result_transport
+            reg [80*LINKS-1:0] lambda_slot;
+            reg [70*LINKS-1:0] omega_slot;
+
+            for (link = 0; link < LINKS; link = link + 1) begin : g_result
+                always @(posedge clk_f) begin
+                    if (link_reset[link]) begin
+                        lambda_slot[80*link +: 80] <= 80'd0;
+                        omega_slot[70*link +: 70]  <= 70'd0;
+                    end else if (result_write[link]) begin
+                        lambda_slot[80*link +: 80] <= lambda_out;
+                        omega_slot[70*link +: 70]  <= omega_out;
+                    end
+                end
+
+                always @(posedge clk_f) begin
+                    if (link_reset[link]) begin
+                        res_lambda[80*link +: 80] <= 80'd0;
+                        res_omega[70*link +: 70]  <= 70'd0;
+                    end else begin
+                        res_lambda[80*link +: 80] <= lambda_slot[80*link +: 80];
+                        res_omega[70*link +: 70]  <= omega_slot[70*link +: 70];
+                    end
+                end
+            end
+        end else begin : g_result_direct
+            for (link = 0; link < LINKS; link = link + 1) begin : g_result
+                always @(posedge clk_f) begin
+                    if (link_reset[link]) begin
+                        res_lambda[80*link +: 80] <= 80'd0;
+                        res_omega[70*link +: 70]  <= 70'd0;
+                    end else if (result_write[link]) begin
+                        res_lambda[80*link +: 80] <= lambda_out;
+                        res_omega[70*link +: 70]  <= omega_out;
+                    end
                 end
             end
         end

@@ -23,7 +23,8 @@ module codeword_buffer #(
     output reg [19:0] rd_pair
 );
 
-    localparam SOLVER_WAIT = 14 * LINKS + 15;
+    // two more cycles at three links and more, for the solver's transport stages
+    localparam SOLVER_WAIT = 14 * LINKS + (LINKS > 2 ? 17 : 15);
 
     // the first read request is issued 5 + SOLVER_WAIT cycles after the anchor
     localparam [6:0] START_DELAY = SOLVER_WAIT - 6;
