@@ -1,14 +1,25 @@
 `timescale 1ns/1ps
 
+// The link count comes from the define LINKS (2 when undefined): 2 tests the two-link top adelboden_fec,
+// 3 the three-link derivative adelboden_fec3. Neither is given a parameter.
+`ifndef LINKS
+`define LINKS 2
+`endif
+
 module adelboden_fec_tb;
 
-  localparam int LINKS = 2;
+  localparam int LINKS = `LINKS;
   localparam int CW_WORDS = 80;
   localparam int CW_PMA = 66;
   localparam int CW_CYCLES = 264;
   localparam int SYMBOLS = 528;
   localparam int MESSAGE_SYMBOLS = 514;
   localparam int LATENCY_LIMIT = 100;
+  // receive schedule of the specification (Receive latency): syn_load 8 cycles after the anchor, the first
+  // symbol pair at chien_forney SOLVER_WAIT later (two more at three links, for the solver's transport stages),
+  // and 19 more to the clk_h output register
+  localparam int SOLVER_WAIT = 14 * LINKS + (LINKS > 2 ? 17 : 15);
+  localparam int RX_LATENCY = 8 + SOLVER_WAIT + 19;
   localparam int RESPONSE_LIMIT = 140;
 
   localparam bit [71:0] IDLE_WORD = {8'hFF, 64'h0707070707070707};
@@ -67,26 +78,21 @@ module adelboden_fec_tb;
   wire [80*LINKS-1:0] pma_tx_data;
   logic [80*LINKS-1:0] pma_rx_data = '0;
 
-  adelboden_fec dut (
-    .clk_f(clk_f),
-    .rst_n(rst_n),
-    .rst_link_n(rst_link_n),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out),
-    .clk_h_out(clk_h_out),
-    .clk_q_out(clk_q_out),
-    .fr_tx_data(fr_tx_data),
-    .fr_tx_ctrl(fr_tx_ctrl),
-    .fr_tx_valid(fr_tx_valid),
-    .fr_tx_ready(fr_tx_ready),
-    .fr_rx_data(fr_rx_data),
-    .fr_rx_ctrl(fr_rx_ctrl),
-    .fr_rx_valid(fr_rx_valid),
-    .pma_tx_data(pma_tx_data),
-    .pma_rx_data(pma_rx_data)
-  );
+  // the design under test, chosen by the link count, with one port list for either top
+`define ADELBODEN_FEC_TB_PORTS \
+      .clk_f(clk_f), .rst_n(rst_n), .rst_link_n(rst_link_n), .test_mode(test_mode), .scan_en(scan_en), \
+      .scan_in(scan_in), .scan_out(scan_out), .clk_h_out(clk_h_out), .clk_q_out(clk_q_out), \
+      .fr_tx_data(fr_tx_data), .fr_tx_ctrl(fr_tx_ctrl), .fr_tx_valid(fr_tx_valid), .fr_tx_ready(fr_tx_ready), \
+      .fr_rx_data(fr_rx_data), .fr_rx_ctrl(fr_rx_ctrl), .fr_rx_valid(fr_rx_valid), \
+      .pma_tx_data(pma_tx_data), .pma_rx_data(pma_rx_data)
+
+  if (LINKS == 2) begin : g_top
+    adelboden_fec dut (`ADELBODEN_FEC_TB_PORTS);
+  end else if (LINKS == 3) begin : g_top
+    adelboden_fec3 dut (`ADELBODEN_FEC_TB_PORTS);
+  end else begin : g_top
+    initial $fatal(1, "BENCH FAIL no top for LINKS = %0d", LINKS);
+  end
 
   // clock and cycle index
   real period_ns = 0.822;
@@ -661,6 +667,9 @@ module adelboden_fec_tb;
   task automatic check_latency(input int n, input longint latency, input bit announce);
     if (latency <= 0 || latency > LATENCY_LIMIT)
       fail($sformatf("link %0d receive latency %0d clk_f cycles", n, latency));
+    else if (latency != RX_LATENCY)
+      fail($sformatf("link %0d receive latency %0d clk_f cycles, the schedule gives %0d at %0d links", n, latency,
+                     RX_LATENCY, LINKS));
     if (latency_ref < 0)
       latency_ref = latency;
     else if (latency != latency_ref)
@@ -1634,27 +1643,27 @@ module adelboden_fec_tb;
   endtask
 
   // A loop delay of 80 bits puts the last bit at offset 0 again, one PMA word later than a delay of 0.
-  // Link 0 steps from 0 to 80 bits and link 1 from 80 to 0, so each link passes every offset and
+  // Links 0 and 2 step from 0 to 80 bits and link 1 from 80 to 0, so each link passes every offset and
   // relocks once from offset 79 to 0 and once from 0 to 79.
   task automatic run_offsets();
     print_latency = 1;
-    loop_bits[1] = 80;
+    for (int n = 1; n < LINKS; n += 2)
+      loop_bits[n] = 80;
     start_reset();
     wait_all_resync(400);
     for (int i = 1; i <= 80; i++) begin
-      int before0;
-      int before1;
-      before0 = resyncs[0];
-      before1 = resyncs[1];
-      loop_bits_request[0] = i;
-      loop_bits_request[1] = 80 - i;
-      wait_resync(0, before0, 30);
-      wait_resync(1, before1, 30);
+      int resyncs_before [LINKS];
+      for (int n = 0; n < LINKS; n++) begin
+        resyncs_before[n] = resyncs[n];
+        loop_bits_request[n] = (n % 2) ? 80 - i : i;
+      end
+      for (int n = 0; n < LINKS; n++)
+        wait_resync(n, resyncs_before[n], 30);
       if (failures > 0)
         return;
     end
-    check_counters(0, -1, -1, -1, 80);
-    check_counters(1, -1, -1, -1, 80);
+    for (int n = 0; n < LINKS; n++)
+      check_counters(n, -1, -1, -1, 80);
   endtask
 
   task automatic run_config();
@@ -1728,6 +1737,57 @@ module adelboden_fec_tb;
       fail($sformatf("link 1 control %08x after discarded writes", value));
   endtask
 
+  // A link disabled and enabled by configuration writes: a long disable, then short ones with the enable
+  // shifted by a clk_f cycle each time to reach both clk_h phases.
+  task automatic disable_enable(input int n);
+    bit [31:0] value;
+    int baseline;
+    status_expect[n] = 1;
+    read_register(n, 8'h01, value);
+    write_register(n, 32'h2);
+    disabled_check[n] = 1;
+    rx_mode[n] = RX_IGNORE;
+    wait_f(24);
+    tx_zero_check[n] = 1;
+    rx_mode[n] = RX_OFF;
+    status_expect[n] = 0;
+    wait_f(3 * CW_CYCLES);
+    read_register(n, 8'h01, value);
+    read_register(n, 8'h00, value);
+    baseline = resyncs[n];
+    tx_zero_check[n] = 0;
+    link_state_reset(n);
+    control_model[n] = 2;
+    rx_mode[n] = RX_LOOP;
+    disabled_check[n] = 0;
+    issue(n, 8'h02, 8'h00, 32'h3);
+    wait_idle(n);
+    wait_resync(n, baseline, 8);
+    status_expect[n] = 1;
+    read_register(n, 8'h01, value);
+
+    for (int i = 0; i < 4; i++) begin
+      write_register(n, 32'h2);
+      disabled_check[n] = 1;
+      rx_mode[n] = RX_IGNORE;
+      wait_f(24);
+      tx_zero_check[n] = 1;
+      rx_mode[n] = RX_OFF;
+      wait_f(40 + i);
+      baseline = resyncs[n];
+      tx_zero_check[n] = 0;
+      link_state_reset(n);
+      control_model[n] = 2;
+      rx_mode[n] = RX_LOOP;
+      disabled_check[n] = 0;
+      issue(n, 8'h02, 8'h00, 32'h3);
+      wait_idle(n);
+      wait_resync(n, baseline, 8);
+    end
+    if (enable_phases[n] != 2'b11)
+      fail($sformatf("link %0d enables executed on clk_h phases %02b only", n, enable_phases[n]));
+  endtask
+
   task automatic run_resets();
     bit [31:0] value;
     longint phase_q;
@@ -1784,52 +1844,10 @@ module adelboden_fec_tb;
       wait_codewords(0, 1);
     end
 
-    // link 1 disabled and enabled by configuration writes
-    status_expect[1] = 1;
-    read_register(1, 8'h01, value);
-    write_register(1, 32'h2);
-    disabled_check[1] = 1;
-    rx_mode[1] = RX_IGNORE;
-    wait_f(24);
-    tx_zero_check[1] = 1;
-    rx_mode[1] = RX_OFF;
-    status_expect[1] = 0;
-    wait_f(3 * CW_CYCLES);
-    read_register(1, 8'h01, value);
-    read_register(1, 8'h00, value);
-    baseline = resyncs[1];
-    tx_zero_check[1] = 0;
-    link_state_reset(1);
-    control_model[1] = 2;
-    rx_mode[1] = RX_LOOP;
-    disabled_check[1] = 0;
-    issue(1, 8'h02, 8'h00, 32'h3);
-    wait_idle(1);
-    wait_resync(1, baseline, 8);
-    status_expect[1] = 1;
-    read_register(1, 8'h01, value);
-
-    // short disables, with the enable shifted by a clk_f cycle each time to reach both clk_h phases
-    for (int i = 0; i < 4; i++) begin
-      write_register(1, 32'h2);
-      disabled_check[1] = 1;
-      rx_mode[1] = RX_IGNORE;
-      wait_f(24);
-      tx_zero_check[1] = 1;
-      rx_mode[1] = RX_OFF;
-      wait_f(40 + i);
-      baseline = resyncs[1];
-      tx_zero_check[1] = 0;
-      link_state_reset(1);
-      control_model[1] = 2;
-      rx_mode[1] = RX_LOOP;
-      disabled_check[1] = 0;
-      issue(1, 8'h02, 8'h00, 32'h3);
-      wait_idle(1);
-      wait_resync(1, baseline, 8);
-    end
-    if (enable_phases[1] != 2'b11)
-      fail($sformatf("link 1 enables executed on clk_h phases %02b only", enable_phases[1]));
+    // every link disabled and enabled by configuration writes, link 1 first and link 0 last, while the
+    // others run on
+    for (int d = 1; d <= LINKS; d++)
+      disable_enable(d % LINKS);
 
     // FEC off on link 0: message bit errors pass, counts and latency unchanged
     for (int c = 0; c < 4; c++)
@@ -2065,25 +2083,33 @@ module adelboden_fec_tb;
     wait_codewords(0, 2);
     check_counters(0, 0, 0, 0, 0);
     check_counters(1, 0, 0, 0, 2);
+    for (int n = 2; n < LINKS; n++)
+      check_counters(n, 0, 0, 0, 0);
   endtask
 
+  // Every link from 1 on sees a zero line and then noise, and runs the configuration vector.
   task automatic run_zeroline();
     bit [31:0] value;
     int baseline;
-    line_mode[1] = LINE_ZERO;
-    rx_mode[1] = RX_OFF;
+    for (int n = 1; n < LINKS; n++) begin
+      line_mode[n] = LINE_ZERO;
+      rx_mode[n] = RX_OFF;
+    end
     start_reset();
 
-    // the configuration vector runs on link 1
+    // the configuration vector runs on every link from 1 on
     for (int i = 0; i < 19; i++) begin
-      request_t item;
-      item.data = config_kat[2 * i];
-      item.expected = config_kat[2 * i + 1];
-      item.exact = 1;
-      status_expect[1] = 0;
-      request_ring[1][request_tail[1] % 64] = item;
-      request_tail[1]++;
-      wait_idle(1);
+      for (int n = 1; n < LINKS; n++) begin
+        request_t item;
+        item.data = config_kat[2 * i];
+        item.expected = config_kat[2 * i + 1];
+        item.exact = 1;
+        status_expect[n] = 0;
+        request_ring[n][request_tail[n] % 64] = item;
+        request_tail[n]++;
+      end
+      for (int n = 1; n < LINKS; n++)
+        wait_idle(n);
     end
     wait_resync(0, 0, 8);
     status_expect[0] = 1;
@@ -2098,17 +2124,23 @@ module adelboden_fec_tb;
       fail($sformatf("link 0 delivered %0d codewords around the zero line", garbage_seen[0]));
     status_expect[0] = 1;
     read_register(0, 8'h01, value);
-    status_expect[1] = 0;
-    read_register(1, 8'h01, value);
+    for (int n = 1; n < LINKS; n++) begin
+      status_expect[n] = 0;
+      read_register(n, 8'h01, value);
+    end
 
-    // link 1 then sees sparse bit noise, which must not lock either
-    line_request[1] = LINE_NOISE;
+    // the links from 1 on then see sparse bit noise, which must not lock either
+    for (int n = 1; n < LINKS; n++)
+      line_request[n] = LINE_NOISE;
     wait_codewords(0, 12);
-    read_register(1, 8'h01, value);
+    for (int n = 1; n < LINKS; n++)
+      read_register(n, 8'h01, value);
     check_counters(0, 0, 0, 0, 1);
-    check_counters(1, 0, 0, 0, 0);
-    if (delivered_words[1] != 0)
-      fail($sformatf("link 1 delivered %0d words from a zero or noise line", delivered_words[1]));
+    for (int n = 1; n < LINKS; n++) begin
+      check_counters(n, 0, 0, 0, 0);
+      if (delivered_words[n] != 0)
+        fail($sformatf("link %0d delivered %0d words from a zero or noise line", n, delivered_words[n]));
+    end
   endtask
 
   initial begin

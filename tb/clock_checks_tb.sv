@@ -1,8 +1,13 @@
 `timescale 1ns/1ps
 
+// the link count comes from the define LINKS (2 when undefined): 2 tests adelboden_fec, 3 adelboden_fec3
+`ifndef LINKS
+`define LINKS 2
+`endif
+
 module clock_checks_tb;
 
-  localparam int LINKS = 2;
+  localparam int LINKS = `LINKS;
   localparam real PERIOD_NS = 0.822;
   localparam int H_SPACING = 2;
   localparam int Q_SPACING = 4;
@@ -27,26 +32,58 @@ module clock_checks_tb;
   wire clk_q_out;
   wire [15:0] scan_out;
 
-  adelboden_fec dut (
-    .clk_f(clk_f),
-    .rst_n(rst_n),
-    .rst_link_n(rst_link_n),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in(16'd0),
-    .scan_out(scan_out),
-    .fr_tx_data(fr_tx_data),
-    .fr_tx_ctrl(fr_tx_ctrl),
-    .fr_tx_valid(fr_tx_valid),
-    .fr_tx_ready(fr_tx_ready),
-    .fr_rx_data(fr_rx_data),
-    .fr_rx_ctrl(fr_rx_ctrl),
-    .fr_rx_valid(fr_rx_valid),
-    .clk_h_out(clk_h_out),
-    .pma_tx_data(pma_tx_data),
-    .pma_rx_data(pma_rx_data),
-    .clk_q_out(clk_q_out)
-  );
+  // the design under test, chosen by the link count; fec is the two-link top inside it, whose divider
+  // registers are deposited and whose gated clocks are watched
+`define CLOCK_CHECKS_TB_PORTS \
+      .clk_f(clk_f), .rst_n(rst_n), .rst_link_n(rst_link_n), .test_mode(1'b0), .scan_en(1'b0), \
+      .scan_in(16'd0), .scan_out(scan_out), .fr_tx_data(fr_tx_data), .fr_tx_ctrl(fr_tx_ctrl), \
+      .fr_tx_valid(fr_tx_valid), .fr_tx_ready(fr_tx_ready), .fr_rx_data(fr_rx_data), .fr_rx_ctrl(fr_rx_ctrl), \
+      .fr_rx_valid(fr_rx_valid), .clk_h_out(clk_h_out), .pma_tx_data(pma_tx_data), .pma_rx_data(pma_rx_data), \
+      .clk_q_out(clk_q_out)
+
+  wire [3*LINKS-1:0] gated_clocks;
+  wire [6*LINKS-1:0] read_clocks;
+
+  if (LINKS == 2) begin : g_top
+    adelboden_fec dut (`CLOCK_CHECKS_TB_PORTS);
+
+    task automatic deposit_divider(input bit [14:0] state, input bit all);
+      dut.u_clock_divider.req_history = state[3:0];
+      dut.u_clock_divider.phase = state[5:4];
+      if (all) begin
+        dut.u_clock_divider.h_recent = state[6];
+        dut.u_clock_divider.q_recent = state[9:7];
+        dut.u_clock_divider.release_count = state[13:10];
+        dut.u_clock_divider.block_rst_hold = state[14];
+      end
+    endtask
+
+    for (genvar n = 0; n < LINKS; n++) begin : gen_gated
+      assign gated_clocks[3*n +: 3] = {dut.gen_link[n].gclk_q, dut.gen_link[n].gclk_h, dut.gen_link[n].gclk_f};
+      assign read_clocks[6*n +: 6] = dut.gen_link[n].u_codeword_buffer.read_clock;
+    end
+  end else if (LINKS == 3) begin : g_top
+    adelboden_fec3 dut (`CLOCK_CHECKS_TB_PORTS);
+
+    task automatic deposit_divider(input bit [14:0] state, input bit all);
+      dut.u_fec.u_clock_divider.req_history = state[3:0];
+      dut.u_fec.u_clock_divider.phase = state[5:4];
+      if (all) begin
+        dut.u_fec.u_clock_divider.h_recent = state[6];
+        dut.u_fec.u_clock_divider.q_recent = state[9:7];
+        dut.u_fec.u_clock_divider.release_count = state[13:10];
+        dut.u_fec.u_clock_divider.block_rst_hold = state[14];
+      end
+    endtask
+
+    for (genvar n = 0; n < LINKS; n++) begin : gen_gated
+      assign gated_clocks[3*n +: 3] = {dut.u_fec.gen_link[n].gclk_q, dut.u_fec.gen_link[n].gclk_h,
+                                       dut.u_fec.gen_link[n].gclk_f};
+      assign read_clocks[6*n +: 6] = dut.u_fec.gen_link[n].u_codeword_buffer.read_clock;
+    end
+  end else begin : g_top
+    initial $fatal(1, "CLOCKS FAIL no top for LINKS = %0d", LINKS);
+  end
 
   // clk_f can be held low, which stands for the time before power-up
   bit clock_on = 1;
@@ -126,12 +163,7 @@ module clock_checks_tb;
       for (int state = 0; state < (1 << 15); state++) begin
         longint h_before;
         hold_clock();
-        dut.u_clock_divider.req_history = state[3:0];
-        dut.u_clock_divider.phase = state[5:4];
-        dut.u_clock_divider.h_recent = state[6];
-        dut.u_clock_divider.q_recent = state[9:7];
-        dut.u_clock_divider.release_count = state[13:10];
-        dut.u_clock_divider.block_rst_hold = state[14];
+        g_top.deposit_divider(15'(state), 1'b1);
         #(PERIOD_NS);
         h_last = -1;
         q_last = -1;
@@ -166,8 +198,7 @@ module clock_checks_tb;
             found = (clk_q_out == 1'b1) == (kind == 1);
           end
           @(negedge clk_f);
-          dut.u_clock_divider.req_history = state[3:0];
-          dut.u_clock_divider.phase = state[5:4];
+          g_top.deposit_divider(15'(state), 1'b0);
           run_cycles(UPSET_CYCLES);
           upsets++;
         end
@@ -242,7 +273,7 @@ module clock_checks_tb;
   longint still_to [LINKS];
 
   for (genvar n = 0; n < LINKS; n++) begin : gen_watch
-    wire [2:0] gated = {dut.gen_link[n].gclk_q, dut.gen_link[n].gclk_h, dut.gen_link[n].gclk_f};
+    wire [2:0] gated = gated_clocks[3*n +: 3];
 
     for (genvar c = 0; c < 3; c++) begin : gen_clock
       always @(gated[c]) begin
@@ -257,7 +288,20 @@ module clock_checks_tb;
     end
   end
 
-  // each link in turn: disabled, checked still, enabled again, while the other one runs on
+  // read clocks of every link's codeword buffer macros: the line is all zeros, so no link ever locks, and
+  // read-back, which starts only from an anchor of a locked link, must never clock a macro
+  bit read_watch = 0;
+  longint read_edges [LINKS];
+
+  for (genvar n = 0; n < LINKS; n++) begin : gen_read_watch
+    for (genvar m = 0; m < 6; m++) begin : gen_macro
+      always @(read_clocks[6*n + m])
+        if (read_watch)
+          read_edges[n]++;
+    end
+  end
+
+  // each link in turn: disabled, checked still, enabled again, while the other ones run on
   task automatic run_disabled_gates();
     longint taken;
     longint at_start [LINKS][3];
@@ -267,14 +311,14 @@ module clock_checks_tb;
     end
     rst_n = 1'b1;
     wait (fr_tx_ready == '1);
+    for (int n = 0; n < LINKS; n++)
+      read_edges[n] = 0;
+    read_watch = 1;
     run_cycles(100);
     for (int n = 0; n < LINKS; n++) begin
-      int m;
-      m = 1 - n;
-      for (int c = 0; c < 3; c++) begin
-        at_start[n][c] = gated_edges[n][c];
-        at_start[m][c] = gated_edges[m][c];
-      end
+      for (int m = 0; m < LINKS; m++)
+        for (int c = 0; c < 3; c++)
+          at_start[m][c] = gated_edges[m][c];
       offer_control(n, 32'h2, 8'(16 * n + 1), taken);
       still_from[n] = taken + DISABLE_SETTLE;
       await_response(n, 32'h2, 8'(16 * n + 1));
@@ -287,8 +331,9 @@ module clock_checks_tb;
       for (int c = 0; c < 3; c++) begin
         if (gated_edges[n][c] == at_start[n][c])
           fail($sformatf("link %0d gated clock %0d never ran before the disable", n, c));
-        if (gated_edges[m][c] - at_start[m][c] < DISABLE_CYCLES / 4)
-          fail($sformatf("link %0d gated clock %0d stopped while link %0d was disabled", m, c, n));
+        for (int m = 0; m < LINKS; m++)
+          if (m != n && gated_edges[m][c] - at_start[m][c] < DISABLE_CYCLES / 4)
+            fail($sformatf("link %0d gated clock %0d stopped while link %0d was disabled", m, c, n));
       end
       offer_control(n, 32'h3, 8'(16 * n + 2), taken);
       still_to[n] = taken;
@@ -302,6 +347,13 @@ module clock_checks_tb;
       if (!fr_tx_ready[n])
         fail($sformatf("link %0d not released 100 clk_f cycles after the enable", n));
       $display("CLOCKS disabled_gates: link %0d still from clk_f %0d to %0d", n, still_from[n], still_to[n]);
+    end
+    read_watch = 0;
+    for (int n = 0; n < LINKS; n++) begin
+      $display("CLOCKS disabled_gates: link %0d codeword buffer read clocks changed %0d times on an all-zero line", n,
+               read_edges[n]);
+      if (read_edges[n] != 0)
+        fail($sformatf("link %0d codeword buffer read clocks changed %0d times, with no lock", n, read_edges[n]));
     end
   endtask
 

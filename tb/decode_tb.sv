@@ -10,8 +10,8 @@ module decode_tb;
     localparam real PERIOD_NS = 0.822;
 
     localparam int ROTATION = 14 * LINKS;
-    localparam int RESULT_DEADLINE = 14 * LINKS + 14;
-    localparam int SOLVER_WAIT = 14 * LINKS + 15;
+    localparam int RESULT_DEADLINE = 14 * LINKS + (LINKS > 2 ? 16 : 14);
+    localparam int SOLVER_WAIT = 14 * LINKS + (LINKS > 2 ? 17 : 15);
     localparam int PAIRS = 264;
     localparam int COR_LAG = 5;
     localparam int DONE_LAG = 3;

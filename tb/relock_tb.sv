@@ -1,8 +1,19 @@
 `timescale 1ns/1ps
 
+// the link count comes from the define LINKS (2 when undefined): 2 tests adelboden_fec, 3 adelboden_fec3,
+// as RTL or as the netlist of either
+`ifndef LINKS
+`define LINKS 2
+`endif
+
 module relock_tb;
 
-  localparam int LINKS = 2;
+  localparam int LINKS = `LINKS;
+  // receive schedule of the specification (Receive latency): syn_load 8 cycles after the anchor, the first
+  // symbol pair at chien_forney SOLVER_WAIT later (two more at three links, for the solver's transport stages),
+  // and 19 more to the clk_h output register
+  localparam int SOLVER_WAIT = 14 * LINKS + (LINKS > 2 ? 17 : 15);
+  localparam int RX_LATENCY = 8 + SOLVER_WAIT + 19;
   localparam real PERIOD_NS = 0.822;
   localparam int CW_WORDS = 80;
   localparam int CW_PMA = 66;
@@ -32,26 +43,21 @@ module relock_tb;
   wire clk_q_out;
   wire [15:0] scan_out;
 
-  adelboden_fec dut (
-    .clk_f(clk_f),
-    .rst_n(rst_n),
-    .rst_link_n(rst_link_n),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in(16'd0),
-    .scan_out(scan_out),
-    .fr_tx_data(fr_tx_data),
-    .fr_tx_ctrl(fr_tx_ctrl),
-    .fr_tx_valid(fr_tx_valid),
-    .fr_tx_ready(fr_tx_ready),
-    .fr_rx_data(fr_rx_data),
-    .fr_rx_ctrl(fr_rx_ctrl),
-    .fr_rx_valid(fr_rx_valid),
-    .clk_h_out(clk_h_out),
-    .pma_tx_data(pma_tx_data),
-    .pma_rx_data(pma_rx_data),
-    .clk_q_out(clk_q_out)
-  );
+  // the design under test, chosen by the link count
+`define RELOCK_TB_PORTS \
+      .clk_f(clk_f), .rst_n(rst_n), .rst_link_n(rst_link_n), .test_mode(1'b0), .scan_en(1'b0), \
+      .scan_in(16'd0), .scan_out(scan_out), .fr_tx_data(fr_tx_data), .fr_tx_ctrl(fr_tx_ctrl), \
+      .fr_tx_valid(fr_tx_valid), .fr_tx_ready(fr_tx_ready), .fr_rx_data(fr_rx_data), .fr_rx_ctrl(fr_rx_ctrl), \
+      .fr_rx_valid(fr_rx_valid), .clk_h_out(clk_h_out), .pma_tx_data(pma_tx_data), .pma_rx_data(pma_rx_data), \
+      .clk_q_out(clk_q_out)
+
+  if (LINKS == 2) begin : g_top
+    adelboden_fec dut (`RELOCK_TB_PORTS);
+  end else if (LINKS == 3) begin : g_top
+    adelboden_fec3 dut (`RELOCK_TB_PORTS);
+  end else begin : g_top
+    initial $fatal(1, "RELOCK FAIL no top for LINKS = %0d", LINKS);
+  end
 
   always #(PERIOD_NS / 2.0) clk_f = ~clk_f;
 
@@ -70,7 +76,7 @@ module relock_tb;
 
   // run settings
   int codewords = 4;
-  int expected_latency = -1;
+  int expected_latency = RX_LATENCY;
   bit started = 0;
 
   // clock rises, kept for the phases of each row
@@ -433,10 +439,17 @@ module relock_tb;
     repeat (cycles) @(posedge clk_f);
   endtask
 
+  function automatic bit busy();
+    for (int n = 0; n < LINKS; n++)
+      if (measuring[n] || release_wait[n])
+        return 1;
+    return 0;
+  endfunction
+
   task automatic wait_measured(input string name);
     longint start;
     start = cycle_now();
-    while (measuring[0] || measuring[1] || release_wait[0] || release_wait[1]) begin
+    while (busy()) begin
       wait_f(8);
       if (cycle_now() - start > EVENT_LIMIT) begin
         fail($sformatf("%s: no %0d codewords delivered within %0d clk_f cycles", name, codewords, EVENT_LIMIT));
@@ -565,8 +578,9 @@ module relock_tb;
       clear_measure();
       reset_event(-1, pin_edge);
       wait_measured("rst_n");
-      if (release_edge[0] != release_edge[1])
-        fail($sformatf("rst_n released link 0 at %0d and link 1 at %0d", release_edge[0], release_edge[1]));
+      for (int n = 1; n < LINKS; n++)
+        if (release_edge[n] != release_edge[0])
+          fail($sformatf("rst_n released link 0 at %0d and link %0d at %0d", release_edge[0], n, release_edge[n]));
       block_release = release_edge[0];
       row($sformatf("rst_n %0d", round + 1), release_edge[0], release_edge[0] - pin_edge);
       for (int n = 0; n < LINKS; n++) begin
@@ -577,7 +591,7 @@ module relock_tb;
       end
     end
 
-    // relocks, alternating links, by a slip of the far end's offset or four zero codewords, each regained
+    // relocks, the links in turn, by a slip of the far end's offset or four zero codewords, each regained
     // at an offset 1 to 4 bits away
     for (int i = 0; i < ROUNDS; i++) begin
       int n;
@@ -585,7 +599,7 @@ module relock_tb;
       int target;
       bit zero_run;
       string name;
-      n = i % 2;
+      n = i % LINKS;
       zero_run = (i / 2) % 2;
       step = 1 + $urandom % 4;
       target = ($urandom % 2 && offset[n] - step >= 0) ? offset[n] - step : offset[n] + step;
@@ -604,7 +618,7 @@ module relock_tb;
     end
 
     $display("RELOCK %0d rows, %0d failures", rows, failures);
-    if (rows == 3 * ROUNDS + ROUNDS && failures == 0) begin
+    if (rows == (LINKS + 1) * ROUNDS + ROUNDS && failures == 0) begin
       $display("RELOCK PASS");
     end else begin
       $display("RELOCK FAIL %0d failures, %0d rows", failures, rows);

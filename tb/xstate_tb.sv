@@ -1,8 +1,13 @@
 `timescale 1ns/1ps
 
+// the link count comes from the define LINKS (2 when undefined): 2 tests adelboden_fec, 3 adelboden_fec3
+`ifndef LINKS
+`define LINKS 2
+`endif
+
 module xstate_tb;
 
-    localparam int LINKS = 2;
+    localparam int LINKS = `LINKS;
     localparam real PERIOD_NS = 0.822;
 
     reg                 clk_f = 1'b0;
@@ -21,32 +26,28 @@ module xstate_tb;
     wire                clk_q_out;
     wire [15:0]         scan_out;
 
-    adelboden_fec dut (
-        .clk_f(clk_f),
-        .rst_n(rst_n),
-        .rst_link_n(rst_link_n),
-        .test_mode(1'b0),
-        .scan_en(1'b0),
-        .scan_in(16'd0),
-        .scan_out(scan_out),
-        .fr_tx_data(fr_tx_data),
-        .fr_tx_ctrl(fr_tx_ctrl),
-        .fr_tx_valid(fr_tx_valid),
-        .fr_tx_ready(fr_tx_ready),
-        .fr_rx_data(fr_rx_data),
-        .fr_rx_ctrl(fr_rx_ctrl),
-        .fr_rx_valid(fr_rx_valid),
-        .clk_h_out(clk_h_out),
-        .pma_tx_data(pma_tx_data),
-        .pma_rx_data(pma_rx_data),
+    // the design under test, chosen by the link count
+`define XSTATE_TB_PORTS \
+        .clk_f(clk_f), .rst_n(rst_n), .rst_link_n(rst_link_n), .test_mode(1'b0), .scan_en(1'b0), \
+        .scan_in(16'd0), .scan_out(scan_out), .fr_tx_data(fr_tx_data), .fr_tx_ctrl(fr_tx_ctrl), \
+        .fr_tx_valid(fr_tx_valid), .fr_tx_ready(fr_tx_ready), .fr_rx_data(fr_rx_data), .fr_rx_ctrl(fr_rx_ctrl), \
+        .fr_rx_valid(fr_rx_valid), .clk_h_out(clk_h_out), .pma_tx_data(pma_tx_data), .pma_rx_data(pma_rx_data), \
         .clk_q_out(clk_q_out)
-    );
+
+    if (LINKS == 2) begin : g_top
+        adelboden_fec dut (`XSTATE_TB_PORTS);
+    end else if (LINKS == 3) begin : g_top
+        adelboden_fec3 dut (`XSTATE_TB_PORTS);
+    end else begin : g_top
+        initial $fatal(1, "XSTATE FAIL no top for LINKS = %0d", LINKS);
+    end
 
     always #(PERIOD_NS / 2.0) clk_f = ~clk_f;
 
     int  cycle = 0;
     int  failures = 0;
     int  delivered = 0;
+    int  delivered_link [LINKS];
     bit  checking = 0;
     bit  in_reset = 0;
     int  rx_word = 0;
@@ -86,6 +87,14 @@ module xstate_tb;
         end
     end
 
+    function automatic string per_link();
+        string text;
+        text = "";
+        for (int link = 0; link < LINKS; link++)
+            text = {text, $sformatf(" %0d", delivered_link[link])};
+        return text;
+    endfunction
+
     task automatic complain(input string what);
         failures++;
         if (failures <= 20) begin
@@ -114,11 +123,16 @@ module xstate_tb;
 
     always @(posedge clk_h_out) begin
         for (int link = 0; link < LINKS; link++) begin
-            if (fr_rx_valid[link] === 1'b1 && fr_rx_ctrl[8*link +: 8] === 8'h00) delivered++;
+            if (fr_rx_valid[link] === 1'b1 && fr_rx_ctrl[8*link +: 8] === 8'h00) begin
+                delivered++;
+                delivered_link[link]++;
+            end
         end
     end
 
     initial begin
+        for (int link = 0; link < LINKS; link++)
+            delivered_link[link] = 0;
         // rst_n low from an unknown start
         repeat (20) @(posedge clk_f);
         #0.1 rst_n = 1'b1;
@@ -138,6 +152,11 @@ module xstate_tb;
         repeat (66 * 4 * 4) @(posedge clk_f);
 
         if (delivered < 200) complain($sformatf("only %0d data words delivered", delivered));
+        // every link decodes, so each one is checked through the first lock and the error codewords
+        for (int link = 0; link < LINKS; link++)
+            if (delivered_link[link] < 200 / LINKS)
+                complain($sformatf("link %0d delivered only %0d data words", link, delivered_link[link]));
+        $display("XSTATE %0d links, data words delivered by link:%s", LINKS, per_link());
         $display("XSTATE delivered %0d data words, %0d failures", delivered, failures);
         if (failures == 0) begin
             $display("XSTATE PASS");
