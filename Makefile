@@ -1,10 +1,22 @@
-TOP := adelboden_fec
+# the level built: the released two-link block, or the three-link derivative, whose top holds the two-link top
+# with LINKS = 3; each has its own build folder, the two-link block the folder it always had
+LEVELS := adelboden_fec adelboden_fec3
+
+# finish, signoff and views with no LEVEL given build both levels in turn; every other target takes the
+# two-link block unless LEVEL says otherwise
+BOTH_LEVELS := $(if $(filter undefined,$(origin LEVEL)),$(filter finish signoff views,$(MAKECMDGOALS)))
+LEVEL ?= adelboden_fec
+TOP := $(LEVEL)
+ifeq ($(filter $(TOP),$(LEVELS)),)
+$(error LEVEL is one of $(LEVELS))
+endif
+BUILD := $(if $(filter adelboden_fec,$(TOP)),build,build/$(TOP))
+
 PARAMETERS :=
-RTL := $(sort $(wildcard rtl/*.v))
+RTL := $(sort $(wildcard rtl/*.v)) $(if $(filter adelboden_fec3,$(TOP)),rtl/derivative/adelboden_fec3.v)
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 
-BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
@@ -31,9 +43,9 @@ include views.mk
 
 FLOW_THREADS ?= 8
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
+    DESIGN_CONFIG=$(abspath flow/config.mk) DESIGN_NAME=$(TOP) WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
     OPENROAD_EXE=$(ROUTER_EXE) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
-    DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=$(FLOW_THREADS) OUTLINE=$(abspath $(SYNTH_DIR)/outline.mk) \
+    DONT_USE_CELLS='$(LAYOUT_DONT_USE)' NUM_CORES=$(FLOW_THREADS) OUTLINE=$(abspath $(SYNTH_DIR)/outline.mk) \
     HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 FLOOR_FILES := $(addprefix flow/,config.mk floorplan.mk floorplan.tcl macros.tcl regions.tcl taps.tcl pdn.tcl scan_swap.tcl) $(SDC_FUNC)
@@ -112,7 +124,7 @@ $(RESULTS)/5_3_fillcell.def: $(RESULTS)/4_cts.def $(STAMPS)/grt.sum
 eco: $(RESULTS)/5_route.def
 
 $(RESULTS)/5_route.def: $(RESULTS)/5_3_fillcell.def $(STAMPS)/eco.sum
-	NUM_CORES=$(FLOW_THREADS) DONT_USE='$(DONT_USE)' HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' FLOW_HOME=$(FLOW_HOME) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE='$(LAYOUT_DONT_USE)' HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' FLOW_HOME=$(FLOW_HOME) \
 	ECO_REPORTS=$(REPORTS) \
 	STAGE_IN=$(RESULTS)/5_3_fillcell SPEF_IN=$(RESULTS)/5_3_fillcell_extracted.spef STAGE_OUT=$(RESULTS)/5_4_eco \
 	SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) \
@@ -122,7 +134,10 @@ $(RESULTS)/5_route.def: $(RESULTS)/5_3_fillcell.def $(STAMPS)/eco.sum
 	$(FLOW) do-5_route.sdc
 	$(call routed_views,5_route)
 
-finish: $(RESULTS)/6_final.gds
+finish: $(if $(BOTH_LEVELS),,$(RESULTS)/6_final.gds)
+ifneq ($(BOTH_LEVELS),)
+	for level in $(LEVELS); do $(MAKE) --no-print-directory finish LEVEL=$$level || exit 1; done
+endif
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.def
 	$(FLOW) do-finish
@@ -171,9 +186,13 @@ slack: $(RESULTS)/6_final.gds
 
 # the whole sign-off, then the project's own checks of what it does not measure
 SIGNOFF_ARGS ?=
-signoff: $(RESULTS)/6_final.gds
+signoff: $(if $(BOTH_LEVELS),,$(RESULTS)/6_final.gds)
+ifneq ($(BOTH_LEVELS),)
+	for level in $(LEVELS); do $(MAKE) --no-print-directory signoff LEVEL=$$level || exit 1; done
+else
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory xstate scan-shift decode-test clock-checks clock-report vt-share ci-floorplan
+endif
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS)

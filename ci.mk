@@ -27,9 +27,28 @@ endef
 
 CI_LAYOUT_STEPS := ci-model ci-place ci-placed-check ci-equivalence ci-equivalence-bad ci-early ci-floorplan ci-floorplan-bad
 
-# the function checks (bench and mutants) run beside the layout steps, which run in order
-.PHONY: ci $(CI_STEPS)
+# both levels side by side, each on half the machine; the counts of the two are added up
+CI_THREADS ?= 6
+
+.PHONY: ci ci-level $(CI_STEPS)
 ci:
+	@mkdir -p build/ci
+	@jobs=; for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory ci-level LEVEL=$$level FLOW_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS) \
+	        SYNTH_THREADS=$(CI_THREADS) > build/ci/$$level.log 2>&1 & jobs="$$jobs $$!"; \
+	done; for job in $$jobs; do wait $$job; done; \
+	passed=0; failed=0; \
+	for level in $(LEVELS); do \
+	    sed "s/^/$$level: /" build/ci/$$level.log; \
+	    counts=$$(grep -E '^ci: [0-9]+ passed, [0-9]+ failed$$' build/ci/$$level.log | tail -1); \
+	    if [ -z "$$counts" ]; then failed=$$((failed + 1)); continue; fi; \
+	    set -- $$counts; passed=$$((passed + $$2)); failed=$$((failed + $$4)); \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	exit $$(( failed > 0 ))
+
+# the function checks (bench and mutants) run beside the layout steps, which run in order
+ci-level:
 	@mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory ci-function > $(CI_DIR)/function.log 2>&1 & function=$$!; \
 	passed=0; failed=0; \
@@ -77,9 +96,9 @@ ci-floorplan: ci-place
 .PHONY: floorplan-check floorplan-damage
 floorplan-check:
 	mkdir -p $(CI_DIR)/floorplan
-	FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk SDC=$(SDC_FUNC) \
+	DESIGN=$(TOP) FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk SDC=$(SDC_FUNC) \
 	    $(ROUTER) scripts/check_floorplan.tcl > $(CI_DIR)/floorplan/check.log 2>&1; status=$$?; \
-	    grep -E '^(pass|FAIL|note) |items pass' $(CI_DIR)/floorplan/check.log || status=1; exit $$status
+	    grep -E '^(pass|FAIL|note) |^hierarchy:|items pass|^Error' $(CI_DIR)/floorplan/check.log || status=1; exit $$status
 
 floorplan-damage:
 	test -n "$(CASE)"
@@ -93,7 +112,7 @@ ci-floorplan-bad: ci-place
 	$(call timed,floorplan check on a bad input,\
 	    SOURCE_DEF=$(PLACED_DEF) CASE=$(CI_BAD_FLOORPLAN) BAD_DEF=$(CI_DIR)/floorplan/bad.def \
 	    $(ROUTER) scripts/write_bad_copy.tcl > $(CI_DIR)/floorplan/bad_write.log 2>&1 || exit 1; \
-	    FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(CI_DIR)/floorplan/bad.def FLOW_CONFIG=flow/config.mk \
+	    DESIGN=$(TOP) FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(CI_DIR)/floorplan/bad.def FLOW_CONFIG=flow/config.mk \
 	    SDC=$(SDC_FUNC) $(ROUTER) scripts/check_floorplan.tcl > $(CI_DIR)/floorplan/bad.log 2>&1 \
 	    && { echo "the check passed $(CI_BAD_FLOORPLAN)"; exit 1; }; \
 	    grep -E '^FAIL $(CI_BAD_ITEM):' $(CI_DIR)/floorplan/bad.log \

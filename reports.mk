@@ -21,20 +21,23 @@ vt-share:
 own-reports: clock-report vt-share
 
 # the README's picture: the final layout, drawn by openroad and scaled down (Debian package imagemagick)
+README_PICTURE ?= doc/$(if $(filter adelboden_fec3,$(TOP)),layout_fec3.png,layout.png)
+
 .PHONY: readme-picture
 readme-picture: $(RESULTS)/6_final.def
 	mkdir -p $(REPORTS_DIR)
 	STAGE=$(RESULTS)/6_final PICTURE=$(abspath $(REPORTS_DIR))/layout_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/picture.tcl > $(REPORTS_DIR)/picture.log 2>&1
-	convert $(REPORTS_DIR)/layout_full.png -resize 640x -colors 32 doc/layout.png
+	convert $(REPORTS_DIR)/layout_full.png -resize 640x -colors 32 $(README_PICTURE)
 
 # hold buffers on the paths into the macro inputs (design review R2)
 .PHONY: macro-hold
 macro-hold:
 	STAGE=$(RESULTS)/6_final $(ROUTER) scripts/macro_hold_buffers.tcl | tail -1
 
-# workload power at TT by group, from a sign-off folder and the final netlist
-POWER_SIGNOFF ?= $(BUILD)/signoff/adelboden_fec
+# workload power at TT by group, from a sign-off folder and the final netlist; the sign-off keeps its folder
+# under build/signoff at either level, not in the level's build folder
+POWER_SIGNOFF ?= build/signoff/$(TOP)
 FINAL_NETLIST ?= $(RESULTS)/6_final.v
 
 .PHONY: power-table
@@ -73,7 +76,7 @@ worst-paths: $(FINAL_DEF) $(FINAL_SPEF) $(SDC_FUNC) $(SDC_SHIFT)
 
 # the units in colour with the clock tree on top, drawn from the final DEF with the klayout module and scaled down
 PYTHON_EXE ?= python3
-UNITS_PICTURE ?= doc/layout_units.png
+UNITS_PICTURE ?= doc/$(if $(filter adelboden_fec3,$(TOP)),layout_units_fec3.png,layout_units.png)
 
 .PHONY: units-picture
 units-picture: $(FINAL_DEF)

@@ -3,7 +3,7 @@
 # count into every arc
 VIEWS := $(BUILD)/views
 VIEWS_WORK := $(VIEWS)_work
-SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
+SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
 
 # the kit's libraries of each corner as sign-off reads them: the clock gates' sequential libraries are copied
 # into the work folder without the enable condition on their clock arcs
@@ -29,7 +29,10 @@ VIEW_EXCERPT_PINS := clk_h_out clk_q_out fr_tx_data[0] fr_tx_valid[1] fr_rx_data
     pma_tx_data[0] scan_in[0] scan_out[0]
 
 .PHONY: views
-views: $(RESULTS)/6_final.gds
+views: $(if $(BOTH_LEVELS),,$(RESULTS)/6_final.gds)
+ifneq ($(BOTH_LEVELS),)
+	for level in $(LEVELS); do $(MAKE) --no-print-directory views LEVEL=$$level || exit 1; done
+else
 	rm -rf $(VIEWS) $(VIEWS_WORK)
 	mkdir -p $(VIEWS) $(VIEWS_WORK)/liberty
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
@@ -73,6 +76,7 @@ views: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory relock-report
 	cp $(RELOCK_REPORTS)/relock_rtl.txt $(RELOCK_REPORTS)/relock_netlist.txt $(VIEWS)/
 	ls $(VIEWS)
+endif
 
 # the view checks on bad inputs, which they must reject: a LEF with an obstruction in the notch, and a func SDC
 # with one port delay changed

@@ -3,24 +3,25 @@ create_clock -name clk_f -period 822 [get_ports clk_f]
 set_clock_uncertainty -setup 25 [get_clocks clk_f]
 set_clock_uncertainty -hold 8 [get_clocks clk_f]
 
-# divided clocks: clock gates pass one clk_f pulse in two and one in four
+# divided clocks: clock gates pass one clk_f pulse in two and one in four. The leading * lets one pattern find
+# the divider at the top of the two-link block and inside u_fec of the three-link top
 create_generated_clock -name clk_h -source [get_ports clk_f] -edges {1 2 5} \
-    [get_pins u_clock_divider.u_gate_h.u_icg/GCLK]
+    [get_pins *u_clock_divider.u_gate_h.u_icg/GCLK]
 set_clock_uncertainty -setup 49 [get_clocks clk_h]
 set_clock_uncertainty -hold 8 [get_clocks clk_h]
 
 create_generated_clock -name clk_q -source [get_ports clk_f] -edges {1 2 9} \
-    [get_pins u_clock_divider.u_gate_q.u_icg/GCLK]
+    [get_pins *u_clock_divider.u_gate_q.u_icg/GCLK]
 set_clock_uncertainty -setup 99 [get_clocks clk_q]
 set_clock_uncertainty -hold 8 [get_clocks clk_q]
 
 # forwarded clocks
-create_generated_clock -name clk_h_out -source [get_pins u_clock_divider.u_gate_h.u_icg/GCLK] \
+create_generated_clock -name clk_h_out -source [get_pins *u_clock_divider.u_gate_h.u_icg/GCLK] \
     -divide_by 1 [get_ports clk_h_out]
 set_clock_uncertainty -setup 49 [get_clocks clk_h_out]
 set_clock_uncertainty -hold 8 [get_clocks clk_h_out]
 
-create_generated_clock -name clk_q_out -source [get_pins u_clock_divider.u_gate_q.u_icg/GCLK] \
+create_generated_clock -name clk_q_out -source [get_pins *u_clock_divider.u_gate_q.u_icg/GCLK] \
     -divide_by 1 [get_ports clk_q_out]
 set_clock_uncertainty -setup 99 [get_clocks clk_q_out]
 set_clock_uncertainty -hold 8 [get_clocks clk_q_out]

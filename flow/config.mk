@@ -4,7 +4,7 @@ PROJECT := $(abspath $(FLOW_DIR)/..)
 include $(FLOW_DIR)/floorplan.mk
 include $(OUTLINE)
 
-export DESIGN_NAME = adelboden_fec
+export DESIGN_NAME ?= adelboden_fec
 export PLATFORM = asap7
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/rtl/*.v))
 export SDC_FILE = $(PROJECT)/constraints/func.sdc
@@ -42,8 +42,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
-# clock tree: skew bounded below the 80 ps limit, timing repaired after the constraints are read again
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60
+# clock tree: skew bounded below the 80 ps limit, timing repaired after the constraints are read again; the
+# derivative's leaves drive at most 32 sinks, because at 64 the crowded south band of link 2 ran 71 ps of clock
+# slew at TT against 60 and took clk_f to 361 ps at SS (r22)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60 \
+    $(if $(filter adelboden_fec3,$(DESIGN_NAME)),-sink_clustering_size 32)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export FUNC_SDC = $(PROJECT)/constraints/func.sdc

@@ -9,13 +9,19 @@ set notch_x [expr {round($die_width * (1.0 - $::env(NOTCH_WIDTH_SHARE)) / $site_
 set notch_y [expr {round($die_height * $::env(NOTCH_HEIGHT_SHARE) / $row_height) * $row_height}]
 set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 0] * $dbu)}]
 
+# regions for the divider, the south band and, at three links, the solver, which is reserved before the stacks
+# stand; the scan flip-flops have replaced the plain ones by now
+source [file join [file dirname [info script]] regions.tcl]
+
 # buffer macros by link, found by their master
+set link_pattern ^[string map {. \\.} $::top_prefix]
+append link_pattern {gen_link\\?\[(\d+)\\?\]}
 set stacks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} {
         continue
     }
-    if {![regexp {gen_link\\?\[(\d+)\\?\]} [$inst getName] -> link]} {
+    if {![regexp $link_pattern [$inst getName] -> link]} {
         error "macro [$inst getName] belongs to no link"
     }
     dict lappend stacks $link [$inst getName]
@@ -31,6 +37,8 @@ set north_column [expr {double($die_width) / $links}]
 set bottom [expr {$notch_y + [expr {round($::env(FLOORPLAN_MARGIN) * $dbu)}] + $halo}]
 set bottom [expr {int(ceil(double($bottom) / $row_height)) * $row_height}]
 set group_east -1
+set start_room [expr {$halo + 2 * $dbu}]
+
 foreach link [lsort -integer [dict keys $stacks]] {
     set names [lsort -dictionary [dict get $stacks $link]]
     set master [[$block findInst [lindex $names 0]] getMaster]
@@ -44,8 +52,14 @@ foreach link [lsort -integer [dict keys $stacks]] {
     if {$link == $links - 1} {
         # the last link's stacks sit above the notch, clear of its inner corner
         set west [expr {max($west, $notch_x + $inner_corner_room)}]
+    } elseif {$links > 2} {
+        # links west of the solver's region are packed from the west edge, so that the region has the width
+        set west -1
     }
-    set west [expr {max($west, $group_east + $pitch - $width, $halo + 2 * $dbu)}]
+    if {$group_east >= 0} {
+        set west [expr {max($west, $group_east + $pitch - $width)}]
+    }
+    set west [expr {max($west, $start_room)}]
     set west [expr {int(ceil($west / $site_width)) * $site_width}]
     for {set index 0} {$index < [llength $names]} {incr index} {
         set inst [$block findInst [lindex $names $index]]
@@ -60,5 +74,28 @@ foreach link [lsort -integer [dict keys $stacks]] {
     puts "link $link: [llength $names] macros from x [expr {$west / double($dbu)}] to [expr {$group_east / double($dbu)}] um"
 }
 
-# regions for the divider and the south band, once the scan flip-flops have replaced the plain ones
-source [file join [file dirname [info script]] regions.tcl]
+# solver region at three links: from a channel east of the stacks of the links west of it to a channel short of
+# the notch's inner corner, on top of the south band at the core's mean utilization, so that its routes to the
+# outer links stay short
+if {$links > 2} {
+    set solver_west 0
+    foreach link [dict keys $stacks] {
+        if {$link < $links - 1} {
+            foreach name [dict get $stacks $link] {
+                set solver_west [expr {max($solver_west, [[[$block findInst $name] getBBox] xMax])}]
+            }
+        }
+    }
+    set solver_west [expr {int(ceil(double($solver_west + $halo + $channel) / $site_width)) * $site_width}]
+    set solver_east [expr {(($notch_x - $inner_corner_room - $channel) / $site_width) * $site_width}]
+    set solver_height [expr {$::solver_area / $utilization / ($solver_east - $solver_west)}]
+    set solver_top [expr {$band_top + int(ceil($solver_height / $row_height)) * $row_height}]
+    set region [odb::dbRegion_create $block solver]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $solver_west $band_top $solver_east $solver_top
+    set solver_group [odb::dbGroup_create $region solver]
+    foreach inst $::solver_members {
+        $solver_group addInst $inst
+    }
+    puts "solver region: [llength $::solver_members] cells, x [microns $solver_west] to [microns $solver_east], y [microns $band_top] to [microns $solver_top] um"
+}

@@ -48,7 +48,10 @@ def netlist_cells(path, top, known):
 
 
 def unit_of(instance):
+    # the three-link top holds the two-link top as u_fec
     parts = instance.split(".")
+    if parts[0] == "u_fec":
+        parts = parts[1:]
     if len(parts) < 2:
         return "(top)"
     if re.match(r"gen_link\[\d+\]$", parts[0]) and len(parts) > 2:
@@ -62,7 +65,8 @@ def is_register(cell):
 
 def scan_twin(cell, instance, sizes, excluded):
     match = re.match(r"DFFHQNx(\d)_ASAP7_75t_(\w+)$", cell)
-    if not match or any(fnmatch.fnmatchcase(instance, pattern) for pattern in excluded):
+    local = instance[len("u_fec."):] if instance.startswith("u_fec.") else instance
+    if not match or any(fnmatch.fnmatchcase(local, pattern) for pattern in excluded):
         return cell
     twin = f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}"
     return twin if twin in sizes else cell

@@ -1,6 +1,8 @@
 """Layout picture with the units in colour and the clock tree on top, drawn from a DEF with the klayout module.
 
-usage: picture_units.py DEF PICTURE [WIDTH]
+usage: picture_units.py [--placed] DEF PICTURE [WIDTH]
+
+--placed draws a placed design, which has no clock tree yet.
 """
 
 import collections
@@ -26,42 +28,54 @@ RECEIVE = ["codeword_lock", "syndrome_unit", "codeword_buffer", "chien_forney", 
 RECEIVE_GEARBOXES = ["rx_pma_gearbox", "rx_symbol_gearbox"]
 # link reset, enable sequencing and the link clock gates go with the divider and the reset blocks
 LINK_CLOCKING = ["reset_link", "link_control", "gate_f", "gate_h", "gate_q"]
-LINKS = 2
+# the names of the two-link top, found below the prefix of the divider's clk_h gate at either level
+DIVIDER_GATE = "u_clock_divider.u_gate_h.u_icg"
 
-GROUPS = [
-    ("tx0", "LINK 0 TRANSMIT", 0x2f6fd6),
-    ("txgb0", "LINK 0 TX GEARBOXES", 0x9cc4ff),
-    ("rx0", "LINK 0 RECEIVE", 0xe07b00),
-    ("rxgb0", "LINK 0 RX GEARBOXES", 0xffd480),
-    ("tx1", "LINK 1 TRANSMIT", 0x8a46d0),
-    ("txgb1", "LINK 1 TX GEARBOXES", 0xd4b4f4),
-    ("rx1", "LINK 1 RECEIVE", 0xc8283c),
-    ("rxgb1", "LINK 1 RX GEARBOXES", 0xff9ca8),
-    ("solver", "BM SOLVER", 0x2e9e3e),
-    ("clock", "CLOCK AND RESET", 0x00d2d2),
-    ("other", "OTHER CELLS", 0x5a5a5a),
-    ("tree", "CLOCK TRUNK, BUFFERS", 0xffffff),
-    ("leaf", "CLOCK LEAF NETS", 0xb8b8b8),
-    ("macro_rx0", "LINK 0 MACROS", 0x8a4c00),
-    ("macro_rx1", "LINK 1 MACROS", 0x7c1826),
+# transmit, its gearboxes, receive, its gearboxes and the macros of each link
+LINK_COLOURS = [
+    (0x2f6fd6, 0x9cc4ff, 0xe07b00, 0xffd480, 0x8a4c00),
+    (0x8a46d0, 0xd4b4f4, 0xc8283c, 0xff9ca8, 0x7c1826),
+    (0x1a7f7a, 0x8fd8d0, 0xb8860b, 0xc8e08c, 0x5e4a06),
 ]
-LEGEND_COLUMNS = [
-    ["tx0", "txgb0", "rx0", "rxgb0"],
-    ["tx1", "txgb1", "rx1", "rxgb1"],
-    ["solver", "clock", "other"],
-    ["tree", "leaf", "macro_rx0", "macro_rx1"],
-]
+SOLVER_COLOUR = 0x2e9e3e
+SOLVER_REGION_COLOUR = 0xa8f070
 
 
-def unit_groups():
-    prefixes = {"u_bm_solver.": "solver", "u_clock_divider.": "clock", "u_reset_block.": "clock"}
-    for link in range(LINKS):
+def colour_groups(links, solver_region, placed):
+    """Groups as (name, label, colour) and the legend's columns."""
+    if links > len(LINK_COLOURS):
+        sys.exit(f"picture_units: {links} links, colours for {len(LINK_COLOURS)}")
+    groups = []
+    columns = []
+    for link in range(links):
+        transmit, transmit_gearboxes, receive, receive_gearboxes, _ = LINK_COLOURS[link]
+        groups += [(f"tx{link}", f"LINK {link} TRANSMIT", transmit),
+                   (f"txgb{link}", f"LINK {link} TX GEARBOXES", transmit_gearboxes),
+                   (f"rx{link}", f"LINK {link} RECEIVE", receive),
+                   (f"rxgb{link}", f"LINK {link} RX GEARBOXES", receive_gearboxes)]
+        columns.append([f"tx{link}", f"txgb{link}", f"rx{link}", f"rxgb{link}"])
+    groups += [("solver", "BM SOLVER", SOLVER_COLOUR), ("clock", "CLOCK AND RESET", 0x00d2d2),
+               ("other", "OTHER CELLS", 0x5a5a5a), ("tree", "CLOCK TRUNK, BUFFERS", 0xffffff),
+               ("leaf", "CLOCK LEAF NETS", 0xb8b8b8)]
+    columns.append(["solver", "clock", "other"] + (["solver_region"] if solver_region else []))
+    for link in range(links):
+        groups.append((f"macro_rx{link}", f"LINK {link} MACROS", LINK_COLOURS[link][4]))
+    if solver_region:
+        groups.append(("solver_region", "SOLVER REGION", SOLVER_REGION_COLOUR))
+    columns.append(([] if placed else ["tree", "leaf"]) + [f"macro_rx{link}" for link in range(links)])
+    return groups, columns
+
+
+def unit_groups(prefix, links):
+    prefixes = {f"{prefix}u_bm_solver.": "solver", f"{prefix}u_clock_divider.": "clock",
+                f"{prefix}u_reset_block.": "clock"}
+    for link in range(links):
         for names, group in ((TRANSMIT, "tx"), (TRANSMIT_GEARBOXES, "txgb"), (RECEIVE, "rx"),
                              (RECEIVE_GEARBOXES, "rxgb")):
             for name in names:
-                prefixes[f"gen_link[{link}].u_{name}."] = f"{group}{link}"
+                prefixes[f"{prefix}gen_link[{link}].u_{name}."] = f"{group}{link}"
         for name in LINK_CLOCKING:
-            prefixes[f"gen_link[{link}].u_{name}."] = "clock"
+            prefixes[f"{prefix}gen_link[{link}].u_{name}."] = "clock"
     return prefixes
 
 
@@ -157,11 +171,19 @@ def route_segments(words):
 def read_def(path):
     components = {}
     nets = []
+    ports = []
+    regions = {}
     die = None
     units = 1000
     with open(path) as design:
         for line in design:
-            if line.startswith("UNITS DISTANCE MICRONS"):
+            if line.startswith("PINS "):
+                ports = [words[1] for words in def_statements(design)]
+            elif line.startswith("REGIONS "):
+                for words in def_statements(design):
+                    numbers = [int(word) for word in words[2:] if word.lstrip("-").isdigit()]
+                    regions[words[1]] = [tuple(numbers[index:index + 4]) for index in range(0, len(numbers), 4)]
+            elif line.startswith("UNITS DISTANCE MICRONS"):
                 units = int(line.split()[3])
             elif line.startswith("DIEAREA"):
                 numbers = [int(word) for word in re.findall(r"-?\d+", line)]
@@ -185,28 +207,45 @@ def read_def(path):
                     clock = "USE" in words and words[words.index("USE") + 1] == "CLOCK"
                     segments = route_segments(words[index:]) if clock else []
                     nets.append((name, pins, clock, segments))
-    if die is None or not components or not nets:
-        sys.exit(f"picture_units: {path} has no die area, components or nets")
-    return units, die, components, nets
+    if die is None or not components or not nets or not ports:
+        sys.exit(f"picture_units: {path} has no die area, components, nets or pins")
+    return units, die, components, nets, ports, regions
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
+    arguments = sys.argv[1:]
+    placed = "--placed" in arguments
+    if placed:
+        arguments.remove("--placed")
+    if len(arguments) not in (2, 3):
         sys.exit(__doc__.strip())
-    def_path, picture = sys.argv[1], sys.argv[2]
-    width = int(sys.argv[3]) if len(sys.argv) == 4 else 1280
+    def_path, picture = arguments[0], arguments[1]
+    width = int(arguments[2]) if len(arguments) == 3 else 1280
     for path in [def_path] + [os.path.join(PLATFORM, lef) for lef in LEFS]:
         if not os.path.isfile(path):
             sys.exit(f"picture_units: {path} is missing")
 
     masters = read_lef([os.path.join(PLATFORM, lef) for lef in LEFS])
-    units, die, components, nets = read_def(def_path)
+    units, die, components, nets, ports, regions = read_def(def_path)
     for name, (master, _, _, _) in components.items():
         if master not in masters:
             sys.exit(f"picture_units: {name} is a {master}, which no LEF defines")
 
+    # the prefix of the two-link top and the link count, one fr_tx_valid port per link
+    gates = [name for name in components if name == DIVIDER_GATE or name.endswith("." + DIVIDER_GATE)]
+    if len(gates) != 1:
+        sys.exit(f"picture_units: the divider's clk_h gate {DIVIDER_GATE} is found {len(gates)} times in {def_path}")
+    top_prefix = gates[0][:-len(DIVIDER_GATE)]
+    links = sum(1 for port in ports if re.fullmatch(r"fr_tx_valid(\[\d+\])?", port))
+    if links == 0:
+        sys.exit(f"picture_units: {def_path} has no fr_tx_valid port")
+    solver_region = regions.get("solver")
+    if links > 2 and not solver_region:
+        sys.exit(f"picture_units: {def_path} has {links} links and no solver region")
+    groups, legend_columns = colour_groups(links, solver_region, placed)
+
     # registers and macros by name
-    prefixes = unit_groups()
+    prefixes = unit_groups(top_prefix, links)
     group_of = {}
     physical = set()
     for name, (master, _, _, _) in components.items():
@@ -285,8 +324,8 @@ def main():
     layout = db.Layout()
     layout.dbu = 1.0 / units
     top = layout.create_cell("units")
-    order = [group for group, _, _ in GROUPS if group not in ("tree", "leaf", "other")]
-    names = ["other"] + order + ["leaf", "tree", "legend"]
+    order = [group for group, _, _ in groups if group not in ("tree", "leaf", "other", "solver_region")]
+    names = ["other"] + order + ["leaf", "tree"] + (["solver_region"] if solver_region else []) + ["legend"]
     layers = {name: layout.layer(index + 1, 0) for index, name in enumerate(names)}
     pixel = (die[2] - die[0]) / width
     counts = collections.Counter()
@@ -329,25 +368,41 @@ def main():
         for x0, y0, x1, y1 in segments:
             top.shapes(layer).insert(db.Box(min(x0, x1) - wire, min(y0, y1) - wire,
                                             max(x0, x1) + wire, max(y0, y1) + wire))
-    if clock_nets == 0:
+    if clock_nets == 0 and not placed:
         sys.exit(f"picture_units: {def_path} has no clock nets")
 
+    # the solver region as a frame on top of the cells
+    frame = round(2 * pixel)
+
+    def frame_boxes(x0, y0, x1, y1):
+        return (db.Box(x0, y0, x1, y0 + frame), db.Box(x0, y1 - frame, x1, y1),
+                db.Box(x0, y0, x0 + frame, y1), db.Box(x1 - frame, y0, x1, y1))
+
+    for x0, y0, x1, y1 in solver_region or []:
+        for box in frame_boxes(x0, y0, x1, y1):
+            top.shapes(layers["solver_region"]).insert(box)
+
     # legend below the die, sized to read after the picture is scaled to half its width
-    column_width = (die[2] - die[0]) // len(LEGEND_COLUMNS)
+    column_width = (die[2] - die[0]) // len(legend_columns)
     row_height = round(32 * pixel)
-    text_height = 22 * pixel / units
+    # four columns fit the die width at full size; a fifth, at three links, takes smaller text
+    text_height = 22 * min(1.0, 4 / len(legend_columns)) * pixel / units
     generator = db.TextGenerator.default_generator()
     legend_top = die[1] - round(10 * pixel)
-    labels = {group: label for group, label, _ in GROUPS}
-    for column, entries in enumerate(LEGEND_COLUMNS):
+    labels = {group: label for group, label, _ in groups}
+    for column, entries in enumerate(legend_columns):
         for row, group in enumerate(entries):
             x = die[0] + column * column_width
             y = legend_top - (row + 1) * row_height
             swatch = db.Box(x, y, x + round(22 * pixel), y + round(22 * pixel))
-            top.shapes(layers[group]).insert(swatch)
+            if group == "solver_region":
+                for box in frame_boxes(swatch.left, swatch.bottom, swatch.right, swatch.top):
+                    top.shapes(layers[group]).insert(box)
+            else:
+                top.shapes(layers[group]).insert(swatch)
             text = generator.text(labels[group], layout.dbu, text_height)
             top.shapes(layers["legend"]).insert(text.moved(x + round(30 * pixel), y + round(1 * pixel)))
-    rows_in_legend = max(len(entries) for entries in LEGEND_COLUMNS)
+    rows_in_legend = max(len(entries) for entries in legend_columns)
     bottom = legend_top - rows_in_legend * row_height - round(12 * pixel)
 
     view = lay.LayoutView()
@@ -355,7 +410,7 @@ def main():
     view.set_config("grid-visible", "false")
     view.show_layout(layout, False)
     view.clear_layers()
-    colours = {group: colour for group, _, colour in GROUPS}
+    colours = {group: colour for group, _, colour in groups}
     colours["legend"] = 0xe0e0e0
     for group, layer in layers.items():
         properties = lay.LayerPropertiesNode()
@@ -373,11 +428,14 @@ def main():
     view.save_image_with_options(picture, width, height, 0, 2, 0, area, False)
 
     print(f"picture_units: {picture}, {width} x {height} pixels")
+    print(f"names below '{top_prefix}', {links} links")
     print(f"clock nets: {trunk_nets} trunk, {clock_nets - trunk_nets} leaf")
+    for x0, y0, x1, y1 in solver_region or []:
+        print(f"solver region: x {x0 / units:.2f} to {x1 / units:.2f}, y {y0 / units:.2f} to {y1 / units:.2f} um")
     print("legend                 colour   cells  by name")
     named_counts = collections.Counter(named.values())
-    for group, label, colour in GROUPS:
-        if group != "leaf" and not group.startswith("macro_"):
+    for group, label, colour in groups:
+        if group not in ("leaf", "solver_region") and not group.startswith("macro_"):
             print(f"{label:22} #{colour:06x} {counts[group]:6d} {named_counts.get(group, 0):8d}")
         else:
             print(f"{label:22} #{colour:06x}")

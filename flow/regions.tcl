@@ -7,6 +7,7 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set notch_x [expr {round([$die xMax] * (1.0 - $::env(NOTCH_WIDTH_SHARE)) / $site_width) * $site_width}]
 set notch_y [expr {round([$die yMax] * $::env(NOTCH_HEIGHT_SHARE) / $row_height) * $row_height}]
 set links [llength [get_ports fr_tx_valid*]]
+source [file join [file dirname [info script]] hierarchy.tcl]
 
 proc microns {value} {
     return [format %.3f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
@@ -28,10 +29,13 @@ odb::dbBox_create $region $divider_west $divider_bottom $divider_east $divider_t
 set group [odb::dbGroup_create $region divider]
 set members 0
 foreach inst [$block getInsts] {
-    if {[string match u_clock_divider.* [$inst getName]]} {
+    if {[string match ${::top_prefix}u_clock_divider.* [$inst getName]]} {
         $group addInst $inst
         incr members
     }
+}
+if {$members == 0} {
+    error "no divider cell below '$::top_prefix'"
 }
 puts "divider region: $members cells within [microns $divider_reach] x [microns [expr {$divider_top - $divider_bottom}]] um west of clk_f"
 
@@ -42,6 +46,8 @@ set south_units {u_rx_pma_gearbox u_codeword_lock u_syndrome_unit u_rs_encoder u
 # registers carry their unit's name; a logic cell joins a unit when everything it drives belongs to that unit,
 # found by passes from the registers backwards; nets of wide fanout (resets, enables) are left out
 set wide_fanout 32
+set unit_pattern ^[string map {. \\.} $::top_prefix]
+append unit_pattern {gen_link\\?\[(\d+)\\?\]\.(u_\w+)\.}
 set owner {}
 set sinks {}
 foreach inst [$block getInsts] {
@@ -52,8 +58,12 @@ foreach inst [$block getInsts] {
     set id [$inst getId]
     if {[$master isSequential]} {
         set unit other
-        if {[regexp {^gen_link\\?\[(\d+)\\?\]\.(u_\w+)\.} [$inst getName] -> link name] && $name in $south_units} {
+        if {[regexp $unit_pattern [$inst getName] -> link name] && $name in $south_units} {
             set unit $link
+        } elseif {$links > 2 && [string match ${::top_prefix}u_bm_solver.* [$inst getName]]
+                  && ![string match ${::top_prefix}u_bm_solver.res_* [$inst getName]]} {
+            # the result transport stage stands at the far end, by the Chien units that read it
+            set unit solver
         }
         dict set owner $id $unit
         continue
@@ -162,4 +172,21 @@ for {set link 0} {$link < $links} {incr link} {
     }
     puts "south band, link $link: [llength [dict get $south_members $link]] cells after $pass passes, x [microns $column_west] to [microns $column_east], y to [microns $band_top] um at [format %.2f $utilization]"
     set column_west $column_east
+}
+
+# the solver's cells at three links, for the region that macros.tcl reserves for them in the middle of the die
+if {$links > 2} {
+    set ::solver_members {}
+    set ::solver_area 0.0
+    dict for {id unit} $owner {
+        if {$unit eq "solver"} {
+            set inst [odb::dbInst_getInst $block $id]
+            lappend ::solver_members $inst
+            set master [$inst getMaster]
+            set ::solver_area [expr {$::solver_area + double([$master getWidth]) * [$master getHeight]}]
+        }
+    }
+    if {![llength $::solver_members]} {
+        error "no solver cell below '$::top_prefix'"
+    }
 }

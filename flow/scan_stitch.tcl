@@ -8,10 +8,11 @@ foreach port [$block getBTerms] {
 }
 
 # roots of the three functional clocks; link and macro gates belong to the clock that feeds them
+source [file join [file dirname [info script]] hierarchy.tcl]
 set roots [dict create \
     clk_f clk_f \
-    u_clock_divider.u_gate_h.u_icg clk_h \
-    u_clock_divider.u_gate_q.u_icg clk_q]
+    ${::top_prefix}u_clock_divider.u_gate_h.u_icg clk_h \
+    ${::top_prefix}u_clock_divider.u_gate_q.u_icg clk_q]
 
 proc clock_domain {net roots} {
     for {set depth 0} {$depth < 32} {incr depth} {

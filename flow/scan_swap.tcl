@@ -3,6 +3,23 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
+source [file join [file dirname [info script]] hierarchy.tcl]
+
+# flip-flops kept off the chains, by patterns below the two-link top; each must find cells
+set excluded_patterns [lmap pattern $::env(SCAN_EXCLUDE) {string cat $::top_prefix $pattern}]
+foreach pattern $excluded_patterns {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            set found 1
+            break
+        }
+    }
+    if {!$found} {
+        error "scan exclusion $pattern finds no cell"
+    }
+}
+
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
@@ -12,7 +29,7 @@ foreach inst [$block getInsts] {
     }
     set name [$inst getName]
     set excluded 0
-    foreach pattern $::env(SCAN_EXCLUDE) {
+    foreach pattern $excluded_patterns {
         if {[string match $pattern $name]} {
             set excluded 1
         }

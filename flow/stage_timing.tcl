@@ -78,7 +78,7 @@ if {$tree} {
     for {set link 0} {$link < [llength [get_ports fr_tx_valid*]]} {incr link} {
         set early 1e9
         set late -1e9
-        foreach pin [get_pins -of_objects [get_cells -filter "is_sequential == 1" gen_link\[$link\].u_codeword_buffer.*] -filter "name == CLK"] {
+        foreach pin [get_pins -of_objects [get_cells -filter "is_sequential == 1" *gen_link\[$link\].u_codeword_buffer.*] -filter "name == CLK"] {
             set early [expr {min($early, [get_property $pin arrival_min_rise])}]
             set late [expr {max($late, [get_property $pin arrival_max_rise])}]
         }

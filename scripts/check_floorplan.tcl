@@ -32,6 +32,7 @@ set notch_width_share 0.35
 set notch_height_share 0.40
 set halo_um 2.0
 set orientations {R0 MY}
+set macros_per_link 6
 set stack_height 2
 set top_layer_level 7
 
@@ -72,10 +73,18 @@ proc notch_region {block} {
     return [list $x $y [expr {$x + $site_width}] [expr {$y - $row_height}]]
 }
 
+# both DEFs must be of the level that the check was started for
+proc design_of {block path} {
+    if {[$block getName] ne $::env(DESIGN)} {
+        error "$path holds design [$block getName], not $::env(DESIGN)"
+    }
+}
+
 # utilization at the floorplan, over the L-shaped core
 source $here/layout_views.tcl
 read_def $::env(FLOORPLAN_DEF)
 set block [ord::get_db_block]
+design_of $block $::env(FLOORPLAN_DEF)
 set dbu [$block getDbUnitsPerMicron]
 lassign [notch_region $block] notch_x notch_y
 set core [$block getCoreArea]
@@ -103,12 +112,50 @@ source $here/timing_views.tcl
 source $here/layout_views.tcl
 read_def $::env(PLACED_DEF)
 set block [ord::get_db_block]
+design_of $block $::env(PLACED_DEF)
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [$die xMax]
 set die_height [$die yMax]
 lassign [notch_region $block] notch_x notch_y empty_x empty_y
+
+# links: one fr_tx_valid port and six macros each, the macros named below the prefix that leads to the two-link
+# top, which stands alone or inside the three-link top
+source [file join $here .. flow hierarchy.tcl]
+set links [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {fr_tx_valid*}]]
+set link_pattern ^[string map {. \\.} $::top_prefix]
+append link_pattern {gen_link\\?\[(\d+)\\?\]\.}
+set macros {}
+set macro_link {}
+set macro_counts {}
+set hierarchy_faults {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    lappend macros $inst
+    if {[regexp $link_pattern [$inst getName] -> link]} {
+        dict set macro_link $inst $link
+        dict incr macro_counts $link
+    } else {
+        lappend hierarchy_faults "macro [$inst getName] belongs to no link"
+    }
+}
+set per_link {}
+for {set link 0} {$link < $links} {incr link} {
+    set count [expr {[dict exists $macro_counts $link] ? [dict get $macro_counts $link] : 0}]
+    lappend per_link $count
+    if {$count != $macros_per_link} {
+        lappend hierarchy_faults "link $link has $count macros"
+    }
+}
+if {[llength $macros] != $links * $macros_per_link} {
+    lappend hierarchy_faults "[llength $macros] macros for $links links"
+}
+report_item hierarchy [expr {$links == 0 || [llength $hierarchy_faults] > 0}] \
+    "[$block getName] with names [expr {$::top_prefix eq "" ? "at the top" : "below '$::top_prefix'"}], $links links from the fr_tx_valid ports, macros per link\
+ $per_link [join [lrange $hierarchy_faults 0 4] {; }]"
 
 set settings_notch [list [setting NOTCH_WIDTH_SHARE] [setting NOTCH_HEIGHT_SHARE]]
 report_item "notch settings" [expr {[lindex $settings_notch 0] != $notch_width_share
@@ -123,12 +170,8 @@ foreach row [$block getRows] {
         incr rows_in_notch
     }
 }
-set macros {}
 set cells_in_notch {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-        lappend macros $inst
-    }
     set box [$inst getBBox]
     if {[overlap [$box xMin] [$box xMax] $empty_x $die_width] > 0 && [overlap [$box yMin] [$box yMax] 0 $empty_y] > 0} {
         lappend cells_in_notch [$inst getName]
@@ -206,7 +249,6 @@ report_item keep-outs [expr {[llength $intruders] > 0 || $halo_differs}] \
     "[llength $intruders] cells within $halo_um um of [llength $macros] macros [lrange $intruders 0 4], halo setting $halo_setting um"
 
 # pin sides: framer ports north, PMA ports south west of the notch, clock, reset and test ports on the notch's west face
-set links [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {fr_tx_valid*}]]
 set face_ports {clk_f rst_n rst_link_n* test_mode scan_en scan_in* scan_out*}
 set misplaced {}
 set groups {}
@@ -267,6 +309,12 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+foreach pattern [concat fr_* pma_* $face_ports] {
+    if {![llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] $pattern]]} {
+        lappend misplaced "no port matches $pattern"
+    }
+}
+
 # link order: each link's share of a bus lies west of the next link's
 set disorder {}
 set spans {}
@@ -313,8 +361,9 @@ report_item orientation [expr {[llength $turned] > 0 || ![llength $macros]}] \
 set bad_stacks {}
 dict for {x stack} $columns {
     set stack [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $stack]
-    set names [lmap inst $stack {$inst getName}]
-    set stack_links [lsort -unique [lmap name $names {regexp -inline {gen_link\\?\[\d+\\?\]} $name}]]
+    set stack_links [lsort -unique [lmap inst $stack {
+        expr {[dict exists $macro_link $inst] ? [dict get $macro_link $inst] : "none"}
+    }]]
     set abutting 1
     for {set index 1} {$index < [llength $stack]} {incr index} {
         set lower [[lindex $stack [expr {$index - 1}]] getBBox]
@@ -327,8 +376,131 @@ dict for {x stack} $columns {
         lappend bad_stacks "[llength $stack] at x [microns $x]"
     }
 }
+set last_link [expr {$links - 1}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[dict exists $macro_link $inst] && [dict get $macro_link $inst] == $last_link
+            && ([$box xMin] < $notch_x || [$box yMin] < $notch_y)} {
+        lappend bad_stacks "[$inst getName] of link $last_link not above the notch"
+    }
+}
 report_item stacks [expr {[llength $bad_stacks] > 0 || ![llength $macros]}] \
-    "[dict size $columns] stacks of $stack_height abutting macros of one link expected, [llength $bad_stacks] not [join $bad_stacks {; }]"
+    "[dict size $columns] stacks of $stack_height abutting macros of one link, link $last_link above the notch,\
+ [llength $bad_stacks] not [join [lrange $bad_stacks 0 4] {; }]"
+
+# regions of the flow: the divider box and a south band column per link, each holding registers of its own
+# unit alone
+proc region_members {name} {
+    set group [$::block findGroup $name]
+    if {$group eq "NULL" || $group eq ""} {
+        return ""
+    }
+    return [$group getInsts]
+}
+set region_faults {}
+set region_counts {}
+set expected [list divider ${::top_prefix}u_clock_divider.]
+for {set link 0} {$link < $links} {incr link} {
+    lappend expected south_link$link "${::top_prefix}gen_link\[$link\]."
+}
+foreach {name prefix} $expected {
+    set members [region_members $name]
+    set foreign 0
+    foreach inst $members {
+        if {[[$inst getMaster] isSequential] && [string first $prefix [string map {\\ {}} [$inst getName]]] != 0} {
+            incr foreign
+        }
+    }
+    lappend region_counts "$name [llength $members]"
+    if {![llength $members]} {
+        lappend region_faults "$name holds no cell"
+    } elseif {$foreign} {
+        lappend region_faults "$name holds $foreign registers of other units"
+    }
+}
+report_item regions [expr {[llength $region_faults] > 0}] \
+    "cells by region [join $region_counts {, }] [join $region_faults {; }]"
+
+# the solver at three links: its region is reserved in the middle of the die on top of the south band and clear
+# of the notch's inner corner, holds every solver register but the result stage's far end, and has the stacks of
+# the other links west of it
+if {$links > 2} {
+    set solver_faults {}
+    set solver_box ""
+    set region [$block findRegion solver]
+    set members [region_members solver]
+    if {$region eq "NULL" || $region eq "" || $members eq ""} {
+        lappend solver_faults "no solver region with cells"
+    } elseif {[llength [$region getBoundaries]] != 1} {
+        lappend solver_faults "the solver region has [llength [$region getBoundaries]] boxes"
+    } else {
+        set box [lindex [$region getBoundaries] 0]
+        set solver_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {$solver_box ne ""} {
+        lassign $solver_box solver_x0 solver_y0 solver_x1 solver_y1
+        set band_top 0
+        foreach south [$block getRegions] {
+            if {[string match south_link* [$south getName]]} {
+                foreach box [$south getBoundaries] {
+                    set band_top [expr {max($band_top, [$box yMax])}]
+                }
+            }
+        }
+        if {$solver_y0 != $band_top} {
+            lappend solver_faults "its foot at y [microns $solver_y0] is not the band top at [microns $band_top] um"
+        }
+        if {$solver_x1 > $notch_x} {
+            lappend solver_faults "it reaches east of the notch's inner corner"
+        }
+        set outside 0
+        set in_group {}
+        foreach inst $members {
+            dict set in_group [$inst getName] 1
+            set box [$inst getBBox]
+            if {[$box xMin] < $solver_x0 || [$box xMax] > $solver_x1 || [$box yMin] < $solver_y0 || [$box yMax] > $solver_y1} {
+                incr outside
+            }
+        }
+        if {$outside} {
+            lappend solver_faults "$outside of its cells stand outside it"
+        }
+        set registers 0
+        set strays 0
+        # the far end of the result stage (res_lambda, res_omega) stands by the Chien units, outside the region
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isSequential] && [string match ${::top_prefix}u_bm_solver.* [$inst getName]]
+                    && ![string match ${::top_prefix}u_bm_solver.res_* [$inst getName]]} {
+                incr registers
+                if {![dict exists $in_group [$inst getName]]} {
+                    incr strays
+                }
+            }
+        }
+        if {!$registers} {
+            lappend solver_faults "no solver register below '$::top_prefix'"
+        } elseif {$strays} {
+            lappend solver_faults "$strays of $registers solver registers are not in it"
+        }
+        set western [expr {$last_link == 2 ? "links 0 and 1" : "links 0 to [expr {$last_link - 1}]"}]
+        set east_stacks 0
+        foreach inst $macros {
+            if {[dict exists $macro_link $inst] && [dict get $macro_link $inst] < $last_link
+                    && [[$inst getBBox] xMax] + $halo > $solver_x0} {
+                incr east_stacks
+            }
+        }
+        if {$east_stacks} {
+            lappend solver_faults "$east_stacks macros of $western reach into it or stand east of it"
+        }
+        report_item "solver region" [expr {[llength $solver_faults] > 0}] \
+            "x [microns $solver_x0] to [microns $solver_x1], y [microns $solver_y0] to [microns $solver_y1] um,\
+ [llength $members] cells with $registers solver registers, stacks of $western west of it\
+ [join $solver_faults {; }]"
+    } else {
+        report_item "solver region" 1 [join $solver_faults {; }]
+    }
+}
 
 # cell density after global placement: the south band west of the notch against the rest of the core
 set core [$block getCoreArea]
@@ -359,6 +531,41 @@ report_item "band density" [expr {$gap > $band_density_gap || [dict get $densiti
     [format "south band west of the notch %.1f%%, rest of the core %.1f%% of row area, gap %.1f points, limit %.0f, placement density %s" \
         [expr {100 * [dict get $densities south]}] [expr {100 * [dict get $densities north]}] [expr {100 * $gap}] \
         [expr {100 * $band_density_gap}] [setting PLACE_DENSITY]]
+
+# the solver region is sized at the core's mean utilization, so it is held to the same gap against the rest
+if {$links > 2 && $solver_box ne ""} {
+    lassign $solver_box solver_x0 solver_y0 solver_x1 solver_y1
+    set inside_rows 0.0
+    set all_rows 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set all_rows [expr {$all_rows + double([$box dx]) * [$box dy]}]
+        set inside_rows [expr {$inside_rows + double([overlap [$box xMin] [$box xMax] $solver_x0 $solver_x1])
+            * [overlap [$box yMin] [$box yMax] $solver_y0 $solver_y1]}]
+    }
+    set inside_cells 0.0
+    set all_cells 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "BLOCK" || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        set all_cells [expr {$all_cells + $area}]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x >= $solver_x0 && $x < $solver_x1 && $y >= $solver_y0 && $y < $solver_y1} {
+            set inside_cells [expr {$inside_cells + $area}]
+        }
+    }
+    set inside [expr {$inside_rows > 0 ? $inside_cells / $inside_rows : 1.0}]
+    set rest [expr {($all_cells - $inside_cells) / ($all_rows - $inside_rows)}]
+    set gap [expr {abs($inside - $rest)}]
+    report_item "solver density" [expr {$gap > $band_density_gap || $inside > 1.0}] \
+        [format "solver region %.1f%%, rest of the core %.1f%% of row area, gap %.1f points, limit %.0f" \
+            [expr {100 * $inside}] [expr {100 * $rest}] [expr {100 * $gap}] [expr {100 * $band_density_gap}]]
+}
 
 # routing layers: settings within M1 to M7, and no shape of any net or pin above M7
 set layer_faults {}

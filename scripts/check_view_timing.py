@@ -24,15 +24,16 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def time_views(mode, corner, arguments):
+def time_views(mode, corner, top, arguments):
     work = pathlib.Path(arguments.work)
     figures = work / f"{mode}_{corner}.figures"
     log = work / f"{mode}_{corner}.log"
     figures.unlink(missing_ok=True)
     environment = dict(os.environ,
                        LIBERTY=" ".join(arguments.liberty_ss if corner == "SS" else arguments.liberty_ff),
-                       NETLIST=str(pathlib.Path(arguments.views) / "adelboden_fec.v"),
-                       SPEF=str(pathlib.Path(arguments.views) / "adelboden_fec.spef"),
+                       TOP=top,
+                       NETLIST=str(pathlib.Path(arguments.views) / f"{top}.v"),
+                       SPEF=str(pathlib.Path(arguments.views) / f"{top}.spef"),
                        SDC=getattr(arguments, f"sdc_{mode}") or str(pathlib.Path(arguments.views) / f"{mode}.sdc"),
                        FIGURES=str(figures))
     script = pathlib.Path(__file__).with_name("view_timing.tcl")
@@ -79,6 +80,7 @@ def main():
             signoff = json.load(source)
         figures = signoff["figures"]
         listed = set(signoff["inputs"].values())
+        top = signoff["top"]
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL sign-off report {arguments.signoff} unread: {error}")
         return 1
@@ -89,7 +91,7 @@ def main():
             failures.append(f"{path} differs from the file that the sign-off report {arguments.signoff} timed")
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        runs = {(mode, corner): pool.submit(time_views, mode, corner, arguments)
+        runs = {(mode, corner): pool.submit(time_views, mode, corner, top, arguments)
                 for mode in MODES for corner in CORNERS}
         results = {key: run.result() for key, run in runs.items()}
 

@@ -44,12 +44,14 @@ foreach clock {clk_f clk_h clk_q} {
 foreach pin [get_pins -hierarchical */CLK] {
     lappend clock_pins $pin
 }
-foreach pin [concat [get_pins -hierarchical */rclk] [get_pins -hierarchical */wclk]] {
+set macro_pins [concat [get_pins -quiet -hierarchical */rclk] [get_pins -quiet -hierarchical */wclk]]
+foreach pin $macro_pins {
     lappend clock_pins $pin
 }
 
 set failures 0
 set latencies [dict create]
+set macro_clocked 0
 foreach pin $clock_pins {
     set instance [get_cells -of_objects $pin]
     set master [get_property $instance ref_name]
@@ -64,6 +66,9 @@ foreach pin $clock_pins {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
         continue
+    }
+    if {$pin in $macro_pins} {
+        incr macro_clocked
     }
     foreach clock $clocks {
         set name [get_name $clock]
@@ -88,6 +93,17 @@ proc verdict {ok} {
     }
     return "pass"
 }
+
+# every macro has a read and a write clock pin, and each must be a clocked sink
+set macros 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        incr macros
+    }
+}
+set ok [expr {$macros > 0 && [llength $macro_pins] == 2 * $macros && $macro_clocked == [llength $macro_pins]}]
+puts $report [format "%s macro clock pins %d of %d macros, %d with a clock arrival" [verdict $ok] \
+    [llength $macro_pins] $macros $macro_clocked]
 
 foreach clock {clk_f clk_h clk_q} {
     if {![dict exists $latencies $clock]} {

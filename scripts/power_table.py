@@ -11,10 +11,10 @@ from pathlib import Path
 parser = argparse.ArgumentParser()
 parser.add_argument("signoff", type=Path, help="sign-off folder with report.json and power/instances.tsv")
 parser.add_argument("--netlist", type=Path, required=True, help="final netlist (6_final.v)")
-parser.add_argument("--design", type=Path, default=Path("design.json"))
+parser.add_argument("--design", type=Path, help="default: the design file of signoff/<top>.toml")
 parser.add_argument("--limits", type=Path, help="default: signoff/<top>.limits.toml")
 parser.add_argument("--divider", default="clk_h=u_clock_divider.u_gate_h.u_icg,clk_q=u_clock_divider.u_gate_q.u_icg",
-                    help="divided clocks as name=clock gate instance, comma separated")
+                    help="divided clocks as name=clock gate instance below the two-link top, comma separated")
 arguments = parser.parse_args()
 
 TOLERANCE_MW = 0.01
@@ -105,18 +105,31 @@ for statement in statements[1:]:
 if not instances:
     fail(f"{arguments.netlist}: no instances in module {top}")
 
+design_path = arguments.design
+if design_path is None:
+    config_path = Path("signoff") / f"{top}.toml"
+    try:
+        design_path = Path(tomllib.loads(read_text(config_path))["design"])
+    except (tomllib.TOMLDecodeError, KeyError) as error:
+        fail(f"{config_path} names no design file: {error}")
 try:
-    design = json.loads(read_text(arguments.design))
+    design = json.loads(read_text(design_path))
 except json.JSONDecodeError as error:
-    fail(f"{arguments.design} is not JSON: {error}")
+    fail(f"{design_path} is not JSON: {error}")
+if design.get("top") != top:
+    fail(f"{design_path} describes {design.get('top')}, not {top}")
 macro_cells = set(design.get("macros", []))
+if not macro_cells:
+    fail(f"{design_path} names no macro")
 
+# the two-link top stands alone or inside the three-link top, so a gate is found by its name below that top
 dividers = {}
 for item in arguments.divider.split(","):
     clock, _, gate = item.partition("=")
-    if not gate or gate not in instances:
-        fail(f"divider gate '{item}' not found in the netlist")
-    dividers[gate] = clock
+    found = [name for name in instances if gate and (name == gate or name.endswith("." + gate))]
+    if len(found) != 1:
+        fail(f"divider gate '{item}' is found {len(found)} times in the netlist")
+    dividers[found[0]] = clock
 
 # clock path drivers: buffer and inverter outputs and clock gate outputs
 drivers = {}

@@ -1,12 +1,12 @@
 # worst setup and hold slack of one mode at one corner, timed on the hand-off views alone
-# inputs by environment: LIBERTY, NETLIST, SPEF, SDC, FIGURES
+# inputs by environment: LIBERTY, TOP, NETLIST, SPEF, SDC, FIGURES
 
 if {[catch {
     foreach library $::env(LIBERTY) {
         read_liberty $library
     }
     read_verilog $::env(NETLIST)
-    link_design adelboden_fec
+    link_design $::env(TOP)
     read_spef $::env(SPEF)
     read_sdc -echo $::env(SDC)
 

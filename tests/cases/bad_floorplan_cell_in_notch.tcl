@@ -2,16 +2,24 @@
 set die [$block getDieArea]
 set notch_x [expr {round([$die xMax] * 0.8)}]
 set notch_y [expr {round([$die yMax] * 0.2)}]
+set moved ""
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setLocation $notch_x $notch_y
+        set moved $inst
         break
     }
 }
-foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set net [$iterm getNet]
+set net ""
+if {$moved ne ""} {
+    foreach iterm [$moved getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set net [$iterm getNet]
+        }
     }
+}
+if {$net eq ""} {
+    error "no placed cell with an output net to move into the notch"
 }
 set encoder [odb::dbWireEncoder]
 $encoder begin [odb::dbWire_create $net]

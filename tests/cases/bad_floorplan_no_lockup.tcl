@@ -12,13 +12,22 @@ proc scan_inputs_after {net} {
     }
     return $pins
 }
+# the stitching names its latches at the top, so they are matched at either level with or without the prefix
+set latches 0
+set bypassed 0
 foreach latch [$block getInsts] {
-    if {![string match scan_lockup_* [$latch getName]]} {
+    if {![string match scan_lockup_* [$latch getName]] && ![string match ${::top_prefix}scan_lockup_* [$latch getName]]} {
         continue
     }
+    incr latches
     set input_net [[$latch findITerm D] getNet]
     foreach pin [scan_inputs_after [[$latch findITerm Q] getNet]] {
         $pin disconnect
         $pin connect $input_net
+        incr bypassed
     }
 }
+if {$latches == 0 || $bypassed == 0} {
+    error "no lock-up latch bypassed: $latches latches, $bypassed scan inputs moved"
+}
+puts "bad copy: $bypassed scan inputs moved ahead of $latches lock-up latches"

@@ -5,8 +5,10 @@ import os
 import re
 import sys
 
+# names below the two-link top, which stands alone or inside the three-link top
 GATE = r"gen_link\[0\].u_codeword_buffer.bank\[0\].write_gate.u_icg"
 SINK = (r"gen_link\[0\].u_codeword_buffer.bank\[0\].ram.macro", "wclk")
+DIVIDER_GATE = "u_clock_divider.u_gate_h.u_icg"
 WEAK_CELL = "ICGx1_ASAP7_75t_L"
 CELL_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                         "platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef")
@@ -21,6 +23,18 @@ def section(keyword):
     start = lines.index(next(line for line in lines if line.startswith(keyword + " ")))
     return start, lines.index("END " + keyword)
 
+
+# the prefix that leads to the divider's clk_h gate leads to the macro gate too
+components_start, components_end = section("COMPONENTS")
+names = {line.split()[1] for line in lines[components_start + 1:components_end] if line.startswith("    - ")}
+gates = [name for name in names if name == DIVIDER_GATE or name.endswith("." + DIVIDER_GATE)]
+if len(gates) != 1:
+    sys.exit(f"the divider's clk_h gate {DIVIDER_GATE} is found {len(gates)} times in {path}")
+prefix = gates[0][:-len(DIVIDER_GATE)]
+GATE = prefix + GATE
+SINK = (prefix + SINK[0], SINK[1])
+if GATE not in names or SINK[0] not in names:
+    sys.exit(f"no component {GATE} or {SINK[0]} in {path}")
 
 # statements of the NETS section: first and last line, and the connections before the first '+'
 nets_start, nets_end = section("NETS")

@@ -6,12 +6,24 @@ import os
 import re
 import sys
 
+# names below the two-link top, which stands alone or inside the three-link top
 BYPASS = "u_reset_block.u_bypass"
 PIN_INVERTER = "u_reset_block.u_pin_inv"
 
 path = sys.argv[1]
 with open(path) as handle:
     lines = handle.read().split("\n")
+components_start = lines.index(next(line for line in lines if line.startswith("COMPONENTS ")))
+components_end = lines.index("END COMPONENTS")
+names = {line.split()[1] for line in lines[components_start + 1:components_end] if line.startswith("    - ")}
+bypasses = [name for name in names if name == BYPASS or name.endswith("." + BYPASS)]
+if len(bypasses) != 1:
+    sys.exit(f"the reset bypass {BYPASS} is found {len(bypasses)} times in {path}")
+prefix = bypasses[0][:-len(BYPASS)]
+BYPASS = prefix + BYPASS
+PIN_INVERTER = prefix + PIN_INVERTER
+if PIN_INVERTER not in names:
+    sys.exit(f"no component {PIN_INVERTER} in {path}")
 nets_start = lines.index(next(line for line in lines if line.startswith("NETS ")))
 nets_end = lines.index("END NETS")
 

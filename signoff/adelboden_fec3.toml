@@ -1,0 +1,154 @@
+include = "signoff/adelboden_fec3.limits.toml"
+design = "designs/adelboden_fec3.json"
+
+[files]
+synth = "build/adelboden_fec3/synth/adelboden_fec3.v"
+def = "build/adelboden_fec3/flow/results/asap7/adelboden_fec3/base/6_final.def"
+gds = "build/adelboden_fec3/flow/results/asap7/adelboden_fec3/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace plain ones after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes from the clk_f tree to the clk_h tree and from the clk_h tree to the clk_q tree; they sit on the scan path alone"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_link_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, asserted into the capture synchronizers on clk_f"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_link_n"]
+modes = ["shift"]
+reason = "shift mode bypasses the synchronizers, and the pins are held inactive through shift and capture"
+
+# ports without a budget in the specification: the test, clock and reset pins, the forwarded clocks,
+# and every port in shift mode, as the constraints give them
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "clk_*_out"
+modes = ["func"]
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.000]
+output_ns = [0.0, 1.000]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# design review faults, each planted again in a copy of the project; the bench runs at three links
+
+# R1: the divider stops clk_h and clk_q while the block reset is held, so their registers see no edge in reset
+[[fault]]
+patch = "tests/cases/fault_R1_divider_stopped.patch"
+fails = "bench:run/test=resets"
+
+# R2: in a damaged copy of the final DEF, the write clock gate of one macro is an ICGx1 that drives the macro
+# pin with no tree buffer; the clock report at SS fails clk_h on parasitics extracted from the damaged copy
+[[fault]]
+name = "R2_weak_macro_clock_gate"
+needs = ["build/adelboden_fec3/flow/results/asap7/adelboden_fec3/base/6_final.def",
+         "build/adelboden_fec3/flow/results/asap7/adelboden_fec3/base/6_final.spef"]
+build = "python3 tests/cases/fault_R2_weak_macro_clock_gate.py build/adelboden_fec3/flow/results/asap7/adelboden_fec3/base/6_final.def && DEF=build/adelboden_fec3/flow/results/asap7/adelboden_fec3/base/6_final.def SPEF=build/adelboden_fec3/flow/results/asap7/adelboden_fec3/base/6_final.spef openroad -no_init -exit tests/cases/fault_extract_spef.tcl"
+command = "make clock-report LEVEL=adelboden_fec3 FINAL_SPEF=build/adelboden_fec3/flow/results/asap7/adelboden_fec3/base/6_final.spef"
+says = "FAIL clock clk_h"
+
+# R5: the verdict comes from the locator degree, not the Chien root count
+[[fault]]
+patch = "tests/cases/fault_R5_degree_verdict.patch"
+fails = "bench:run/test=uncorrectable_a"
+
+# R6: bit offset 0 selects the previous PMA word
+[[fault]]
+patch = "tests/cases/fault_R6_offset_zero.patch"
+fails = "bench:run/test=offsets"
+
+# R7: a request is taken while a response is pending and overwrites it
+[[fault]]
+patch = "tests/cases/fault_R7_request_overrun.patch"
+fails = "bench:run/test=config"
+
+# S1: a configuration request also enters the reserve and takes a line slot
+[[fault]]
+patch = "tests/cases/fault_S1_request_slot.patch"
+fails = "bench:run/test=hyperframe"
+
+# S2: the count of nonzero received symbols is ignored, so an all-zero line gains and keeps lock
+[[fault]]
+patch = "tests/cases/fault_S2_zero_line_lock.patch"
+fails = "bench:run/test=zeroline"
+
+# S3: a disabled link holds fr_tx_ready low, so the request that enables it cannot be taken
+[[fault]]
+patch = "tests/cases/fault_S3_disabled_ready.patch"
+fails = "bench:run/test=resets"
+
+# S4: in a damaged copy of the final DEF, the block reset bypass takes the inverted rst_n pin in place of the
+# last synchronizer stage
+[[fault]]
+name = "S4_raw_reset"
+needs = ["build/adelboden_fec3/flow/results/asap7/adelboden_fec3/base/6_final.def"]
+build = "python3 tests/cases/fault_S4_raw_reset.py build/adelboden_fec3/flow/results/asap7/adelboden_fec3/base/6_final.def"
+fails = "crossings:reset/rst_n"
+
+# S6: a one-cycle divider clear restarts the phase without parking the divided clocks
+[[fault]]
+patch = "tests/cases/fault_S6_divider_restart.patch"
+fails = "bench:run/test=resets"
+
+# C1: no bypass of the holding register, so a load in the cycle before its slot waits a rotation; the decode
+# unit test at three links, which drives all 42 slot phases, catches it
+[[fault]]
+patch = "tests/cases/fault_C1_no_slot_bypass.patch"
+command = "make decode-verilator LEVEL=adelboden_fec3"
+says = "DECODE FAIL cycle"
+
+# G1: the reset synchronizer's test-mode bypass is a plain multiplexer, which synthesis merges into the
+# divider's clear logic; the synthesized netlist stands in for the final DEF
+[[fault]]
+patch = "tests/cases/fault_G1_merged_bypass.patch"
+build = "make synth LEVEL=adelboden_fec3 SYNTH_THREADS=4 && TOP=adelboden_fec3 NETLIST=build/adelboden_fec3/synth/adelboden_fec3.v DEF=build/adelboden_fec3/flow/results/asap7/adelboden_fec3/base/6_final.def openroad -no_init -exit tests/cases/fault_netlist_def.tcl"
+fails = "crossings:reset/rst_n"
+
+# H1: in a damaged copy of the placed design, both lock-up latches are bypassed; the floorplan check, which
+# requires the latch on the tree that the chain leaves, fails it
+[[fault]]
+name = "H1_no_lockup"
+needs = ["build/adelboden_fec3/flow/results/asap7/adelboden_fec3/base/2_floorplan.def",
+         "build/adelboden_fec3/flow/results/asap7/adelboden_fec3/base/3_place.def"]
+build = "make floorplan-damage LEVEL=adelboden_fec3 CASE=tests/cases/bad_floorplan_no_lockup.tcl"
+command = "make floorplan-check LEVEL=adelboden_fec3"
+says = "without a lock-up latch"
