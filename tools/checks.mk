@@ -2,10 +2,14 @@
 
 CHECKS_DIR := $(BUILD)/checks
 
+# link count of the level, given to the benches as the define LINKS: 3 for the derivative adelboden_fec3
+CHECKS_LINKS ?= $(if $(filter adelboden_fec3,$(TOP)),3,2)
+
 .PHONY: xstate
 xstate:
 	mkdir -p $(CHECKS_DIR)/xstate
-	$(SIMULATOR) sim $(RTL) tb/models/*.v tb/xstate_tb.sv --top xstate_tb --cache $(CHECKS_DIR)/xstate/cache \
+	$(SIMULATOR) sim $(RTL) tb/models/*.v tb/xstate_tb.sv --top xstate_tb -DLINKS=$(CHECKS_LINKS) \
+	    --cache $(CHECKS_DIR)/xstate/cache \
 	    > $(CHECKS_DIR)/xstate/xstate.log 2>&1 || (tail -20 $(CHECKS_DIR)/xstate/xstate.log; false)
 	grep -q '^XSTATE PASS$$' $(CHECKS_DIR)/xstate/xstate.log || (tail -20 $(CHECKS_DIR)/xstate/xstate.log; false)
 	grep '^XSTATE' $(CHECKS_DIR)/xstate/xstate.log
@@ -33,7 +37,8 @@ scan-shift: $(CELL_MODEL_DIR)/stamp
 	mkdir -p $(CHECKS_DIR)/scan
 	python3 scripts/scan_chain_header.py $(SCAN_CHAINS) $(CHECKS_DIR)/scan/scan_chains.svh
 	$(SIMULATOR) sim -nospecify -I$(CHECKS_DIR)/scan $(SCAN_NETLIST) $(CELL_MODEL_DIR)/*.v \
-	    tb/models/fakeregfile_32x46.v tb/scan_shift_tb.sv --top scan_shift_tb --cache $(CHECKS_DIR)/scan/cache \
+	    tb/models/fakeregfile_32x46.v tb/scan_shift_tb.sv --top scan_shift_tb -DLINKS=$(CHECKS_LINKS) \
+	    --cache $(CHECKS_DIR)/scan/cache \
 	    > $(CHECKS_DIR)/scan/scan.log 2>&1 || (tail -20 $(CHECKS_DIR)/scan/scan.log; false)
 	grep -q '^SCAN PASS$$' $(CHECKS_DIR)/scan/scan.log || (grep SCAN $(CHECKS_DIR)/scan/scan.log | head -20; false)
 	grep '^SCAN' $(CHECKS_DIR)/scan/scan.log

@@ -2,7 +2,8 @@
 
 BUILD ?= build
 SIMULATOR ?= poppy
-DECODE_LINKS ?= 2
+# the link count of the level: 3 for the derivative adelboden_fec3
+DECODE_LINKS ?= $(if $(filter adelboden_fec3,$(TOP)),3,2)
 DECODE_THREADS ?= 4
 DECODE_DIR ?= $(BUILD)/decode/links$(DECODE_LINKS)
 DECODE_FILES := rtl/bm_solver.v rtl/chien_forney.v rtl/gf_multiply.v rtl/gf_linear.v rtl/clock_gate.v \

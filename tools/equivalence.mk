@@ -66,3 +66,37 @@ equivalence-bad: $(RESULTS)/3_place.def $(NETLIST)
 	$(call equivalence_run,$(EQUIV_BAD_DIR),$(abspath $(EQUIV_BAD_CASE)))
 	@status=$$(cat $(EQUIV_BAD_DIR)/status); grep '^damaged:' $(EQUIV_BAD_DIR)/netlist.log; \
 	    echo "equivalence on a damaged copy: exit $$status, log in $(EQUIV_BAD_DIR)/run.log"; test "$$status" = 1
+
+# the two-link netlist of this commit against that of release 1.1, register by register: the release's sources
+# come from git and are synthesized in their own folder, where the release's own make writes its netlist
+RELEASE_COMMIT := 1dc9d7e
+RELEASE_DIR := $(BUILD)/release_equivalence
+
+define release_job
+input_paths: ['inputs/release.v', 'inputs/candidate.v']
+verilog_design1_top: 'adelboden_fec'
+verilog_design2_top: 'adelboden_fec'
+liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach library,$(SYNTH_LIBS),'$(library)')))]
+registers: paired
+clock: ['clk_f']
+control_rule: off
+threads: $(EQUIV_THREADS)
+budget_wall_s: $(EQUIV_WALL_S)
+report_json: report.json
+log_file: eqcheck.log
+endef
+export release_job
+
+.PHONY: release-equivalence
+release-equivalence: build/synth/adelboden_fec.v
+	test "$(TOP)" = adelboden_fec
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)/source/build $(RELEASE_DIR)/inputs
+	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR)/source
+	$(MAKE) --no-print-directory -C $(RELEASE_DIR)/source synth SYNTH_THREADS=$(SYNTH_THREADS) > $(RELEASE_DIR)/synth.log 2>&1 \
+	    || (tail -20 $(RELEASE_DIR)/synth.log; false)
+	cp $(RELEASE_DIR)/source/build/synth/adelboden_fec.v $(RELEASE_DIR)/inputs/release.v
+	cp build/synth/adelboden_fec.v $(RELEASE_DIR)/inputs/candidate.v
+	printf '%s\n' "$$release_job" > $(RELEASE_DIR)/job.yaml
+	cd "$$(realpath $(RELEASE_DIR))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep -E 'Found difference for|Verdict' run.log | tail -3; exit $$status

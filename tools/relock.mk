@@ -2,6 +2,8 @@
 
 CLOCK_DIR ?= $(BUILD)/clocks
 CLOCK_THREADS ?= 4
+# link count of the level, given to the benches as the define LINKS: 3 for the derivative adelboden_fec3
+CLOCK_LINKS ?= $(if $(filter adelboden_fec3,$(TOP)),3,2)
 CLOCK_TESTS := divider_start divider_upset disabled_gates
 
 .PHONY: clock-checks
@@ -9,6 +11,7 @@ clock-checks: $(RTL) tb/clock_checks_tb.sv
 	mkdir -p $(CLOCK_DIR)
 	for test in $(CLOCK_TESTS); do \
 	    timeout 600 $(SIMULATOR) sim $(RTL) tb/models/*.v tb/clock_checks_tb.sv --top clock_checks_tb +test=$$test \
+	        -DLINKS=$(CLOCK_LINKS) \
 	        --threads $(CLOCK_THREADS) --build-threads $(CLOCK_THREADS) --cache $(CLOCK_DIR)/cache \
 	        > $(CLOCK_DIR)/$$test.log 2>&1; \
 	    status=$$?; \
@@ -27,6 +30,9 @@ RELOCK_SEED ?= 1
 RELOCK_THREADS ?= 4
 RELOCK_TIMEOUT ?= 1800
 RELOCK_LATENCY ?=
+RELOCK_LINKS ?= $(CLOCK_LINKS)
+# a row for each rst_n, each rst_link_n of each link and each relock, 20 of each
+RELOCK_ROWS := $(shell echo $$(( 20 * ($(RELOCK_LINKS) + 2) )))
 
 # netlist of the final database without the cells that have no signal pin (fill, taps, decaps)
 define relock_netlist_script
@@ -48,19 +54,20 @@ define relock_run
 	rm -rf $(RELOCK_DIR)/$(1)/sim.log $(RELOCK_REPORTS)/relock_$(1).txt
 	mkdir -p $(RELOCK_DIR)/$(1) $(RELOCK_REPORTS)
 	start=$$(date +%s); \
-	timeout $(RELOCK_TIMEOUT) $(SIMULATOR) sim $(2) tb/relock_tb.sv --top relock_tb --seed $(RELOCK_SEED) \
+	timeout $(RELOCK_TIMEOUT) $(SIMULATOR) sim $(2) tb/relock_tb.sv --top relock_tb -DLINKS=$(RELOCK_LINKS) \
+	    --seed $(RELOCK_SEED) \
 	    +seed=$(RELOCK_SEED) +codewords=$(RELOCK_CODEWORDS) $(if $(RELOCK_LATENCY),+latency=$(RELOCK_LATENCY)) \
 	    --threads $(RELOCK_THREADS) --build-threads $(RELOCK_THREADS) --cache $(RELOCK_DIR)/$(1)/cache \
 	    > $(RELOCK_DIR)/$(1)/sim.log 2>&1; \
 	status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
-	{ echo "Reset and relock report of $(3), $(RELOCK_CODEWORDS) codewords after each event, seed $(RELOCK_SEED)"; \
+	{ echo "Reset and relock report of $(3) at $(RELOCK_LINKS) links, $(RELOCK_CODEWORDS) codewords after each event, seed $(RELOCK_SEED)"; \
 	  echo; sed -n 's/^TABLE //p' $(RELOCK_DIR)/$(1)/sim.log; echo; grep '^RELOCK' $(RELOCK_DIR)/$(1)/sim.log; \
 	  echo "simulation exit $$status after $$seconds s on $(RELOCK_THREADS) threads"; } > $(RELOCK_REPORTS)/relock_$(1).txt; \
 	grep '^RELOCK' $(RELOCK_DIR)/$(1)/sim.log | tail -n 4; \
 	echo "relock-report: $(1) simulated in $$seconds s, table in $(RELOCK_REPORTS)/relock_$(1).txt"; \
 	if [ $$status -ne 0 ] || [ "$$(grep '^RELOCK' $(RELOCK_DIR)/$(1)/sim.log | tail -n 1)" != "RELOCK PASS" ] || \
-	    [ "$$(grep -c '^TABLE  *[0-9]' $(RELOCK_DIR)/$(1)/sim.log)" != 80 ]; then \
+	    [ "$$(grep -c '^TABLE  *[0-9]' $(RELOCK_DIR)/$(1)/sim.log)" != $(RELOCK_ROWS) ]; then \
 	    tail -n 20 $(RELOCK_DIR)/$(1)/sim.log; echo "relock-report: $(1) failed (exit $$status)"; exit 1; \
 	fi
 endef

@@ -21,6 +21,11 @@ foreach assignment $::env(SYNTH_PARAMETERS) {
 read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# layout estimate figures of the level, which replace the tool's defaults
+if {$::env(SYNTH_ESTIMATE) ne ""} {
+    set_layout_estimate -figures $::env(SYNTH_ESTIMATE)
+}
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $reports/stages
 
 # reports

@@ -19,12 +19,17 @@ SYNTH_LIBS := $(foreach vt,$(SYNTH_VT_TAGS), \
     $(ASAP7_LIB)/fakeregfile_32x46.lib
 
 SYNTH_EFFORT ?= high
+
+# the derivative's die is 20% wider, and its placed paths ran 5% longer than the estimate that leaves out the
+# constraints' late derate, so its synthesis counts that derate in; the two-link block keeps the defaults of
+# its release
+SYNTH_ESTIMATE ?= $(if $(filter adelboden_fec3,$(TOP)),derate 0.05)
 SYNTH_THREADS ?= 8
 
 # synthesize NETLIST REPORTS: run from the project root
 define synthesize
 	SYNTH_TOP='$(TOP)' SYNTH_FILES='$(RTL)' SYNTH_PARAMETERS='$(PARAMETERS)' SYNTH_SDC='$(SDC_FUNC)' \
 	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(DONT_USE)' SYNTH_EFFORT='$(SYNTH_EFFORT)' \
-	SYNTH_THREADS='$(SYNTH_THREADS)' \
+	SYNTH_THREADS='$(SYNTH_THREADS)' SYNTH_ESTIMATE='$(SYNTH_ESTIMATE)' \
 	$(SYNTHESIS) tools/synth.tcl $(1) $(2) > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; false)
 endef
