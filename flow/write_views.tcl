@@ -5,6 +5,7 @@ foreach library $::env(LIBERTY) {
     read_liberty $library
 }
 read_db $::env(STAGE).odb
+set top [[ord::get_db_block] getName]
 
 if {$corner eq "slow"} {
     # the layout's routing obstructions only keep its own router out of the notch, where the chip places
@@ -12,7 +13,7 @@ if {$corner eq "slow"} {
     foreach obstruction [[ord::get_db_block] getObstructions] {
         odb::dbObstruction_destroy $obstruction
     }
-    write_abstract_lef $::env(VIEWS)/adelboden_fec.lef
+    write_abstract_lef $::env(VIEWS)/$top.lef
 
     # fill, decap and tap cells have no signal pin and no timing view, so the netlist leaves them out
     set physical {}
@@ -29,10 +30,10 @@ if {$corner eq "slow"} {
             }
         }
     }
-    write_verilog -remove_cells $physical $::env(VIEWS)/adelboden_fec.v
+    write_verilog -remove_cells $physical $::env(VIEWS)/$top.v
 }
 
 # the model is timed on the view SPEF and the view SDC of the functional mode
-read_spef $::env(VIEWS)/adelboden_fec.spef
+read_spef $::env(VIEWS)/$top.spef
 read_sdc $::env(SDC)
-write_timing_model -library_name adelboden_fec_$corner $::env(VIEWS)/adelboden_fec_$corner.lib
+write_timing_model -library_name ${top}_$corner $::env(VIEWS)/${top}_$corner.lib
