@@ -13,7 +13,8 @@ collects the faults that the first whole sign-off found in the built
 design. H1 to H3 were found in the changes of release 1.1: chains of equal
 length that pass between clock trees through lock-up latches, the chain
 order taken again after the tree, and RVT flip-flops where the slack
-allows. A
+allows. D1 to D4 were found in the plan of the three-link derivative
+adelboden_fec3, against the requirements and the released two-link design. A
 fault is closed when the test or run named for it passes. Open marks a check
 that does not exist yet. Whole sign-off below means run s02 on the final
 layout. A planted fault brings a finding back in a copy of the project, from
@@ -171,6 +172,26 @@ sign-off requires the named check to fail on it.
      - medium
      - A flip-flop swaps only where every path through it keeps its clock's worst slack of release 1.0 after both ends swap, with 20 ps more for the estimates: 75, 145 and 240 ps for clk_f, clk_h and clk_q. 8,301 of 9,057 scan flip-flops swap.
      - The worst setup slack per clock at SS in the whole sign-off against release 1.0 (runs/s06_signoff_record.rst).
+   * - D1
+     - The syndrome load of a link in the last cycle before its slot passes the holding register into the first iteration, and chien_forney reads the result registers directly, both in one clk_f cycle. At three links these routes run 60 to 100 um to the outer links. Transport registers added without a change of schedule would hand a codeword in that slot phase the previous codeword's locator.
+     - high
+     - The first placement measured the routes. They failed as single-cycle paths (clk_f -126.7 ps, every failing end a solver register reached from syn_load), so at three links and more the solver registers the syndromes at its input and the results at the far end, and SOLVER_WAIT is 14 x LINKS + 17 (59). The receive latency is 86 cycles, the buffer margin 32 clk_h cycles. Two links keep the direct paths.
+     - runs/r21_derivative_paths.rst (placed clk_f -126.7 to -30.9 ps, routes and slack per link); make decode-test at three links over all 42 slot phases; the sign-off bench at three links, which checks rx_latency_cycles of 86 in every run; the planted fault C1 (no bypass) caught by the decode unit test at two and three links.
+   * - D2
+     - At three links the macro script placed link 1's stacks in the middle of the die, where the two-link layout has the solver, so the solver would wrap around them or sit by the notch corner, with 120 to 150 um from link 0's syndromes.
+     - high
+     - At three links the solver's cells get a region in the middle of the die on top of the south band, clear of the notch's inner corner. The stacks of links 0 and 1 are packed west of it, link 2's stand above the notch.
+     - runs/r21_derivative_paths.rst (solver registers within x 99 to 145 um, routes to each link and their slack); the floorplan check at three links, which checks the solver region's box, cells and density and the stacks west of it.
+   * - D3
+     - Fixing the three-link paths in RTL that both levels share would reopen the released two-link block, which has 245 um^2 and 1.16 mW left under its cell area and power goals.
+     - medium
+     - Every change for three links sits behind LINKS > 2. The two-link netlist of the derivative's commits is proved equal to release 1.1's, register by register.
+     - make release-equivalence (strict, register by register, against the netlist synthesized from the release commit 1dc9d7e): equivalent.
+   * - D4
+     - If the derivative's top holds the two-link top, every flattened name gains a prefix. The generated clocks, the scan exclusion of the divider and the region script's divider box and south band then find nothing. Only the clock definitions would fail the constraints check, and the rest would pass unnoticed.
+     - medium
+     - The derivative's top holds the two-link top as u_fec. The constraints find the divider's gates by a pattern that matches at either level, and the flow's scripts find every name below the prefix that leads to the divider's clk_h gate and stop when a lookup finds nothing: the hierarchy, each scan exclusion, the divider box, the south band units, the solver and the macros by link.
+     - CI on both levels (constraints that match nothing fail the placed check and the early sign-off); the region script's member counts in runs/r21_derivative_paths.rst; the scan chain list of the derivative, which holds no divider or synchronizer flip-flop.
 
 The same checks found these parts of the plan sound: the rates in every
 domain (80 words, 514 symbols and 66 PMA words per 264 clk_f cycles),

@@ -18,10 +18,18 @@ outline, the pins, the grid and the LEF do not depend on the placement.
 Link count
 ----------
 
-Three links remain a supported value of LINKS, and four such blocks would
-serve twelve links. A three-link block has been synthesized once and never
-laid out, so it has no views, and its first synthesis missed timing by far
-more than the two-link one that placement closed.
+The three-link derivative adelboden_fec3 carries three links and 18 macros,
+and four such blocks serve twelve links. It is laid out and passes the
+whole sign-off (runs/s10_rebuild_both_levels.rst), but it is not released.
+Its outline is 248.4 x 124.2 um with a notch of 86.94 x 49.68 um, its
+receive latency 86 clk_f cycles, and its ports are those of the two-link
+block, three links wide. ``make views LEVEL=adelboden_fec3`` writes its
+views under the name adelboden_fec3 (runs/v02_views_derivative.rst). Its
+forwarded clocks leave the block at other times than the two-link block's
+(its SS model gives 289 to 323 ps from clk_f to clk_h_out and 221 to 243 ps
+to clk_q_out, at 20 ps input slew and 5 fF), so the chip's constraints take
+them from the derivative's own models. The notes below are those of the
+two-link release.
 
 .. list-table::
    :header-rows: 1
@@ -48,16 +56,16 @@ more than the two-link one that placement closed.
      - specification
    * - outline
      - 205.2 x 102.6 um (built)
-     - 235.44 x 117.72 um with plain flip-flops, not derived with scan flip-flops
-     - r14, specification
+     - 248.4 x 124.2 um (built)
+     - r14, r21
    * - pins north, south, notch face
      - 295, 321, 38
      - 442, 481, 39
      - specification
    * - receive latency
      - 70 clk_f cycles
-     - 84 clk_f cycles (schedule)
-     - h01, specification
+     - 86 clk_f cycles, with the solver's transport stages
+     - h01, r22
 
 Floorplan and pins
 ------------------

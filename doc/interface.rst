@@ -267,7 +267,8 @@ to the clk_h rising edge at which the framer captures the first word of that
 codeword (fr_rx_valid high). It has one fixed value for every alignment,
 slot phase, FEC enable setting, relock and reset, and it is at most 100. The
 schedule in Adelboden-FEC specification, section Receive latency, gives 70
-cycles at two links, 84 at three and 98 at four.
+cycles at two links (adelboden_fec), 86 at three (adelboden_fec3) and 100 at
+four.
 
 Correction and counters
 ~~~~~~~~~~~~~~~~~~~~~~~

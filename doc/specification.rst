@@ -24,8 +24,9 @@ number of links is the top parameter ``LINKS`` (2 to 4), with a default of
 2. The block is sized for about 52,000 cells, and the first synthesis gave
 50,618 cells at two links and 71,894 at three, so two links come nearest.
 Ports, buffers, solver slots, the outline and scan balance follow the
-parameter, and section Other link counts lists the figures that change at
-three links. The behaviour at the ports is specified in Adelboden-FEC
+parameter. The three-link derivative ``adelboden_fec3`` is a second level
+built from the same RTL, and section Three-link derivative lists what
+differs. The behaviour at the ports is specified in Adelboden-FEC
 interface.
 
 Rates
@@ -289,7 +290,16 @@ register into the first iteration. The worst slot phase is a syn_load in the
 first cycle of the link's own slot, which waits a whole rotation, so the
 result is written at most 14 x LINKS + 14 cycles after syn_load. The first
 symbol pair of the read-back reaches chien_forney SOLVER_WAIT = 14 x LINKS +
-15 cycles (43 at two links) after syn_load, one cycle after the result. The
+15 cycles (43 at two links) after syn_load, one cycle after the result.
+
+At three links and more the syndrome and result routes between the solver
+and the outer links are too long for one clk_f cycle (runs/r21). The solver
+then registers each link's syn_load and syndromes at its input, and each
+result once more at the far end, by the Chien unit that reads it. Every
+codeword reaches the solver one cycle later in every slot phase and its
+result reaches chien_forney one cycle later again, so SOLVER_WAIT is 14 x
+LINKS + 17 (59 at three links). The bypass of the holding register then
+takes the registered load. At two links the solver has no such stage. The
 array's clock is gated off in a slot whose link has no codeword pending, and
 its enable includes the incoming syn_load, so that a bypassed load starts
 the array. A link reset clears that link's holding and result registers
@@ -353,7 +363,7 @@ value that the lock never makes.
 
 The table gives the schedule in clk_f cycles after the anchor. Only the
 solver result moves with the slot phase, and the table gives its latest
-time. The schedule comes to 70 cycles at two links. The latency as defined
+time. The schedule comes to 70 cycles at two links and 86 at three. The latency as defined
 in Adelboden-FEC interface, section Receive latency, is measured by the
 testbench, which prints it as ``FIGURE rx_latency_cycles``.
 
@@ -362,20 +372,20 @@ Step                                                                     LINKS =
 =======================================================================  =========  =========  =========
 last symbol pair out of rx_pma_gearbox                                   5          5          5
 syndromes final, syn_load                                                8          8          8
-result written, at most 14 x LINKS + 14 after syn_load                   50         64         78
-first symbol pair at chien_forney, SOLVER_WAIT after syn_load            51         65         79
-first symbol pair corrected (Chien, Forney, correction)                  56         70         84
-first 66b block's 70 bits corrected                                      59         73         87
-reverse transcoding, descrambling, 66b decoding, clk_h output register   70         84         98
+result at chien_forney, at most SOLVER_WAIT - 1 after syn_load          50         66         80
+first symbol pair at chien_forney, SOLVER_WAIT after syn_load            51         67         81
+first symbol pair corrected (Chien, Forney, correction)                  56         72         86
+first 66b block's 70 bits corrected                                      59         75         89
+reverse transcoding, descrambling, 66b decoding, clk_h output register   70         86         100
 requirement                                                              100        100        100
 =======================================================================  =========  =========  =========
 
 The read-back of a codeword starts 5 + SOLVER_WAIT cycles after its anchor
 (48 at two links). The ring holds 192 words and a codeword uses 132. A word
 is read READ_LAG = (261 + SOLVER_WAIT) / 2 clk_h cycles after it was written
-(152 at two links) and overwritten 192 clk_h cycles after it was written, so
-a read never meets the write on one address. The margin is 40 clk_h cycles
-at two links, 33 at three and 26 at four. Read-back starts only from an
+(152 at two links, 160 at three) and overwritten 192 clk_h cycles after it
+was written, so a read never meets the write on one address. The margin is
+40 clk_h cycles at two links, 32 at three and 25 at four. Read-back starts only from an
 anchor of a locked link. Every word read after an anchor has then been
 written since the last reset.
 
@@ -496,6 +506,14 @@ stronger. An ICGx1 there gives about 314 ps of slew at SS, against the
 macro's 227 ps limit, and adds 110 to 150 ps of latency. The delay of these
 gates is counted in the clk_h balance.
 
+The derivative's trees reach about 20% further. There the tree builder may
+size the instantiated clock gates from ICGx4 up, so that every gate on a
+macro clock pin stays ICGx4 or stronger, and its leaves drive at most 32
+sinks. With the gates fixed at ICGx4 and leaves of 64 sinks, clk_f reached
+361 ps at SS and the crowded south column of link 2 had 71 ps of clock slew
+at TT against the sign-off's 60 (runs/r22). The two-link block keeps the
+gates and leaves of its release.
+
 Macro inputs need 50 ps of hold at every corner. The write data and address
 nets are shared by the six macros of a link, and their hold buffers are
 placed before the nets branch.
@@ -606,32 +624,74 @@ ps more for the estimates: 75, 145 and 240 ps. An RVT flip-flop takes about
 5% less energy an edge at TT and launches about 30 ps later at SS, and
 about 8 ps later at FF, which also spares hold cells.
 
-Other link counts
------------------
+Three-link derivative
+---------------------
 
-Three links remain a supported value of LINKS. A three-link build sets the
-parameter at synthesis, and the outline, pin groups, macro stacks and scan
-chains follow from the netlist. The figures that change are listed below. Four links are accepted
-by the RTL, but have not been synthesized.
+The chip carries twelve links. The released block has two, so six blocks
+serve them. The derivative adelboden_fec3 carries three links and 18 macros,
+and four blocks serve the chip. It is a second configuration of the same
+RTL: its top (rtl/derivative/adelboden_fec3.v) holds the two-link top as
+u_fec with LINKS = 3 and has the same ports, three links wide. Its level,
+sign-off configuration, top cell and hand-off views are named
+adelboden_fec3, and ``make ... LEVEL=adelboden_fec3`` builds it into
+build/adelboden_fec3. The bench takes the link count from the define LINKS.
+Clocks, modes, uncertainties, corners, port budgets, the 16 scan ports and
+the reset scheme are those of the two-link block.
+
+Every change that only three links need sits behind LINKS > 2, and the
+two-link netlist is proved equal to that of release 1.1 register by register
+(``make release-equivalence``). At three links the solver has the transport
+stages described in section Solver and slots. The constraints find the
+divider's gates by a pattern that matches at either level, and the flow's
+scripts find every name below the prefix that leads to the divider's clk_h
+gate (flow/hierarchy.tcl) and stop when a lookup finds nothing.
 
 =========================================  =======================  =======================
-Figure                                     LINKS = 2                LINKS = 3
+Figure                                     adelboden_fec            adelboden_fec3
 =========================================  =======================  =======================
-cells in the first synthesis               50,618                   71,894
-flip-flops                                 9,088                    13,394
+LINKS                                      2                        3
+cells in the first synthesis               50,618                   72,004
+cells with the transport stages                                     73,807
+flip-flops                                 9,092                    14,271
 macros                                     12                       18
-outline at 52%, plain flip-flops           197.64 x 99.36 um        235.44 x 117.72 um
-outline at 52%, scan flip-flops            205.2 x 102.6 um         from the netlist
+outline at 52%, scan flip-flops            205.2 x 102.6 um         248.4 x 124.2 um
 pins, north, south, notch face             295, 321, 38             442, 481, 39
-pin pitch, north and south                 0.69 um, 0.41 um         0.53 um, 0.32 um
+pin pitch, north and south                 0.69 um, 0.41 um         0.56 um, 0.33 um
 clock gates                                33                       48
 solver rotation                            28 cycles                42 cycles
-SOLVER_WAIT                                43 cycles                57 cycles
-receive latency, schedule                  70 cycles                84 cycles
-buffer margin                              40 clk_h cycles          33 clk_h cycles
+SOLVER_WAIT                                43 cycles                59 cycles
+receive latency, schedule                  70 cycles                86 cycles
+buffer margin                              40 clk_h cycles          32 clk_h cycles
+scan chain length                          566 or 567               889 or 890
 macro power in the IR drop model           12 mW                    18 mW
 blocks for the chip's twelve links         6                        4
 =========================================  =======================  =======================
+
+The links go west to east. Link 0 takes the west part of the die and link 1
+the middle, and link 2 the east part, with its clk_h logic and its macros
+above the notch. The south band west of the notch takes the three links'
+PMA-side units in columns under their own PMA pin groups. The solver's cells
+get an inclusive region in the middle of the die on top of the south band,
+reserved before the stacks stand. The stacks of links 0 and 1 are packed
+from the west edge, and the region takes the width from a channel east of
+them to a channel short of the notch's inner corner, at the core's mean
+utilization. Its height follows from the solver's area. Link 2's gearbox
+buses bend around the inner corner, which is kept free. The result stage's
+far-end registers stay outside the region, so that the placer stands them
+by the Chien units.
+
+::
+
+     north edge:  fr link 0           | fr link 1            | fr link 2          clk_h_out
+    H +----------------------------------------------------------------------------------+
+      | link 0 coding, decoding   | link 1 coding,  |        | link 2 coding, decoding,    |
+      | Chien, Forney             | decoding        | solver | Chien, Forney               |
+      | [stacks, link 0]  [stacks, link 1]          | region |   [stacks, link 2]          |
+      |---------------------------------------------|        +--------+--------------------| 0.4 H
+      | link 0 symbol path | link 1 symbol path | link 2 symbol path  | notch,             |
+      | PMA registers      |                    | divider             | clock unit         |
+    0 +-----------------------------------------------------------------+------------------+
+       south edge: pma link 0 | pma link 1 | pma link 2 | clk_q_out    0.65 W               W
 
 Targets
 -------
@@ -690,7 +750,8 @@ word boundaries before it locks. Link 1 meanwhile loses its lock twice on
 zero codewords, and the words delivered around each loss are checked.
 
 A run is selected with ``+test=NAME``, and every run that decodes prints
-``FIGURE rx_latency_cycles``, which is 70 in every run. Every run also
+``FIGURE rx_latency_cycles``, which is 70 in every run at two links and 86
+at three. Every run also
 checks that clk_q_out rises at least 4 and clk_h_out at least 2 clk_f
 cycles after its previous rise.
 
