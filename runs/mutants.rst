@@ -50,3 +50,15 @@ The other four survivors remain as they were argued:
   step, and the count feeds only that compare.
 - rtl/codeword_lock.v:90 (bit 0 of queue_read toggling): the pointer is read only at cw_done, which falls an even
   number of cycles after every anchor, release and lock loss, so it is right at every read.
+
+Since the transport stages of the derivative changed the solver's text, the draw moved at both link counts
+(runs/b01_bench_links3.rst). The two-link draw of commit 1bec778 keeps five of the survivors above (not
+rtl/bm_solver.v:66) and adds one:
+
+- rtl/detranscoder.v:36 (``~gb_first`` stuck at 1): a block could be emitted in the first word of a codeword
+  only with blocks of the previous codeword left over, and the 80 blocks of a codeword end by about word 129 of
+  132 while a read-back always runs to its last word, so no input reaches it.
+
+The derivative's draw caught 30 of 30 and 17 of 20. Its survivors are rtl/link_control.v:54 (caught by
+``make clock-checks``), rtl/rx_symbol_gearbox.v:66 (the argument for line 67 above) and rtl/tx_ingress.v:87
+(changes no output in a reachable state, but its proof timed out).

@@ -33,3 +33,17 @@ r18 tree,6bef2e7+,finish (tree of BUFx4f to BUFx8 alone; set aside),34.1,92.1,31
 r18 E5,20d8c85,finish (ECO hold aim 9.5 ps; 52 cells added),27.4,97.4,284.7,0,9.6 (FF),0,0,,881 hold buffers
 s06,20d8c85,whole sign-off PASS of the clean rebuild (recorded; 12 faults; goals with cell area and power),30.7,96.8,282.7,0,9.0 (shift FF; func FF 9.6),0,0,8225,55194
 s07,1dc9d7e,release 1.1: signoff --release PASS (views written; 30 checks passed; 13 faults),30.7,96.8,282.7,0,9.0 (shift FF; func FF 9.6),0,0,8225,55194
+r21 p1,working state,place adelboden_fec3 (release RTL; solver region over link 1's stacks),-126.7,63.9,288.6,-14446.5,34.7,,,11698 (synthesis),72004 synthesized
+r21 p2,working state,place adelboden_fec3 (solver region east of the stacks of links 0 and 1),-92.3,55.0,308.8,-3309.6,34.2,,,,
+r21 p3,working state,place adelboden_fec3 (transport stages for LINKS > 2; result stage in the solver region),-52.0,14.9,295.8,-1015.7,32.9,,,12034 (synthesis),73748 synthesized
+r21 p4,working state,place adelboden_fec3 (result stage outside the solver region),-44.3,12.3,284.6,-482.9,34.3,,,,
+r21 p5,working state,place adelboden_fec3 (synthesis counts the 5% late derate),-30.9,17.8,278.5,-129.2,34.4,,,12044 (synthesis),73807 synthesized
+r22 p1,working state,finish adelboden_fec3 (first full pass; ICGx4 fixed; leaves of 64 sinks),41.4,58.1,137.3,0,9.7 (FF),78 edges (global route),0,,1837 hold buffers
+s08,working state,whole sign-off of r22 p1: FAIL clocks (TT clock slew 71.3 ps against 60) and faults (R2's clock report fails clean: clk_f 361.0 ps against 350),42.4,,,0,9.7,,0 (DRC and LVS pass),12303,73789 synthesized
+r22 p2,working state,finish adelboden_fec3 (clock gates sized from ICGx4 up),35.9,68.5,194.5,0,9.5 (FF),,0,,clk_f insertion 300.4 to 341.8 ps at SS
+r22 p3,working state,finish adelboden_fec3 (leaves of at most 32 sinks),23.5,87.5,259.4,0,9.6 (FF),,0,,clk_f insertion 288.0 to 333.7 ps at SS
+f2,working state,finish adelboden_fec (two-link block rebuilt from the derivative's commit; netlist equal to release 1.1's),32.2,63.9,246.3,0,9.5 (FF),,0,,sign-off slack electrical and clocks pass
+s09,working state,whole sign-off PASS of r22 p3 (recorded; 13 faults; 29 checks passed),24.0,87.3,259.1,0,9.6 (FF func and shift),,0 (DRC and LVS pass),12329,81666 placed
+s10,ee2f4de,whole sign-off PASS of adelboden_fec3 rebuilt in a clean clone (recorded; 13 faults; 28 checks passed; every recorded figure equal to s09's),24.0,87.3,259.1,0,9.6 (FF func and shift),,0 (DRC and LVS pass),12329,81666 placed
+s11,ee2f4de,whole sign-off PASS of adelboden_fec rebuilt in the same clone (not recorded; 13 faults; 29 checks passed; netlist equal to release 1.1's),33.0,65.0,245.2,0,9.6 (FF func and shift),,0 (DRC and LVS pass),8192,54690 placed
+v02,1b2fc39,views of adelboden_fec3 on the s10 layout (first try failed on the views' fixed names),24.0,87.3,259.1,0,9.6 (FF),,,,views within 0.05 ps of s10

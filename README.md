@@ -6,8 +6,10 @@ and RS-encodes the framer's words towards the PMA. On the receive side it locks 
 seven symbols and decodes back to framer words, at a fixed latency. The receive paths share one inversionless
 Berlekamp-Massey solver in fixed slots. The block runs on clk_f (1,216.512 MHz) and on clk_h and clk_q, which
 clock gates divide from it on the block. The number of links is the top parameter `LINKS`; the first synthesis
-gave 50,618 cells at two links and 71,894 at three, against the plan's 52,000 at three, so it is 2, with six
-32x46 register-file macros per link (`runs/r00_links.rst`).
+gave 50,618 cells at two links and 71,894 at three, against the plan's 52,000 at three, so the released block,
+`adelboden_fec`, has two, with six 32x46 register-file macros per link (`runs/r00_links.rst`). The three-link
+derivative `adelboden_fec3` is a second configuration of the same RTL, with 18 macros, so that four blocks serve
+the chip's twelve links instead of six (section [Three-link derivative](#three-link-derivative)).
 
 ![Final layout of release 1.1, 205.2 x 102.6 um, with the notch at the southeast corner](doc/layout.png)
 
@@ -46,6 +48,48 @@ below come from s06 unless the table says otherwise.
 The clock report counts from the clk_f port without derates, with macro clock pins among the sinks. The macro
 has a typical timing view only, so figures on macro paths are estimates.
 
+## Three-link derivative
+
+![Final layout of the three-link derivative, 248.4 x 124.2 um](doc/layout_fec3.png)
+
+`adelboden_fec3` holds the two-link top as `u_fec` with LINKS = 3 (`rtl/derivative/adelboden_fec3.v`) and is
+built with `LEVEL=adelboden_fec3` into `build/adelboden_fec3`. Its first synthesis gave 72,004 cells. The placed
+clk_f paths missed by 127 ps, every failing end in the solver array reached from a link's syndrome load, so at
+three links only the solver registers the syndromes at its input and the results at the far end, and the receive
+latency is 86 cycles instead of 84 (`runs/r21_derivative_paths.rst`, review row D1). The two-link netlist of
+this commit is proved equal to release 1.1's register by register (`make release-equivalence`). The solver's
+cells hold a region in the middle of the die, with the stacks of links 0 and 1 west of it and link 2's above the
+notch. The first full pass (s08) failed the sign-off on clock slew at TT and the project's clock report on clk_f
+insertion, both in link 2's south column; with the clock gates sized from ICGx4 up and leaves of 32 sinks the
+layout was built again (`runs/r22_derivative_first_pass.rst`). RTL freeze of the derivative is at commit `9af7d39`.
+
+The whole sign-off gives **SIGNOFF PASS** on the layout built from commit `ee2f4de` in a clean clone (run s10,
+28 checks passed with the 13 planted faults, figures recorded in `runs/signoff.csv` and equal to those of the
+first pass, s09), and the project's own checks pass on it (`runs/s10_rebuild_both_levels.rst`). `make views
+LEVEL=adelboden_fec3` writes its hand-off views, which reproduce the sign-off's worst slacks within 0.05 ps
+(`runs/v02_views_derivative.rst`). The derivative is not released, and its locked limits have no outline, cell
+area or power goal yet. Figures come from s10 and the project's reports on the same layout.
+
+| target (specification) | limit | measured, adelboden_fec3 | source |
+|---|---|---|---|
+| setup, func, SS, 5% OCV | >= 0 | clk_f +24.0 ps, clk_h +87.3 ps, clk_q +259.1 ps | s10 slack, `make worst-paths` |
+| hold, func, FF and SS | >= 0 | +9.6 ps (FF), +17.2 ps (SS) | s10, sign-off slack |
+| setup and hold, shift at 4.0 ns | >= 0 | setup +209.3 ps (SS), hold +9.6 ps (FF) | s10, sign-off slack |
+| port budgets (pma 1,480 ps on clk_q, fr 820 ps on clk_h) | as set | met, port skew 24.5 ps | s10, sign-off sdc and clocks |
+| insertion delay clk_f / clk_h / clk_q | 350 / 420 / 420 ps | 334 / 326 / 321 ps (SS), 187 / 186 / 176 ps (FF) | `make clock-report`, s10 |
+| skew per clock | 80 ps | 45.7 / 35.9 / 16.6 ps (SS), 37.1 / 25.2 / 17.7 ps (FF) | `make clock-report`, s10 |
+| launch-to-capture skew per crossing | 80 ps | 46.2 ps worst (clk_h to clk_f, SS), 33.6 ps (FF) | `make clock-report`, s10 |
+| SLVT share | 25% of cells | 4.4% of 81,666 | `make vt-share`, s10 |
+| static IR drop, each macro at 1.0 mW | 3% per rail | 1.22% (8.5 mV) | s10, sign-off ir |
+| receive latency | 100 clk_f cycles, identical | 86 in every bench run, and after 100 resets and relocks on the RTL and the final netlist | s10 bench, `make relock-report` (v02) |
+| codeword period | 264 clk_f cycles | 264, largest interval on any link | s10, bench |
+| outline | none locked yet | 248.4 x 124.2 um, 30,851 um2 | s10, `runs/r21_derivative_paths.rst` |
+| utilization of the L-shaped core at the floorplan | 52% | 52.1% | floorplan check, s10 |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | s10 |
+| cells | ceiling 144,000 | 73,789 synthesized, 81,666 placed, 1,327 of them hold buffers | s10, `make hold-report` |
+| workload power at TT | none locked yet | 66.91 mW, of which 29.79 mW the 18 macros | s10, sign-off power |
+| scan | 16 chains | 889 or 890 flip-flops each, two lock-up latches | `make scan-shift`, s10 |
+
 ## Status
 
 Closed: the RTL at two links, the self-checking testbench (12 runs, all BENCH PASS in about 25 s), coverage
@@ -62,7 +106,11 @@ chains (`make scan-shift`), the decode unit test (`make decode-test`), the clock
 and on a disabled link (`make clock-checks`), the clock report at SS and FF, the SLVT share and the floorplan
 check. `make views` writes the hand-off views and the reset and relock report.
 
-RTL freeze is at commit `2f0efdd`; release 1.1 changes no RTL. Later RTL changes need a reason from a report, a
+RTL freeze is at commit `2f0efdd`; release 1.1 changes no RTL. The derivative's transport stages (commit
+`9af7d39`) change the text of the solver and the buffer's read-back delay behind LINKS > 2 only; the two-link
+netlist then has other cells (50,324 against 50,819) and the same registers, proved equal to release 1.1's by
+`make release-equivalence`, and the two-link block rebuilt from commit `ee2f4de` passes the whole sign-off with
+its goals and planted faults (run s11). Later RTL changes need a reason from a report, a
 review finding or a failing test.
 
 Open:
@@ -81,21 +129,34 @@ Open:
   hold where the shared write data branches was not tried (`runs/r18_hold_recovery.rst`).
 - The timing models cover functional mode, and relate every arc to clk_f (`doc/integration.rst`).
 - The IR drop figure feeds the grid over the block's M6 pin shapes; the chip's own drop comes on top.
+- The two-link block rebuilt from the derivative's commits passes the whole sign-off (s11) but keeps less margin
+  than release 1.1 on clk_h (65.0 against 96.8 ps), clk_q (245.2 against 282.7 ps) and shift setup (163.9
+  against 254.4 ps); its release stays release 1.1 from commit `1dc9d7e`.
+- Derivative: link 1's transmit chain stands east of the solver region beside link 2's receive logic, 180 um from
+  its RS encoder (90 ps of slack at placement); nothing bounds a link's north logic to a column
+  (`runs/r21_derivative_paths.rst`). Its 1,327 hold buffers grow with the macro and port counts from the two-link block's (`runs/s10_rebuild_both_levels.rst`), and its macro inputs are over-padded as at two links.
+- Derivative: the three-link bench takes 30 to 37 s of the 40 s that the sign-off allows for the twelve runs.
+- Derivative: the outline goal on die area is not in its locked limits yet; the outline is 248.4 x 124.2 um,
+  30,851 um2 (`runs/r21_derivative_paths.rst`).
 
 ## Build and test
 
 ```
-make ci        # what continuous integration runs (.ci/run installs what it needs and calls it)
-make finish    # synthesis, floorplan, placement, clock tree, routing, fill, ECO and GDS into build/
+make ci        # what continuous integration runs for both levels (.ci/run installs what it needs and calls it)
+make finish    # synthesis, floorplan, placement, clock tree, routing, fill, ECO and GDS
 make signoff   # the whole sign-off on the final layout, then the project's own checks
-make views     # hand-off views in build/views: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC of both modes,
-               # the clock report and the reset and relock report
+make views     # hand-off views in build/views (build/adelboden_fec3/views): GDS, LEF, SS and FF Liberty, netlist,
+               # SPEF, the SDC of both modes, the clock report and the reset and relock report
+make release-equivalence   # the two-link netlist against release 1.1's, register by register
 make xstate scan-shift decode-test clock-checks clock-report vt-share relock-report   # the project's own checks
 make hold-report worst-paths power-table units-picture   # hold buffers by class, worst paths, power by group
 ```
 
-`make ci` runs the sign-off's lock, design, bench, mutants and coverage checks beside the flow through global
-placement, the placed design's constraint, macro and supply checks, the equivalence proof and its check on a
+`LEVEL=adelboden_fec3` selects the derivative, built into `build/adelboden_fec3`; without it `make finish`,
+`make signoff` and `make views` take both levels in turn, and every other target the two-link block in `build/`.
+
+`make ci` runs, for both levels side by side, the sign-off's lock, design, bench, mutants and coverage checks
+beside the flow through global placement, the placed design's constraint, macro and supply checks, the equivalence proof and its check on a
 damaged copy, the early sign-off on the placed DEF, and the floorplan check, also on a damaged copy. It ends with
 a line `ci: N passed, M failed`.
 
@@ -110,12 +171,13 @@ working tree, and a plain folder in a fresh clone.
 |---|---|
 | `doc/` | specification, interface, integration notes, design review |
 | `model/` | reference model of the transmit and receive chain, and the vector generators |
-| `rtl/` | the RTL, one module per file |
+| `rtl/` | the RTL, one module per file; `rtl/derivative/` the three-link top |
 | `tb/` | the testbench, the four-state, scan and decode tests, and simulation models of the kit cells and macro |
 | `tests/cases/` | generated vectors and the damaged inputs of the checks |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | floorplan, power grid, scan, clock tree and repair hooks for the flow |
 | `scripts/` | floorplan, placement, clock and threshold-voltage checks, hold, path and power reports |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `signoff/` | sign-off configuration and the specification's limits of each level |
+| `designs/` | the derivative's design file (the two-link block's is `design.json`) |
 | `runs/` | run table and records |
 | `tools/` | tool bindings |
