@@ -82,3 +82,19 @@ max = 100
 figure = "rx_latency_spread_cycles"
 value = "bench_max_rx_latency_cycles - bench_min_rx_latency_cycles"
 max = 0
+
+# outline at RTL freeze: the 2:1 rectangle with its southeast notch, sized for 52% starting utilization of the
+# L-shaped core at three links (248.4 x 124.2 um bounding box)
+[[goal]]
+figure = "die_area_um2"
+max = 30852
+
+# cell area and workload power at TT of the first signed-off layout at three links (run s10): no later layout
+# of this block exceeds them
+[[goal]]
+figure = "cell_area_um2"
+max = 12330
+
+[[goal]]
+figure = "power_mw"
+max = 66.92
