@@ -20,6 +20,21 @@ vt-share:
 
 own-reports: clock-report vt-share
 
+# the clk_f tree by segment at SS and FF: cells ahead of every clock gate, the trees below them, and the
+# arrivals per link and clock
+.PHONY: clock-segments
+clock-segments: $(FINAL_DEF) $(FINAL_SPEF) $(SDC_FUNC)
+	mkdir -p $(REPORTS_DIR)
+	jobs=; for corner in SS FF; do \
+	    DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(SDC_FUNC) CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	    REPORT=$(REPORTS_DIR)/clock_segments_$$corner.txt \
+	    openroad -no_init -exit scripts/clock_segments.tcl > $(REPORTS_DIR)/clock_segments_$$corner.log 2>&1 & \
+	    jobs="$$jobs $$!"; \
+	done; status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	for corner in SS FF; do \
+	    test -s $(REPORTS_DIR)/clock_segments_$$corner.txt || { tail -1 $(REPORTS_DIR)/clock_segments_$$corner.log; status=1; }; \
+	done; test $$status = 0 && sed -n '/^## arrivals/,/^$$/p' $(REPORTS_DIR)/clock_segments_SS.txt
+
 # the README's picture: the final layout, drawn by openroad and scaled down (Debian package imagemagick)
 README_PICTURE ?= doc/$(if $(filter adelboden_fec3,$(TOP)),layout_fec3.png,layout.png)
 
