@@ -171,7 +171,11 @@ module adelboden_fec_tb;
   int sent_count [LINKS];
   bit withhold [LINKS];
   int withheld_ready [LINKS];
-  int seq_of [bit [79:0]];
+  // sent data words by value, each slot the latest index + 1 of its word (0 is empty). An associative array
+  // keyed by the word grew to a few hundred thousand entries in the long runs and slowed them down. With a
+  // slot for every entry of the sent store, the table never fills.
+  localparam int INDEX_SIZE = SENT_MAX;
+  int sent_index [LINKS][INDEX_SIZE];
   int generated [LINKS];
   int kat_index [LINKS];
 
@@ -323,6 +327,45 @@ module adelboden_fec_tb;
 
   function automatic bit is_request_word(input bit [71:0] word);
     return word[71:64] == 8'h01 && word[7:0] == 8'h5C;
+  endfunction
+
+  function automatic int index_slot(input bit [63:0] data);
+    bit [31:0] mixed;
+    mixed = (data[63:32] ^ data[31:0]) * 32'h9E37_79B1;
+    return int'(mixed >> (32 - $clog2(INDEX_SIZE)));
+  endfunction
+
+  // a slot that holds the same data word takes the newer index
+  function automatic void index_word(input int n, input int seq);
+    int slot;
+    int entry;
+    slot = index_slot(sent[n][seq][63:0]);
+    for (int probe = 0; probe < INDEX_SIZE; probe++) begin
+      entry = sent_index[n][slot];
+      if (entry == 0 || sent[n][entry - 1] == sent[n][seq]) begin
+        sent_index[n][slot] = seq + 1;
+        return;
+      end
+      slot = (slot + 1) % INDEX_SIZE;
+    end
+  endfunction
+
+  // latest index of a sent data word, or -1
+  function automatic int sent_seq(input int n, input bit [71:0] word);
+    int slot;
+    int entry;
+    if (word[71:64] != 8'h00)
+      return -1;
+    slot = index_slot(word[63:0]);
+    for (int probe = 0; probe < INDEX_SIZE; probe++) begin
+      entry = sent_index[n][slot];
+      if (entry == 0)
+        return -1;
+      if (sent[n][entry - 1] == word)
+        return entry - 1;
+      slot = (slot + 1) % INDEX_SIZE;
+    end
+    return -1;
   endfunction
 
   function automatic bit [63:0] random64();
@@ -570,7 +613,7 @@ module adelboden_fec_tb;
         sent_edge[n][sent_count[n]] = int'(h_count);
         sent_count[n]++;
         if (word[71:64] == 8'h00)
-          seq_of[{8'(n), decoded(word)}] = sent_count[n] - 1;
+          index_word(n, sent_count[n] - 1);
       end
       drive_valid[n] = 0;
       drive_request[n] = 0;
@@ -704,11 +747,11 @@ module adelboden_fec_tb;
     found = -1;
     first = -1;
     for (int p = 0; p < CW_WORDS && found < 0; p++) begin
-      bit [79:0] key;
-      key = {8'(n), rx_buffer[n][p]};
-      if (seq_of.exists(key)) begin
+      int seq;
+      seq = sent_seq(n, rx_buffer[n][p]);
+      if (seq >= 0) begin
         found = p;
-        first = seq_of[key] - p;
+        first = seq - p;
       end
     end
     find_anchor(n, rx_buffer_time[n][0], at, k);
@@ -1448,6 +1491,8 @@ module adelboden_fec_tb;
       kat_index[n] = 0;
       tag_next[n] = 16 * n;
       sent_count[n] = 0;
+      for (int slot = 0; slot < INDEX_SIZE; slot++)
+        sent_index[n][slot] = 0;
       request_head[n] = 1 << 20;
       request_tail[n] = 1 << 20;
       force_request[n] = 0;
