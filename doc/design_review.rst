@@ -14,7 +14,8 @@ design. H1 to H3 were found in the changes of release 1.1: chains of equal
 length that pass between clock trees through lock-up latches, the chain
 order taken again after the tree, and RVT flip-flops where the slack
 allows. D1 to D4 were found in the plan of the three-link derivative
-adelboden_fec3, against the requirements and the released two-link design. A
+adelboden_fec3, against the requirements and the released two-link design. F1
+to F4 were found in the work towards release 2.0 of the derivative. A
 fault is closed when the test or run named for it passes. Open marks a check
 that does not exist yet. Whole sign-off below means run s02 on the final
 layout. A planted fault brings a finding back in a copy of the project, from
@@ -192,6 +193,26 @@ sign-off requires the named check to fail on it.
      - medium
      - The derivative's top holds the two-link top as u_fec. The constraints find the divider's gates by a pattern that matches at either level, and the flow's scripts find every name below the prefix that leads to the divider's clk_h gate and stop when a lookup finds nothing: the hierarchy, each scan exclusion, the divider box, the south band units, the solver and the macros by link.
      - CI on both levels (constraints that match nothing fail the placed check and the early sign-off); the region script's member counts in runs/r21_derivative_paths.rst; the scan chain list of the derivative, which holds no divider or synchronizer flip-flop.
+   * - F1
+     - At three links the rows west of the solver's region hold 5,820 um^2 after the stacks of links 0 and 1, for 4,551 um^2 of the two links' north cells (0.78 against 0.35 for link 2). Columns sized from the unit areas send part of link 1 east of the region again (its transmit chain 172 um from its RS encoder) or move the region to the foot of link 1's column, which takes clk_f insertion to 397 ps at SS, adds 873 hold buffers and puts the cell area 104 um^2 over its goal. Region fences also keep the tree's buffers out, and the cells that serve several links need free rows.
+     - low
+     - None kept: the released floorplan is that of s10, with link 1's transmit chain east of the solver's region (90 ps of slack at placement on that route). The floorplan check has no column item.
+     - runs/r25_link_columns.rst (tries A, B, B2 and C at placement, global route and, for C, the finished layout, the clock report and the hold-buffer report). Open.
+   * - F2
+     - The derivative's clk_f insertion is 334 ps at SS against 350 ps. Every sink is six to eight cells from the pin, and the tree builder pads the short branches up to the deepest, the divided clocks to the macros through four repeaters across the die. The tree builder's own settings (clock wire resistance, -max_skew 30) leave it or raise it.
+     - low
+     - None: the release keeps the tree of s10, and the chip balances its insertion from the clock report of the hand-off views. A trunk ahead of the tree, estimated at about 260 ps, is open.
+     - make clock-segments and runs/r24_clock_insertion.rst; make clock-report in the whole sign-off and in make views.
+   * - F3
+     - The derivative's text of the solver gives a different two-link netlist, equal to release 1.1's register by register. Its layout keeps 65.0 ps on clk_h (96.8 in 1.1), 245.2 on clk_q (282.7) and 163.9 in shift setup (254.4): the tree stage's repair makes one clk_h chain RVT, the placer puts the roots of link 0's reset tree 25 um further north, and the repair buffers link 1's reset fan-out as a chain of small cells under a shift bound that it does not time.
+     - low
+     - None: release 1.1 stays the two-link release, and the two-link block of the current commit passes its whole sign-off with its goals.
+     - runs/r23_two_link_margins.rst (synthesis variants and a cross build that gives s11's layout byte for byte); make release-equivalence; the two-link whole sign-off of the release 2.0 commit.
+   * - F4
+     - At three links the bench's twelve runs took 30 to 37 s of the 40 s that the sign-off allows them together (b01, at a load average of about 16). The design's evaluation and the simulator's scheduling take about 98% of the instructions of the long runs and the testbench about 2%, so a loaded machine can take the runs over the bound whatever the testbench does.
+     - low
+     - The associative array of sent words, which held about 330,000 entries in the offsets run, is replaced by an open-addressing table of the same answers: the offsets run allocates 24 MB instead of 41 MB, and the twelve runs take 3% less. At low load the twelve runs take 18 to 23 s. Shorter runs would need fewer cycles, which no run gives up. Open under load.
+     - runs/b02_bench_time.rst (build and run times before and after at both link counts, the logs of all 24 runs identical but for the simulator's closing report); the bench check of the whole sign-off.
 
 The same checks found these parts of the plan sound: the rates in every
 domain (80 words, 514 symbols and 66 PMA words per 264 clk_f cycles),

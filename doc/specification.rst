@@ -680,6 +680,25 @@ buses bend around the inner corner, which is kept free. The result stage's
 far-end registers stay outside the region, so that the placer stands them
 by the Chien units.
 
+Each link's north logic is left to the placer. The rows west of the solver's
+region hold 5,820 um^2 after the stacks of links 0 and 1, against 4,551 um^2
+of the two links' north cells, so columns sized from the unit areas either
+send part of link 1 east of the region or move the region to the foot of
+link 1's column. The second arrangement was built and shortens link 1's
+transmit chain from 183 to 78 um, but takes clk_f to 397 ps at SS and the
+cell area over its goal (runs/r25_link_columns.rst). Link 1's transmit chain
+therefore stands east of the region, with 90 ps of slack at placement on its
+route to the RS encoder. Region fences keep the tree's buffers out, so a
+column could bound placement only.
+
+The clk_f insertion of 334 ps at SS is set by the stage count. Every sink is
+six to eight cells from the pin, the tree builder pads the short branches
+up to the deepest ones, and those are the divided clocks to the macros:
+the root buffer, the divider gate, four repeaters across the die, a
+codeword buffer gate and a leaf (runs/r24_clock_insertion.rst,
+``make clock-segments``). The tree builder's settings do not lower it. A
+trunk built ahead of the tree could take two stages off and is left open.
+
 ::
 
      north edge:  fr link 0           | fr link 1            | fr link 2          clk_h_out
