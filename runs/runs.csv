@@ -47,3 +47,12 @@ s09,working state,whole sign-off PASS of r22 p3 (recorded; 13 faults; 29 checks 
 s10,ee2f4de,whole sign-off PASS of adelboden_fec3 rebuilt in a clean clone (recorded; 13 faults; 28 checks passed; every recorded figure equal to s09's),24.0,87.3,259.1,0,9.6 (FF func and shift),,0 (DRC and LVS pass),12329,81666 placed
 s11,ee2f4de,whole sign-off PASS of adelboden_fec rebuilt in the same clone (not recorded; 13 faults; 29 checks passed; netlist equal to release 1.1's),33.0,65.0,245.2,0,9.6 (FF func and shift),,0 (DRC and LVS pass),8192,54690 placed
 v02,1b2fc39,views of adelboden_fec3 on the s10 layout (first try failed on the views' fixed names),24.0,87.3,259.1,0,9.6 (FF),,,,views within 0.05 ps of s10
+r23,ee2f4de,reading of the two-link block's worst paths against release 1.1 rebuilt from 1dc9d7e at 4 threads (sign-off slack group only),30.7 and 33.0,96.8 and 65.0,282.7 and 245.2,0,9.0 and 9.6 (FF),,,,netlist of ee2f4de's solver text: 50312 against 50807 synthesized cells
+r24,ee2f4de,reading of the derivative's clock tree on the s10 layout (make clock-segments),24.0,87.3,259.1,0,9.6 (FF),,,,clk_f insertion 288.0 to 333.7 ps at SS; 6 to 8 cells from the pin to every sink
+r24 W,working state,tree stage of adelboden_fec3 with clock wires at M5's resistance,,,,,,,,,same tree as s10 (650 buffers; latency 303.1 to 347.1 ps at the tree stage)
+r24 S,working state,tree stage of adelboden_fec3 with -max_skew 30,,,,,,,,,739 tree buffers; latency 348.4 to 381.9 ps at the tree stage; set aside
+r25 A,working state,floorplan of adelboden_fec3 with the plan's link columns (densities 0.76 0.65 0.35): detailed placement fails DPL-0036,,,,,,,,,
+r25 B,working state,columns of equal density around the solver's region: global placement fails GPL-0301,,,,,,,,,
+r25 B2,working state,place adelboden_fec3 (columns of 0.54 released before the tree),-572.9,-278.4,38.4,-136996.4,34.9,,,,link 1 transmit gearbox to RS encoder 172 um median
+r25 C,b5e0f2c + runs/r25_columns.patch,finish adelboden_fec3 (solver's region at the foot of link 1's column),29.0,91.4,177.0,0,9.6 (FF),43 edges,0,12434,clk_f insertion 319.3 to 397.2 ps at SS (FAIL 350); 2200 hold buffers; set aside
+b02,e4e4315,the bench's twelve runs before and after the table of sent words (sign-off bench check at both link counts),,,,,,,,,three links 18.0 to 23.4 s before and 21.1 to 22.7 s after at loads up to 5; outputs identical
