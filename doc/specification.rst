@@ -372,7 +372,7 @@ Step                                                                     LINKS =
 =======================================================================  =========  =========  =========
 last symbol pair out of rx_pma_gearbox                                   5          5          5
 syndromes final, syn_load                                                8          8          8
-result at chien_forney, at most SOLVER_WAIT - 1 after syn_load          50         66         80
+result at chien_forney, at most SOLVER_WAIT - 1 after syn_load           50         66         80
 first symbol pair at chien_forney, SOLVER_WAIT after syn_load            51         67         81
 first symbol pair corrected (Chien, Forney, correction)                  56         72         86
 first 66b block's 70 bits corrected                                      59         75         89
@@ -734,6 +734,11 @@ throughput                              one codeword per 264 clk_f cycles on eve
 receive latency                         100 clk_f cycles, identical after every reset and relock
 routing layers                          M1 to M7
 ======================================  =============================================================
+
+The locked limits of each level add goals taken from a signed-off layout of that level, so that no later
+layout exceeds it: the two-link block's die area at most 21,054 um^2, cell area at most 8,470 um^2 and workload
+power at most 44.06 mW (signoff/adelboden_fec.limits.toml), and the three-link block's at most 30,852 um^2,
+12,330 um^2 and 66.92 mW (signoff/adelboden_fec3.limits.toml).
 
 Verification
 ------------
