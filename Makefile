@@ -84,7 +84,8 @@ $(NETLIST): $(STAMPS)/synth.sum
 
 # outline from the cell area, with the scan twins that replace the flip-flops after the floorplan
 $(SYNTH_DIR)/outline.mk: $(NETLIST) $(STAMPS)/outline.sum
-	python3 flow/netlist_area.py --netlist $< --top $(TOP) --report $(SYNTH_DIR)/units.txt --outline $@
+	python3 flow/netlist_area.py --netlist $< --top $(TOP) --report $(SYNTH_DIR)/units.txt --outline $@ \
+	    --frozen $(FROZEN_OUTLINE)
 
 # layout: the flow's own stages, started from the synthesized netlist
 floorplan: $(RESULTS)/2_floorplan.def

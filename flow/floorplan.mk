@@ -5,6 +5,9 @@ export NOTCH_WIDTH_SHARE = 0.35
 export NOTCH_HEIGHT_SHARE = 0.40
 export FLOORPLAN_MARGIN = 1.08
 
+# outlines frozen at each level's RTL freeze (release 1.0 and 2.0), so that later RTL keeps the die
+FROZEN_OUTLINE = $(if $(filter adelboden_fec3,$(TOP)),248.400 124.200,205.200 102.600)
+
 # flip-flops that stay off the scan chains: the divider, the reset synchronizers and the link reset counters
 export SCAN_EXCLUDE = u_clock_divider.* *u_reset_block.* *u_reset_link.* *link_hold* *link_count*
 

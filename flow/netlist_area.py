@@ -93,6 +93,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--outline", required=True)
+    parser.add_argument("--frozen", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"))
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -140,12 +141,16 @@ def main():
                             settings["NOTCH_WIDTH_SHARE"], settings["NOTCH_HEIGHT_SHARE"], settings["FLOORPLAN_MARGIN"])
     margin = settings["FLOORPLAN_MARGIN"]
     lines.append(f"outline: {width:.3f} x {height:.3f} um")
+    if arguments.frozen:
+        width, height = arguments.frozen
+        lines.append(f"frozen outline: {width:.3f} x {height:.3f} um")
     with open(arguments.report, "w") as report:
         report.write("\n".join(lines) + "\n")
     print("\n".join(lines))
 
     with open(arguments.outline, "w") as out:
-        out.write(f"# from {os.path.basename(arguments.netlist)} by flow/netlist_area.py\n")
+        source = "frozen" if arguments.frozen else f"from {os.path.basename(arguments.netlist)}"
+        out.write(f"# {source} by flow/netlist_area.py\n")
         out.write(f"export DIE_AREA = 0 0 {width:.3f} {height:.3f}\n")
         out.write(f"export CORE_AREA = {margin:.3f} {margin:.3f} {width - margin:.3f} {height - margin:.3f}\n")
 
