@@ -220,9 +220,12 @@ module adelboden_fec #(
                 .req_word(req_word)
             );
 
-            link_registers u_link_registers (
+            link_registers #(
+                .LINKS(LINKS)
+            ) u_link_registers (
                 .clk_h(clk_h),
                 .rst_cfg(rst_cfg),
+                .test_en(scan_en),
                 .req_valid(req_valid),
                 .req_word(req_word),
                 .resp_ready(resp_ready),
@@ -329,10 +332,13 @@ module adelboden_fec #(
                 .anchor(anchor)
             );
 
-            codeword_lock u_codeword_lock (
+            codeword_lock #(
+                .LINKS(LINKS)
+            ) u_codeword_lock (
                 .clk_f(gclk_f),
                 .rst_dp(rst_dp),
                 .phase(phase),
+                .test_en(scan_en),
                 .anchor(anchor),
                 .pair_first(pair_first),
                 .pair_last(pair_last),
@@ -350,9 +356,12 @@ module adelboden_fec #(
                 .lock_lost_evt(lock_lost_evt)
             );
 
-            syndrome_unit u_syndrome_unit (
+            syndrome_unit #(
+                .LINKS(LINKS)
+            ) u_syndrome_unit (
                 .clk_f(gclk_f),
                 .rst_dp(rst_dp),
+                .test_en(scan_en),
                 .pair(pair),
                 .pair_first(pair_first),
                 .pair_last(pair_last),

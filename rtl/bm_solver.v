@@ -81,19 +81,53 @@ module bm_solver #(
                     (load_in[source] ? value_in[140*source +: 140] : holding[140*source +: 140]);
     end
 
+    genvar slice;
     generate
-        for (link = 0; link < LINKS; link = link + 1) begin : g_holding
-            always @(posedge clk_f) begin
-                if (link_reset[link]) begin
-                    holding[140*link +: 140] <= 140'd0;
-                    pending[link] <= 1'b0;
-                end else begin
-                    if (load_in[link])
-                        holding[140*link +: 140] <= value_in[140*link +: 140];
-                    if (slot_start[link])
+        if (LINKS > 2) begin : g_held_holding
+            for (link = 0; link < LINKS; link = link + 1) begin : g_holding
+                for (slice = 0; slice < 5; slice = slice + 1) begin : g_slice
+                    localparam integer LOW = 140*link + 32*slice;
+                    localparam integer WIDTH = (slice < 4) ? 32 : 12;
+                    wire held_clk;
+
+                    clock_gate u_held_gate (
+                        .clk     (clk_f),
+                        .en      (load_in[link] | link_reset[link]),
+                        .test_en (test_en),
+                        .gclk    (held_clk)
+                    );
+
+                    always @(posedge held_clk) begin
+                        if (link_reset[link])
+                            holding[LOW +: WIDTH] <= {WIDTH{1'b0}};
+                        else
+                            holding[LOW +: WIDTH] <= value_in[LOW +: WIDTH];
+                    end
+                end
+
+                always @(posedge clk_f) begin
+                    if (link_reset[link])
+                        pending[link] <= 1'b0;
+                    else if (slot_start[link])
                         pending[link] <= 1'b0;
                     else if (load_in[link])
                         pending[link] <= 1'b1;
+                end
+            end
+        end else begin : g_holding_enable
+            for (link = 0; link < LINKS; link = link + 1) begin : g_holding
+                always @(posedge clk_f) begin
+                    if (link_reset[link]) begin
+                        holding[140*link +: 140] <= 140'd0;
+                        pending[link] <= 1'b0;
+                    end else begin
+                        if (load_in[link])
+                            holding[140*link +: 140] <= value_in[140*link +: 140];
+                        if (slot_start[link])
+                            pending[link] <= 1'b0;
+                        else if (load_in[link])
+                            pending[link] <= 1'b1;
+                    end
                 end
             end
         end
@@ -191,14 +225,30 @@ module bm_solver #(
             reg [70*LINKS-1:0] omega_slot;
 
             for (link = 0; link < LINKS; link = link + 1) begin : g_result
-                always @(posedge clk_f) begin
-                    if (link_reset[link]) begin
-                        lambda_slot[80*link +: 80] <= 80'd0;
-                        omega_slot[70*link +: 70]  <= 70'd0;
-                    end else if (result_write[link]) begin
-                        lambda_slot[80*link +: 80] <= lambda_out;
-                        omega_slot[70*link +: 70]  <= omega_out;
-                    end
+                // result slices, Omega above Lambda
+                wire [149:0] result_out = {omega_out, lambda_out};
+
+                for (slice = 0; slice < 5; slice = slice + 1) begin : g_slice
+                    localparam integer LOW = 32*slice;
+                    localparam integer WIDTH = (slice < 4) ? 32 : 22;
+                    wire held_clk;
+
+                    clock_gate u_held_gate (
+                        .clk     (clk_f),
+                        .en      (result_write[link] | link_reset[link]),
+                        .test_en (test_en),
+                        .gclk    (held_clk)
+                    );
+
+                    // slice 2 holds the top of Lambda and the bottom of Omega
+                    integer bit_index;
+
+                    always @(posedge held_clk)
+                        for (bit_index = LOW; bit_index < LOW + WIDTH; bit_index = bit_index + 1)
+                            if (bit_index < 80)
+                                lambda_slot[80*link + bit_index] <= link_reset[link] ? 1'b0 : result_out[bit_index];
+                            else
+                                omega_slot[70*link + bit_index - 80] <= link_reset[link] ? 1'b0 : result_out[bit_index];
                 end
 
                 always @(posedge clk_f) begin

@@ -1,8 +1,11 @@
-module codeword_lock (
+module codeword_lock #(
+    parameter LINKS = 2
+) (
     // clock, reset, divider phase
     input            clk_f,
     input            rst_dp,
     input      [1:0] phase,
+    input            test_en,
 
     // codeword marks from rx_pma_gearbox
     input            anchor,
@@ -89,12 +92,6 @@ module codeword_lock (
     always @(posedge clk_f)
         if (rst_dp) begin
             state         <= HUNT;
-            base_word     <= INIT_WORD;
-            base_slip     <= INIT_SLIP;
-            align_word    <= INIT_WORD;
-            align_slip    <= INIT_SLIP;
-            step_word     <= 6'd0;
-            step_bit      <= 7'd0;
             step_down     <= 1'b1;
             guard         <= 1'b0;
             armed         <= 1'b0;
@@ -137,31 +134,13 @@ module codeword_lock (
                 judging <= 1'b0;
                 armed   <= 1'b0;
                 guard   <= 1'b1;
-                if (step_wrap) begin
-                    step_word  <= 6'd0;
-                    step_bit   <= 7'd0;
-                    align_word <= base_word;
-                    align_slip <= base_slip;
-                end else if (step_down) begin
-                    step_word  <= up_word;
-                    step_bit   <= up_bit;
-                    step_down  <= 1'b0;
-                    align_word <= plus_word_mod;
-                    align_slip <= plus_slip_mod;
-                end else begin
-                    step_down  <= 1'b1;
-                    align_word <= minus_word_mod;
-                    align_slip <= minus_slip_mod;
-                end
+                if (!step_wrap)
+                    step_down <= !step_down;
             end
 
             // four bad codewords in a row: hunt again from the locked alignment
             if (lose) begin
                 state         <= HUNT;
-                base_word     <= align_word;
-                base_slip     <= align_slip;
-                step_word     <= 6'd0;
-                step_bit      <= 7'd0;
                 step_down     <= 1'b1;
                 guard         <= 1'b1;
                 armed         <= 1'b0;
@@ -171,6 +150,108 @@ module codeword_lock (
                 queue_read    <= 2'd0;
             end
         end
+
+    // candidate alignment, hunt base and step
+    wire       align_load      = retry;
+    wire [6:0] align_word_next = step_wrap ? base_word : step_down ? plus_word_mod : minus_word_mod;
+    wire [6:0] align_slip_next = step_wrap ? base_slip : step_down ? plus_slip_mod : minus_slip_mod;
+    wire       base_load       = lose;
+    wire       step_load       = lose || (retry && (step_wrap || step_down));
+    wire       step_clear      = lose || step_wrap;
+
+    // at three links and more each of them takes a clock only when it loads or resets
+    generate
+        if (LINKS > 2) begin : g_held_align
+            wire held_clk;
+
+            clock_gate u_held_gate (
+                .clk(clk_f),
+                .en(align_load || rst_dp),
+                .test_en(test_en),
+                .gclk(held_clk)
+            );
+
+            always @(posedge held_clk)
+                if (rst_dp) begin
+                    align_word <= INIT_WORD;
+                    align_slip <= INIT_SLIP;
+                end else begin
+                    align_word <= align_word_next;
+                    align_slip <= align_slip_next;
+                end
+        end else begin : g_align_enable
+            always @(posedge clk_f)
+                if (rst_dp) begin
+                    align_word <= INIT_WORD;
+                    align_slip <= INIT_SLIP;
+                end else if (align_load) begin
+                    align_word <= align_word_next;
+                    align_slip <= align_slip_next;
+                end
+        end
+    endgenerate
+
+    generate
+        if (LINKS > 2) begin : g_held_base
+            wire held_clk;
+
+            clock_gate u_held_gate (
+                .clk(clk_f),
+                .en(base_load || rst_dp),
+                .test_en(test_en),
+                .gclk(held_clk)
+            );
+
+            always @(posedge held_clk)
+                if (rst_dp) begin
+                    base_word <= INIT_WORD;
+                    base_slip <= INIT_SLIP;
+                end else begin
+                    base_word <= align_word;
+                    base_slip <= align_slip;
+                end
+        end else begin : g_base_enable
+            always @(posedge clk_f)
+                if (rst_dp) begin
+                    base_word <= INIT_WORD;
+                    base_slip <= INIT_SLIP;
+                end else if (base_load) begin
+                    base_word <= align_word;
+                    base_slip <= align_slip;
+                end
+        end
+    endgenerate
+
+    generate
+        if (LINKS > 2) begin : g_held_step
+            wire held_clk;
+
+            clock_gate u_held_gate (
+                .clk(clk_f),
+                .en(step_load || rst_dp),
+                .test_en(test_en),
+                .gclk(held_clk)
+            );
+
+            always @(posedge held_clk)
+                if (rst_dp || step_clear) begin
+                    step_word <= 6'd0;
+                    step_bit  <= 7'd0;
+                end else begin
+                    step_word <= up_word;
+                    step_bit  <= up_bit;
+                end
+        end else begin : g_step_enable
+            always @(posedge clk_f)
+                if (rst_dp || (step_load && step_clear)) begin
+                    step_word <= 6'd0;
+                    step_bit  <= 7'd0;
+                end else if (step_load) begin
+                    step_word <= up_word;
+                    step_bit  <= up_bit;
+                end
+        end
+    endgenerate
 
     // read-back of every codeword anchored while locked, and of the one that gains lock
     always @(posedge clk_f)

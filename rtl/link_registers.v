@@ -1,6 +1,9 @@
-module link_registers (
+module link_registers #(
+  parameter LINKS = 2
+) (
   input  wire        clk_h,
   input  wire        rst_cfg,
+  input  wire        test_en,
 
   // requests from tx_ingress
   input  wire        req_valid,
@@ -73,13 +76,36 @@ module link_registers (
     end
   end
 
-  always @(posedge clk_h) begin
-    if (take) begin
-      pend_status <= read_ok ? ST_READ : write_ok ? ST_WRITE : ST_ERROR;
-      pend_addr   <= req_addr;
-      pend_tag    <= req_tag;
+  wire [7:0] take_status = read_ok ? ST_READ : write_ok ? ST_WRITE : ST_ERROR;
+
+  // at three links and more the pending request takes a clock only with a request; its gate stays off the
+  // link's gates, so a disabled link still answers
+  generate
+    if (LINKS > 2) begin : g_held_request
+      wire held_clk;
+
+      clock_gate u_held_gate (
+        .clk(clk_h),
+        .en(take),
+        .test_en(test_en),
+        .gclk(held_clk)
+      );
+
+      always @(posedge held_clk) begin
+        pend_status <= take_status;
+        pend_addr   <= req_addr;
+        pend_tag    <= req_tag;
+      end
+    end else begin : g_request_enable
+      always @(posedge clk_h) begin
+        if (take) begin
+          pend_status <= take_status;
+          pend_addr   <= req_addr;
+          pend_tag    <= req_tag;
+        end
+      end
     end
-  end
+  endgenerate
 
   // control takes a write at the request edge
   always @(posedge clk_h) begin

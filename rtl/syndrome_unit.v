@@ -1,7 +1,10 @@
-module syndrome_unit (
+module syndrome_unit #(
+    parameter LINKS = 2
+) (
     // clock and reset
     input              clk_f,
     input              rst_dp,
+    input              test_en,
 
     // symbol pairs from rx_pma_gearbox
     input      [19:0]  pair,
@@ -89,9 +92,34 @@ module syndrome_unit (
         end
 
     // results
-    always @(posedge clk_f)
-        if (sum_last && load_enable)
-            syn_value <= sum;
+    wire value_load = sum_last && load_enable;
+
+    // at three links and more the value takes a clock only when it loads, through gates of at most 32
+    // flip-flops, which frees its hold multiplexers
+    genvar slice;
+    generate
+        if (LINKS > 2) begin : g_held_value
+            for (slice = 0; slice < 5; slice = slice + 1) begin : g_slice
+                localparam integer LOW = 32 * slice;
+                localparam integer WIDTH = (slice < 4) ? 32 : 12;
+                wire held_clk;
+
+                clock_gate u_held_gate (
+                    .clk(clk_f),
+                    .en(value_load),
+                    .test_en(test_en),
+                    .gclk(held_clk)
+                );
+
+                always @(posedge held_clk)
+                    syn_value[LOW +: WIDTH] <= sum[LOW +: WIDTH];
+            end
+        end else begin : g_value_enable
+            always @(posedge clk_f)
+                if (value_load)
+                    syn_value <= sum;
+        end
+    endgenerate
 
     always @(posedge clk_f)
         if (rst_dp) begin
