@@ -89,67 +89,158 @@ module codeword_lock #(
     assign syn_enable = judging || anchor_locked;
 
     // hunt and lock
-    always @(posedge clk_f)
-        if (rst_dp) begin
-            state         <= HUNT;
-            step_down     <= 1'b1;
-            guard         <= 1'b0;
-            armed         <= 1'b0;
-            judging       <= 1'b0;
-            anchor_locked <= 1'b0;
-            bad_count     <= 2'd0;
-            queue_write   <= 2'd0;
-            queue_read    <= 2'd0;
-        end else begin
-            guard <= 1'b0;
+    // at three links and more the candidate, base and step registers leave this block for their own gates below
+    generate
+        if (LINKS > 2) begin : g_hunt_held
+            always @(posedge clk_f)
+                if (rst_dp) begin
+                    state         <= HUNT;
+                    step_down     <= 1'b1;
+                    guard         <= 1'b0;
+                    armed         <= 1'b0;
+                    judging       <= 1'b0;
+                    anchor_locked <= 1'b0;
+                    bad_count     <= 2'd0;
+                    queue_write   <= 2'd0;
+                    queue_read    <= 2'd0;
+                end else begin
+                    guard <= 1'b0;
 
-            // a first pair in the cycle after a change still comes from the old alignment
-            if (state == HUNT && pair_first && !guard)
-                armed <= 1'b1;
-            if (state == HUNT && pair_last && armed) begin
-                judging <= 1'b1;
-                armed   <= 1'b0;
-            end
+                    // a first pair in the cycle after a change still comes from the old alignment
+                    if (state == HUNT && pair_first && !guard)
+                        armed <= 1'b1;
+                    if (state == HUNT && pair_last && armed) begin
+                        judging <= 1'b1;
+                        armed   <= 1'b0;
+                    end
 
-            if (anchor)
-                anchor_locked <= state == LOCKED;
+                    if (anchor)
+                        anchor_locked <= state == LOCKED;
 
-            if (keep || gain) begin
-                few_queue[queue_write] <= syn_few;
-                queue_write            <= queue_write + 2'd1;
-            end
-            if (check) begin
-                queue_read <= queue_read + 2'd1;
-                bad_count  <= bad ? bad_count + 2'd1 : 2'd0;
-            end
+                    if (keep || gain) begin
+                        few_queue[queue_write] <= syn_few;
+                        queue_write            <= queue_write + 2'd1;
+                    end
+                    if (check) begin
+                        queue_read <= queue_read + 2'd1;
+                        bad_count  <= bad ? bad_count + 2'd1 : 2'd0;
+                    end
 
-            if (gain) begin
-                state     <= LOCKED;
-                judging   <= 1'b0;
-                armed     <= 1'b0;
-                bad_count <= 2'd0;
-            end
+                    if (gain) begin
+                        state     <= LOCKED;
+                        judging   <= 1'b0;
+                        armed     <= 1'b0;
+                        bad_count <= 2'd0;
+                    end
 
-            if (retry) begin
-                judging <= 1'b0;
-                armed   <= 1'b0;
-                guard   <= 1'b1;
-                if (!step_wrap)
-                    step_down <= !step_down;
-            end
+                    if (retry) begin
+                        judging <= 1'b0;
+                        armed   <= 1'b0;
+                        guard   <= 1'b1;
+                        if (!step_wrap)
+                            step_down <= !step_down;
+                    end
 
-            // four bad codewords in a row: hunt again from the locked alignment
-            if (lose) begin
-                state         <= HUNT;
-                step_down     <= 1'b1;
-                guard         <= 1'b1;
-                armed         <= 1'b0;
-                anchor_locked <= 1'b0;
-                bad_count     <= 2'd0;
-                queue_write   <= 2'd0;
-                queue_read    <= 2'd0;
-            end
+                    // four bad codewords in a row: hunt again from the locked alignment
+                    if (lose) begin
+                        state         <= HUNT;
+                        step_down     <= 1'b1;
+                        guard         <= 1'b1;
+                        armed         <= 1'b0;
+                        anchor_locked <= 1'b0;
+                        bad_count     <= 2'd0;
+                        queue_write   <= 2'd0;
+                        queue_read    <= 2'd0;
+                    end
+                end
+        end else begin : g_hunt
+            always @(posedge clk_f)
+                if (rst_dp) begin
+                    state         <= HUNT;
+                    base_word     <= INIT_WORD;
+                    base_slip     <= INIT_SLIP;
+                    align_word    <= INIT_WORD;
+                    align_slip    <= INIT_SLIP;
+                    step_word     <= 6'd0;
+                    step_bit      <= 7'd0;
+                    step_down     <= 1'b1;
+                    guard         <= 1'b0;
+                    armed         <= 1'b0;
+                    judging       <= 1'b0;
+                    anchor_locked <= 1'b0;
+                    bad_count     <= 2'd0;
+                    queue_write   <= 2'd0;
+                    queue_read    <= 2'd0;
+                end else begin
+                    guard <= 1'b0;
+
+                    // a first pair in the cycle after a change still comes from the old alignment
+                    if (state == HUNT && pair_first && !guard)
+                        armed <= 1'b1;
+                    if (state == HUNT && pair_last && armed) begin
+                        judging <= 1'b1;
+                        armed   <= 1'b0;
+                    end
+
+                    if (anchor)
+                        anchor_locked <= state == LOCKED;
+
+                    if (keep || gain) begin
+                        few_queue[queue_write] <= syn_few;
+                        queue_write            <= queue_write + 2'd1;
+                    end
+                    if (check) begin
+                        queue_read <= queue_read + 2'd1;
+                        bad_count  <= bad ? bad_count + 2'd1 : 2'd0;
+                    end
+
+                    if (gain) begin
+                        state     <= LOCKED;
+                        judging   <= 1'b0;
+                        armed     <= 1'b0;
+                        bad_count <= 2'd0;
+                    end
+
+                    if (retry) begin
+                        judging <= 1'b0;
+                        armed   <= 1'b0;
+                        guard   <= 1'b1;
+                        if (step_wrap) begin
+                            step_word  <= 6'd0;
+                            step_bit   <= 7'd0;
+                            align_word <= base_word;
+                            align_slip <= base_slip;
+                        end else if (step_down) begin
+                            step_word  <= up_word;
+                            step_bit   <= up_bit;
+                            step_down  <= 1'b0;
+                            align_word <= plus_word_mod;
+                            align_slip <= plus_slip_mod;
+                        end else begin
+                            step_down  <= 1'b1;
+                            align_word <= minus_word_mod;
+                            align_slip <= minus_slip_mod;
+                        end
+                    end
+
+                    // four bad codewords in a row: hunt again from the locked alignment
+                    if (lose) begin
+                        state         <= HUNT;
+                        base_word     <= align_word;
+                        base_slip     <= align_slip;
+                        step_word     <= 6'd0;
+                        step_bit      <= 7'd0;
+                        step_down     <= 1'b1;
+                        guard         <= 1'b1;
+                        armed         <= 1'b0;
+                        anchor_locked <= 1'b0;
+                        bad_count     <= 2'd0;
+                        queue_write   <= 2'd0;
+                        queue_read    <= 2'd0;
+                    end
+                end
         end
+    endgenerate
 
     // candidate alignment, hunt base and step
     wire       align_load      = retry;
@@ -159,7 +250,7 @@ module codeword_lock #(
     wire       step_load       = lose || (retry && (step_wrap || step_down));
     wire       step_clear      = lose || step_wrap;
 
-    // at three links and more each of them takes a clock only when it loads or resets
+    // each of them takes a clock only when it loads or resets
     generate
         if (LINKS > 2) begin : g_held_align
             wire held_clk;
@@ -179,19 +270,8 @@ module codeword_lock #(
                     align_word <= align_word_next;
                     align_slip <= align_slip_next;
                 end
-        end else begin : g_align_enable
-            always @(posedge clk_f)
-                if (rst_dp) begin
-                    align_word <= INIT_WORD;
-                    align_slip <= INIT_SLIP;
-                end else if (align_load) begin
-                    align_word <= align_word_next;
-                    align_slip <= align_slip_next;
-                end
         end
-    endgenerate
 
-    generate
         if (LINKS > 2) begin : g_held_base
             wire held_clk;
 
@@ -210,19 +290,8 @@ module codeword_lock #(
                     base_word <= align_word;
                     base_slip <= align_slip;
                 end
-        end else begin : g_base_enable
-            always @(posedge clk_f)
-                if (rst_dp) begin
-                    base_word <= INIT_WORD;
-                    base_slip <= INIT_SLIP;
-                end else if (base_load) begin
-                    base_word <= align_word;
-                    base_slip <= align_slip;
-                end
         end
-    endgenerate
 
-    generate
         if (LINKS > 2) begin : g_held_step
             wire held_clk;
 
@@ -238,15 +307,6 @@ module codeword_lock #(
                     step_word <= 6'd0;
                     step_bit  <= 7'd0;
                 end else begin
-                    step_word <= up_word;
-                    step_bit  <= up_bit;
-                end
-        end else begin : g_step_enable
-            always @(posedge clk_f)
-                if (rst_dp || (step_load && step_clear)) begin
-                    step_word <= 6'd0;
-                    step_bit  <= 7'd0;
-                end else if (step_load) begin
                     step_word <= up_word;
                     step_bit  <= up_bit;
                 end
