@@ -652,12 +652,13 @@ Figure                                     adelboden_fec            adelboden_fe
 LINKS                                      2                        3
 cells in the first synthesis               50,618                   72,004
 cells with the transport stages                                     73,807
+cells with the held-register gates                                  71,956
 flip-flops                                 9,092                    14,271
 macros                                     12                       18
 outline at 52%, scan flip-flops            205.2 x 102.6 um         248.4 x 124.2 um
 pins, north, south, notch face             295, 321, 38             442, 481, 39
 pin pitch, north and south                 0.69 um, 0.41 um         0.56 um, 0.33 um
-clock gates                                33                       48
+clock gates                                33                       105 (57 held-register)
 solver rotation                            28 cycles                42 cycles
 SOLVER_WAIT                                43 cycles                59 cycles
 receive latency, schedule                  70 cycles                86 cycles
@@ -711,6 +712,43 @@ trunk built ahead of the tree could take two stages off and is left open.
       | PMA registers      |                    | divider             | clock unit         |
     0 +-----------------------------------------------------------------+------------------+
        south edge: pma link 0 | pma link 1 | pma link 2 | clk_q_out    0.65 W               W
+
+Held-register gates
+~~~~~~~~~~~~~~~~~~~
+
+At three links and more, registers that load seldom and hold otherwise take
+their clock through clock gates of their own, and synthesis removes their
+hold multiplexers. Each gate is a clock_gate instance named u_held_gate in a
+generate block g_held_*, on the clock that its register had before, and it
+serves at most 32 flip-flops. A wider register is split into slices of at
+most 32, each behind its own gate with the same enable. A gate opens on the
+register's enable or on its synchronous reset, which the register keeps. The
+pending request in link_registers belongs to the configuration path. Its
+gate is on the root clk_h and opens on the register's own take strobe, so a
+disabled link still answers requests. The test enable of every gate is
+scan_en, as on the other gates, so every gated flip-flop shifts in shift
+mode and captures only when its gate opens.
+
+==============  ==========================  ==========  =======  =========================================  =====
+Unit            Register                    Flip-flops  Clock    Gate opens on                              Gates
+==============  ==========================  ==========  =======  =========================================  =====
+syndrome_unit   syn_value                   140         gclk_f   sum_last and load_enable                   5
+bm_solver       holding, per link           140         clk_f    load_in or the link's reset                5
+bm_solver       lambda_slot and omega_slot  150         clk_f    result_write or the link's reset           5
+codeword_lock   align_word, align_slip      14          gclk_f   retry or rst_dp                            1
+codeword_lock   base_word, base_slip        14          gclk_f   lose or rst_dp                             1
+codeword_lock   step_word, step_bit         13          gclk_f   lose, retry that steps or wraps, rst_dp    1
+link_registers  pend_status, pend_addr,     24          clk_h    take                                       1
+                pend_tag
+==============  ==========================  ==========  =======  =========================================  =====
+
+The counts are per link, 495 flip-flops and 19 gates, which makes 1,485 and
+57 at three links (runs/r26_held_registers.rst). The gates in syndrome_unit
+and codeword_lock follow the link's clk_f gate, so their flip-flops sit
+behind two gates in series. No data path starts at a gated clock, and every
+register stays in its clock domain, so the gates add no crossing. At two
+links the registers keep their enables and the netlist stays equal to
+release 1.1's.
 
 Targets
 -------

@@ -60,3 +60,4 @@ s12,e51f70e,whole sign-off PASS of adelboden_fec3 rebuilt from an empty build in
 s13,915b795,release run of adelboden_fec3: SIGNOFF PASS with 30 checks passed and nothing open (record 18 of 18; goals; 13 faults),24.0,87.3,259.1,0,9.6 (FF func and shift),,0 (DRC and LVS pass),12329,81666 placed
 s14,e51f70e,whole sign-off PASS of adelboden_fec from the same build (not recorded; 30 checks passed; goals of release 1.1; 13 faults; record within 2% of 1.1's),33.0,65.0,245.2,0,9.6 (FF func and shift),,0 (DRC and LVS pass),8192,54690 placed
 v03,e51f70e,views of release 2.0 (adelboden_fec3) on the s12 layout; equal to v02's,24.0,87.3,259.1,0,9.6 (FF),,,,views within 0.05 ps of s12; relock 100 rows latency 86
+r26,8c417a0,finish adelboden_fec3 (held-register gates for LINKS > 2; the flow's timing and the project's clock report),47.0,93.3,256.3,0,9.6 (FF),,0 router violations,12181,79567 placed; clk_f insertion 293.0 to 345.7 ps at SS; 71956 synthesized
