@@ -729,18 +729,18 @@ disabled link still answers requests. The test enable of every gate is
 scan_en, as on the other gates, so every gated flip-flop shifts in shift
 mode and captures only when its gate opens.
 
-==============  ==========================  ==========  =======  =========================================  =====
-Unit            Register                    Flip-flops  Clock    Gate opens on                              Gates
-==============  ==========================  ==========  =======  =========================================  =====
-syndrome_unit   syn_value                   140         gclk_f   sum_last and load_enable                   5
-bm_solver       holding, per link           140         clk_f    load_in or the link's reset                5
-bm_solver       lambda_slot and omega_slot  150         clk_f    result_write or the link's reset           5
-codeword_lock   align_word, align_slip      14          gclk_f   retry or rst_dp                            1
-codeword_lock   base_word, base_slip        14          gclk_f   lose or rst_dp                             1
-codeword_lock   step_word, step_bit         13          gclk_f   lose, retry that steps or wraps, rst_dp    1
-link_registers  pend_status, pend_addr,     24          clk_h    take                                       1
+==============  ==========================  ==========  =======  ===============================================  =====
+Unit            Register                    Flip-flops  Clock    Gate opens on                                    Gates
+==============  ==========================  ==========  =======  ===============================================  =====
+syndrome_unit   syn_value                   140         gclk_f   sum_last and load_enable                         5
+bm_solver       holding, per link           140         clk_f    load_in or the link's reset                      5
+bm_solver       lambda_slot and omega_slot  150         clk_f    result_write or the link's reset                 5
+codeword_lock   align_word, align_slip      14          gclk_f   retry or rst_dp                                  1
+codeword_lock   base_word, base_slip        14          gclk_f   lose or rst_dp                                   1
+codeword_lock   step_word, step_bit         13          gclk_f   lose, retry with step_down or step_wrap, rst_dp  1
+link_registers  pend_status, pend_addr,     24          clk_h    take                                             1
                 pend_tag
-==============  ==========================  ==========  =======  =========================================  =====
+==============  ==========================  ==========  =======  ===============================================  =====
 
 The counts are per link, 495 flip-flops and 19 gates, which makes 1,485 and
 57 at three links (runs/r26_held_registers.rst). The gates in syndrome_unit
