@@ -295,8 +295,9 @@ From 8c417a0 the lock keeps its released block at two links, and the two-link ne
 of the release 2.0 build (50,312 cells, 7,804.0 um2).
 
 A layout was built from 4117493 with ``make finish LEVEL=adelboden_fec3`` in the frozen outline. 8c417a0 gives
-the same three-link netlist byte for byte, so the layout stands for both. Its cell area, counted as the sign-off counts it (cells of the final DEF without fill, taps and macros, which gives
-12,329.24 um2 on the s12 layout), is:
+the same three-link netlist byte for byte, so the layout stands for both. The sign-off's placement check gives
+its cell area. The other rows count the DEF of each stage in the same way (cells without fill, taps and
+macros, which gives 12,329.24 um2 on the s12 layout).
 
 .. list-table:: Final layout of adelboden_fec3
    :header-rows: 1
@@ -362,8 +363,11 @@ in function, and their three-link netlists are the same file.
      - RELOCK PASS, 100 rows with latency 86 in each
    * - ``make decode-test LEVEL=adelboden_fec3`` (4117493, the solver is the same in 8c417a0)
      - DECODE PASS in both simulators, 504 codewords over all 42 slot phases
-   * - ``signoff run signoff/adelboden_fec3.toml --only placement`` on the layout above
-     - 4 of 4 items
+   * - ``signoff run signoff/adelboden_fec3.toml --only placement,rtl`` on the layout above
+     - placement 4 of 4 items, cell_area_um2 12,180.99 and 79,567 placed cells; rtl 7 of 7 items, 464 of 464
+       outputs and 14,109 of 14,311 next states proved, and the other 202 (95 of the solver's delta, 92 of the RS
+       encoders' remainder, 15 in Chien and Forney) rest on 64 random runs of 20,000 cycles without a difference,
+       where s12 left 186 (72, 100 and 14)
    * - ``make clock-report LEVEL=adelboden_fec3`` on the layout above
      - 0 failures at SS and FF
    * - fault patches (``git apply --check``)
