@@ -202,7 +202,7 @@ module adelboden_fec #(
                 .gclk(gclk_q)
             );
 
-            // configuration path, never gated
+            // configuration path, off the link gates
             tx_ingress u_tx_ingress (
                 .clk_h(clk_h),
                 .rst_cfg(rst_cfg),
