@@ -359,7 +359,8 @@ hunt start (A_init) count from R.
 There is no reset of one clock domain alone. Each event below resets the
 clk_f, clk_h and clk_q registers of its scope together, and they leave reset
 together at R. The configuration path (request decoding, registers,
-responses) is reset only by rst_n and rst_link_n[n] and is never gated.
+responses) is reset only by rst_n and rst_link_n[n] and never takes the link's
+clock gates.
 
 ==================  ==========================================  =====================================
 Event               What is reset                               Ports of the link

@@ -216,7 +216,7 @@ first and its gates close 8 clk_f cycles later, so that every datapath
 register has seen its reset with the clock running. Enabling reverses the
 order. The gates open, and the datapath leaves reset at the first clk_q
 rising edge at least 8 clk_f cycles later, which is a new release R. The
-configuration path is never gated.
+configuration path never takes the link's gates.
 
 In shift mode, test_mode bypasses the synchronizers and hold counters, and
 the internal resets follow rst_n and rst_link_n directly. The bypass in the
