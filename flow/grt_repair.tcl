@@ -10,6 +10,8 @@ estimate_parasitics -global_routing
 repair_timing_helper -setup
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 unset_dont_use $hold_cells
+source [file join [file dirname [info script]] macro_hold.tcl]
+pad_macro_inputs $::env(HOLD_SLACK_MARGIN) global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose
 set_dont_use $hold_cells
 global_route -start_incremental
