@@ -522,10 +522,16 @@ Hold is repaired after the clock tree and on the global routes 3 ps above
 the constraints, and in the ECO on the extracted routes 9.5 ps above them,
 each time only at the ends that miss the aim. The ECO's aim keeps every end
 at 8.0 ps or more, the worst functional hold of release 1.0, with the 1.4
-ps by which the router's timer read hold above sign-off's. Macro inputs are
-repaired 10 ps above the constraints before routing, because later resizing
-takes hold from a few of them. The kit's hold buffers (HB1xp67 to HB4xp67,
-RVT and LVT) are allowed for hold repair alone.
+ps by which the router's timer read hold above sign-off's. The kit's hold
+buffers (HB1xp67 to HB4xp67, RVT and LVT) are allowed for hold repair alone.
+
+The macro has a typical timing view only, and its 50 ps hold arcs and pin
+loads stand for every corner. FF hold at a macro input is therefore an
+estimate, and is reported as one. The repairs before routing keep a margin
+of 10 ps above the constraints at the macro inputs for this view, which with
+their own 3 ps is an aim of 13 ps of FF hold. Each shared net is padded
+once, by its worst pin, ahead of the branch (runs/r28_macro_hold.rst). The
+ECO keeps every macro input at 9.5 ps or more on the extracted routes.
 
 Port timing
 -----------

@@ -203,6 +203,7 @@ def main():
     print("# the upstream driver; their median per endpoint is shown as 'wire ps'.")
     print("# stage: the first of 4_cts, 5_1_grt, 5_3_fillcell and the final DEF that holds the instance name")
     print(f"# margin-only: a buffer whose every endpoint would keep {MARGIN_PS:g} ps of slack without hold cells.")
+    print("# macro input: the figures are estimates, since the macro's one typical Liberty view stands for FF.")
     print()
 
     total = len(buffers)
