@@ -61,3 +61,5 @@ s13,915b795,release run of adelboden_fec3: SIGNOFF PASS with 30 checks passed an
 s14,e51f70e,whole sign-off PASS of adelboden_fec from the same build (not recorded; 30 checks passed; goals of release 1.1; 13 faults; record within 2% of 1.1's),33.0,65.0,245.2,0,9.6 (FF func and shift),,0 (DRC and LVS pass),8192,54690 placed
 v03,e51f70e,views of release 2.0 (adelboden_fec3) on the s12 layout; equal to v02's,24.0,87.3,259.1,0,9.6 (FF),,,,views within 0.05 ps of s12; relock 100 rows latency 86
 r26,8c417a0,finish adelboden_fec3 (held-register gates for LINKS > 2; the flow's timing and the project's clock report),47.0,93.3,256.3,0,9.6 (FF),,0 router violations,12181,79567 placed; clk_f insertion 293.0 to 345.7 ps at SS; 71956 synthesized
+r28,fde8b20,finish from release 2.0's placed database (macro input nets padded once at the tree stage only; 535 macro-input hold buffers at a median 52.1 ps; flow's timing on the extracted SPEF),51.5,82.2,224.0,0,9.5 (FF shift),,0 router violations,12324,1288 hold buffers
+r28,17239ff,finish from release 2.0's placed database and sign-off slack and electrical PASS (macro input nets padded once at the tree and global route; 479 macro-input hold buffers at a median 34.1 ps),53.3,81.8,218.2,0,9.8 (FF func and shift),,0 router violations,12318,1227 hold buffers

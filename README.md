@@ -108,8 +108,11 @@ Open:
 - The bench's twelve runs take 18 to 23 s at low load and reach about 37 s of the 40 s allowed on a loaded
   machine, since the design's evaluation is about 98% of their instructions (`runs/b02_bench_time.rst`, review
   row F4).
-- The macro inputs end at a median 50 ps of hold with their hold cells (617 of the 1,327 hold buffers), where
-  they need about 14 ps (`runs/r18_hold_recovery.rst`, `runs/s10_rebuild_both_levels.rst`).
+- The macro inputs end at a median 50 ps of hold with their hold cells in release 2.0 (617 of the 1,327 hold
+  buffers). The flow now pads each shared macro input net once, by its worst pin. On the layout of r28 they end
+  at a median 34.1 ps (479 of 1,227 hold buffers) against an aim of 13 ps, because the extracted routes read
+  about 10 ps more hold there than the global-route estimates. That layout loses 5.5 ps of setup on clk_h and
+  40.9 ps on clk_q to margin-only hold cells on crossings from clk_f at global route (`runs/r28_macro_hold.rst`).
 - The R5 case of a locator of degree 8 cannot be built, because the result register holds eight coefficients;
   the solver marks a longer locator, and the unit test covers six such cases from the reference model.
 - Two mutant survivors of the sign-off's draw (rtl/clock_divider.v:55 and rtl/link_control.v:77) are caught only
