@@ -6,8 +6,11 @@
 # setup at the branch are left to the repair.
 proc pad_macro_inputs {aim parasitics} {
     set cell_delays {HB1xp67_ASAP7_75t_R 12 HB2xp67_ASAP7_75t_R 18 HB3xp67_ASAP7_75t_R 25 HB4xp67_ASAP7_75t_R 33}
-    set pins [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_32x46" *] \
-        -filter "direction == input && name !~ *clk"]
+    set macros [get_cells -quiet -filter "ref_name == fakeregfile_32x46" *]
+    if {[llength $macros] == 0} {
+        error "macro inputs: no fakeregfile_32x46 instance found"
+    }
+    set pins [get_pins -of_objects $macros -filter "direction == input && name !~ *clk"]
     set added 0
     set kept [dict create]
     for {set round 0} {$round < 6} {incr round} {
