@@ -41,6 +41,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# spare groups after the stitch (flow/spare_cells.tcl), about one for every 100 um2 of placed cells
+export SPARE_GROUPS = 120
+export SPARE_MIX = NAND2x1 NOR2x1 INVx1 BUFx2 AOI22x1 OAI22x1 DFFHQNx1
 
 # clock tree: skew bounded below the 80 ps limit, timing repaired after the constraints are read again; the
 # derivative's leaves drive at most 32 sinks, because at 64 the crowded south band of link 2 ran 71 ps of clock

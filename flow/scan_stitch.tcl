@@ -220,3 +220,5 @@ global_connect
 if {$index != $chain_count} {
     error "$index chains stitched for $chain_count scan ports"
 }
+
+source [file join [file dirname [info script]] spare_cells.tcl]
