@@ -12,9 +12,8 @@ SIGNOFF_RUN := signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_J
 PLACED_DEF := $(RESULTS)/3_place.def
 FLOORPLAN_DEF := $(RESULTS)/2_floorplan.def
 
-# the bad input that the floorplan check must reject, and the item that must fail on it
-CI_BAD_FLOORPLAN := tests/cases/bad_floorplan_macro_r90.tcl
-CI_BAD_ITEM := orientation
+# the bad inputs that the floorplan check must reject, each with the item that must fail on it
+CI_BAD_FLOORPLANS := tests/cases/bad_floorplan_macro_r90.tcl:orientation tests/cases/bad_floorplan_spare_outside.tcl:spares
 
 CI_STEPS := ci-function ci-model ci-place ci-placed-check ci-equivalence ci-equivalence-bad ci-early ci-floorplan ci-floorplan-bad
 
@@ -106,18 +105,21 @@ floorplan-damage:
 	SOURCE_DEF=$(PLACED_DEF) CASE=$(CASE) BAD_DEF=$(PLACED_DEF) \
 	    $(ROUTER) scripts/write_bad_copy.tcl > $(CI_DIR)/floorplan/damage.log 2>&1 || (tail -5 $(CI_DIR)/floorplan/damage.log; false)
 
-# the check has to reject a damaged copy of the placed design on the expected item, and not by crashing
+# the check has to reject each damaged copy of the placed design on the expected item, and not by crashing
 ci-floorplan-bad: ci-place
 	mkdir -p $(CI_DIR)/floorplan
-	$(call timed,floorplan check on a bad input,\
-	    SOURCE_DEF=$(PLACED_DEF) CASE=$(CI_BAD_FLOORPLAN) BAD_DEF=$(CI_DIR)/floorplan/bad.def \
-	    $(ROUTER) scripts/write_bad_copy.tcl > $(CI_DIR)/floorplan/bad_write.log 2>&1 || exit 1; \
-	    DESIGN=$(TOP) FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(CI_DIR)/floorplan/bad.def FLOW_CONFIG=flow/config.mk \
-	    SDC=$(SDC_FUNC) $(ROUTER) scripts/check_floorplan.tcl > $(CI_DIR)/floorplan/bad.log 2>&1 \
-	    && { echo "the check passed $(CI_BAD_FLOORPLAN)"; exit 1; }; \
-	    grep -E '^FAIL $(CI_BAD_ITEM):' $(CI_DIR)/floorplan/bad.log \
-	    || { echo "the check did not fail $(CI_BAD_ITEM) on $(CI_BAD_FLOORPLAN)"; tail -20 $(CI_DIR)/floorplan/bad.log; exit 1; }; \
-	    grep -q 'items pass' $(CI_DIR)/floorplan/bad.log \
-	    || { echo "the check did not finish on $(CI_BAD_FLOORPLAN)"; exit 1; })
+	$(call timed,floorplan check on bad inputs,\
+	    for entry in $(CI_BAD_FLOORPLANS); do \
+	    case=$${entry%:*}; item=$${entry##*:}; base=$(CI_DIR)/floorplan/bad_$$(basename $$case .tcl); \
+	    SOURCE_DEF=$(PLACED_DEF) CASE=$$case BAD_DEF=$$base.def \
+	    $(ROUTER) scripts/write_bad_copy.tcl > $${base}_write.log 2>&1 || { tail -5 $${base}_write.log; exit 1; }; \
+	    DESIGN=$(TOP) FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$$base.def FLOW_CONFIG=flow/config.mk \
+	    SDC=$(SDC_FUNC) $(ROUTER) scripts/check_floorplan.tcl > $$base.log 2>&1 \
+	    && { echo "the check passed $$case"; exit 1; }; \
+	    grep -E "^FAIL $$item:" $$base.log \
+	    || { echo "the check did not fail $$item on $$case"; tail -20 $$base.log; exit 1; }; \
+	    grep -q 'items pass' $$base.log \
+	    || { echo "the check did not finish on $$case"; exit 1; }; \
+	    done)
 
 .DEFAULT_GOAL := $(ci_default_goal)

@@ -35,6 +35,7 @@ set orientations {R0 MY}
 set macros_per_link 6
 set stack_height 2
 set top_layer_level 7
+set spare_spread_um 10.0
 
 # the bands are sized from the units' areas, so their densities after placement should agree this closely
 set band_density_gap 0.10
@@ -389,7 +390,7 @@ report_item stacks [expr {[llength $bad_stacks] > 0 || ![llength $macros]}] \
  [llength $bad_stacks] not [join [lrange $bad_stacks 0 4] {; }]"
 
 # regions of the flow: the divider box and a south band column per link, each holding registers of its own
-# unit alone
+# unit alone. Spares that joined a fence are left to the spare item.
 proc region_members {name} {
     set group [$::block findGroup $name]
     if {$group eq "NULL" || $group eq ""} {
@@ -406,12 +407,15 @@ for {set link 0} {$link < $links} {incr link} {
 foreach {name prefix} $expected {
     set members [region_members $name]
     set foreign 0
+    set spares 0
     foreach inst $members {
-        if {[[$inst getMaster] isSequential] && [string first $prefix [string map {\\ {}} [$inst getName]]] != 0} {
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+        } elseif {[[$inst getMaster] isSequential] && [string first $prefix [string map {\\ {}} [$inst getName]]] != 0} {
             incr foreign
         }
     }
-    lappend region_counts "$name [llength $members]"
+    lappend region_counts "$name [expr {[llength $members] - $spares}]"
     if {![llength $members]} {
         lappend region_faults "$name holds no cell"
     } elseif {$foreign} {
@@ -501,6 +505,147 @@ if {$links > 2} {
         report_item "solver region" 1 [join $solver_faults {; }]
     }
 }
+
+# spare groups: as many as the settings give, each with the whole mix and its tie cell, placed, every input on
+# the tie net, and within its area, which is the fence that it joined or its link's column outside every fence
+set spare_kinds [list tie {*}[lmap name [setting SPARE_MIX] {string tolower [regsub {x\d.*$} $name {}]}]]
+set spare_groups {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\w+)_(\d+)_([a-z0-9]+)$} [$inst getName] -> area index kind]} {
+        dict set spare_groups "$area $index" $kind $inst
+    }
+}
+set stack_span {}
+foreach inst $macros {
+    if {![dict exists $macro_link $inst]} {
+        continue
+    }
+    set link [dict get $macro_link $inst]
+    set box [$inst getBBox]
+    if {![dict exists $stack_span $link]} {
+        dict set stack_span $link [list [$box xMin] [$box xMax]]
+    }
+    lassign [dict get $stack_span $link] west east
+    dict set stack_span $link [list [expr {min($west, [$box xMin])}] [expr {max($east, [$box xMax])}]]
+}
+set core [$block getCoreArea]
+set column_bounds [list [$core xMin]]
+for {set link 1} {$link < $links} {incr link} {
+    if {[dict exists $stack_span $link] && [dict exists $stack_span [expr {$link - 1}]]} {
+        lappend column_bounds [expr {([lindex [dict get $stack_span [expr {$link - 1}]] 1] + [lindex [dict get $stack_span $link] 0]) / 2}]
+    }
+}
+lappend column_bounds [$core xMax]
+set fence_boxes {}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend fence_boxes [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+set spare_faults {}
+set spare_cells 0
+set spare_area 0.0
+if {[llength $column_bounds] != $links + 1} {
+    lappend spare_faults "link columns not found from the stacks of $links links"
+}
+if {[dict size $spare_groups] != [setting SPARE_GROUPS]} {
+    lappend spare_faults "[dict size $spare_groups] groups for SPARE_GROUPS [setting SPARE_GROUPS]"
+}
+dict for {key members} $spare_groups {
+    lassign $key area index
+    set name spare_${area}_$index
+    foreach kind $spare_kinds {
+        if {![dict exists $members $kind]} {
+            lappend spare_faults "$name lacks its $kind"
+        }
+    }
+    foreach kind [dict keys $members] {
+        if {$kind ni $spare_kinds} {
+            lappend spare_faults "${name}_$kind is of no kind in the mix"
+        }
+    }
+    set tie_net ""
+    if {[dict exists $members tie]} {
+        set tie [dict get $members tie]
+        if {![string match TIE* [[$tie getMaster] getName]]} {
+            lappend spare_faults "${name}_tie is a [[$tie getMaster] getName]"
+        }
+        foreach iterm [$tie getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set tie_net [$iterm getNet]
+            }
+        }
+    }
+    set column ""
+    if {[regexp {^north_link(\d+)$} $area -> link] && $link < [llength $column_bounds] - 1} {
+        set column [lrange $column_bounds $link [expr {$link + 1}]]
+    } elseif {![regexp {^(south_link\d+|solver)$} $area] || [$block findRegion $area] in {NULL {}}} {
+        lappend spare_faults "$name is in no known area"
+        continue
+    }
+    set centres {}
+    dict for {kind inst} $members {
+        set master [$inst getMaster]
+        incr spare_cells
+        set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
+        if {![$inst isPlaced]} {
+            lappend spare_faults "[$inst getName] is not placed"
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && ($tie_net eq "" || [$iterm getNet] ne $tie_net)} {
+                lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] is not on its tie net"
+            }
+        }
+        set box [$inst getBBox]
+        lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set group [$inst getGroup]
+        set group_name [expr {$group in {NULL {}} ? "" : [$group getName]}]
+        set covered {}
+        foreach fence $fence_boxes {
+            lassign $fence region x0 y0 x1 y1
+            dict incr covered $region [expr {[overlap [$box xMin] [$box xMax] $x0 $x1] * [overlap [$box yMin] [$box yMax] $y0 $y1]}]
+        }
+        set inside {}
+        dict for {region shared} $covered {
+            if {$shared == [$box dx] * [$box dy]} {
+                lappend inside $region
+            } elseif {$shared > 0} {
+                lappend inside "part of $region"
+            }
+        }
+        if {$column eq ""} {
+            if {$group_name ne $area} {
+                lappend spare_faults "[$inst getName] is [expr {$group_name eq "" ? "in no group" : "in group $group_name"}], not in $area"
+            }
+            if {$inside ne $area} {
+                lappend spare_faults "[$inst getName] stands [expr {$inside eq "" ? "outside every region" : "in [join $inside {, }]"}], not within $area"
+            }
+        } else {
+            lassign $column west east
+            set x [lindex $centres end 0]
+            if {$group_name ne "" || [llength $inside]} {
+                lappend spare_faults "[$inst getName] stands in [join [concat $group_name $inside] {, }], not outside every region"
+            }
+            if {$x < $west || $x >= $east} {
+                lappend spare_faults "[$inst getName] at x [microns $x] is outside link $link's column [microns $west] to [microns $east] um"
+            }
+        }
+    }
+    set spread 0
+    foreach a $centres {
+        foreach b $centres {
+            set spread [expr {max($spread, abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]))}]
+        }
+    }
+    if {$spread > $spare_spread_um * $dbu} {
+        lappend spare_faults "$name spreads over [microns $spread] um"
+    }
+}
+report_item spares [expr {[llength $spare_faults] > 0 || ![dict size $spare_groups]}] \
+    [format "%d groups of %s, %d cells, %.1f um2, %d faults %s" [dict size $spare_groups] [join $spare_kinds +] \
+        $spare_cells [expr {$spare_area / $dbu / $dbu}] [llength $spare_faults] [join [lrange $spare_faults 0 4] {; }]]
 
 # cell density after global placement: the south band west of the notch against the rest of the core
 set core [$block getCoreArea]
