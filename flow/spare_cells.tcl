@@ -233,7 +233,8 @@ dict for {name count} $counts {
         lassign [spare_row {*}$site] x y
         set prefix spare_${name}_$index
         set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
-        set tie_net [odb::dbNet_create $block ${prefix}_tie]
+        # the net takes a name of its own, because with the tie cell's name its parasitics were not annotated
+        set tie_net [odb::dbNet_create $block ${prefix}_low]
         $tie_net setSigType SIGNAL
         [$tie findITerm L] connect $tie_net
         set members [list $tie]
