@@ -132,3 +132,15 @@ hold-report:
 	    --detail $(HOLD_WORK)/buffers.tsv > $(REPORTS_DIR)/hold_buffers.txt \
 	    || { rm -f $(REPORTS_DIR)/hold_buffers.txt; exit 1; }
 	cat $(REPORTS_DIR)/hold_buffers.txt
+
+# spare groups of the final layout by location and kind, and every spare cell, for planning a metal fix; the
+# derivative's table goes into the integration notes
+SPARE_TABLE ?= $(if $(filter adelboden_fec3,$(TOP)),doc/spare_groups_fec3.rst,$(REPORTS_DIR)/spare_groups.rst)
+
+.PHONY: spare-list
+spare-list: $(FINAL_DEF)
+	mkdir -p $(REPORTS_DIR)
+	DEF=$(FINAL_DEF) TABLE=$(SPARE_TABLE) CELLS=$(REPORTS_DIR)/spare_cells.txt FLOW_HOME=$(FLOW_HOME) \
+	    $(ROUTER) scripts/spare_list.tcl > $(REPORTS_DIR)/spare_list.log 2>&1 || (tail -5 $(REPORTS_DIR)/spare_list.log; false)
+	grep '^spare list:' $(REPORTS_DIR)/spare_list.log
+	sed -n '/^Area/,/^$$/p' $(SPARE_TABLE)
