@@ -947,6 +947,32 @@ What the views leave out
 - ``make views`` needs the sign-off report of the same DEF and constraints,
   so after a rebuild the sign-off must run before the views are written.
 
+Spare cells
+-----------
+
+Release 2.1 adds 120 spare groups for fixes in the metal layers. The
+figures and tables here are those of run r29, which built the layout of
+release 2.0's RTL with the spares and has not been signed off. Every group
+holds a DFFHQNx1, an AOI22x1, an OAI22x1, a NAND2x1, a NOR2x1, a BUFx2 and
+an INVx1. Every input, the flip-flop's clock included, is tied low through
+the group's own TIELOx1, and no spare drives anything. The flip-flop has no
+scan pin and sits on no chain. The kit has no 2-to-1 multiplexer, so a
+select is built from AOI22 or OAI22 and the inverter. Adelboden-FEC
+specification, section Spare cells, derives the mix and the count.
+
+A fix is planned on the netlist and the GDS of the views, in which the
+spares are instances named spare_<area>_<index>_<kind>. The tables below
+give the groups by area, and for each group its fence, the lower left corner
+of its bounding box and its size. A group in a fence (south_link0 to
+south_link2, solver) lies among that unit's cells, and a group without one
+lies in the named link's column north of the south band. A fix takes the
+pins that it uses off the group's tie net (spare_<area>_<index>_low) and
+leaves the rest tied. ``make spare-list LEVEL=adelboden_fec3`` writes these
+tables from the final DEF, and every spare cell's master, position and orientation into
+build/adelboden_fec3/reports/spare_cells.txt.
+
+.. include:: spare_groups_fec3.rst
+
 Known limits
 ------------
 

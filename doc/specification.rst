@@ -630,6 +630,87 @@ ps more for the estimates: 75, 145 and 240 ps. An RVT flip-flop takes about
 5% less energy an edge at TT and launches about 30 ps later at SS, and
 about 8 ps later at FF, which also spares hold cells.
 
+Spare cells
+-----------
+
+Spare cells let a logic fix be made in the metal layers alone. They stand
+in groups, and every group holds what one bit of a counter fix or of an
+enable fix needs.
+
+=======  ===========  ==========  ==============================================
+Kind     Cell         Area        Use in a fix
+=======  ===========  ==========  ==============================================
+dffhqn   DFFHQNx1     0.292 um^2  a new register bit
+aoi22    AOI22x1      0.146 um^2  2-to-1 select, with the inverter on the select
+oai22    OAI22x1      0.146 um^2  2-to-1 select of the other polarity
+nand2    NAND2x1      0.087 um^2  carry or enable term
+nor2     NOR2x1       0.087 um^2  carry, clear or enable term
+buf      BUFx2        0.073 um^2  drive for a net that the fix loads
+inv      INVx1        0.044 um^2  select or output inversion
+tie      TIELOx1      0.044 um^2  holds every input of the group low
+group                 0.918 um^2
+=======  ===========  ==========  ==============================================
+
+The kit has no 2-to-1 multiplexer, so a select is built from AOI22 or OAI22
+and the inverter. The flip-flop is a plain DFFHQNx1 without a scan pin, so
+it joins no chain. Its clock and data inputs are tied low like every other
+input, so it is neither a clock tree sink nor a timing endpoint. The logic
+cells and the tie cell are dont_touch, to keep the repairs from removing or
+sizing them. The flip-flop is not, because the clock tree builder stops at
+a dont_touch flip-flop.
+
+The count is sized from a counter fix. Outside the 16-bit error counters of
+link_registers, the widest counter of a link is the 7-bit wait_count of
+codeword_buffer. Widening such a counter, or giving it a new enable or
+clear, takes a select and a carry or enable term for every bit, and a
+flip-flop for a new bit, which is one group per bit. An enable added to a
+register takes the same per bit. A fix is made in one unit and repeated in
+every link, so seven groups must lie within reach of every unit. With one
+group for every 100 um^2 of placed cells, any 700 um^2 of logic holds
+about seven groups, and at the core's density of 52% to 56% that logic fills a
+square of about 36 um. The three-link block places 11,906 um^2 of cells in
+the areas below (r29), which gives 120 groups of 960 cells and 110.2 um^2.
+``SPARE_GROUPS`` in flow/config.mk holds the count. The two-link block takes
+the same setting, which there gives one group for every 67 um^2 (r29).
+
+Release 2.0's layout is 12,329.2 um^2 against the goal of 12,330 um^2. With
+120 groups the layout of run r29 is 12,421.2 um^2, 91.2 um^2 over the goal,
+because the spares add 110.2 um^2 and the repairs of that layout took
+18.2 um^2 less than those of release 2.0. The goal therefore holds with 120
+groups once the clock gating of the RTL frees at least 91.2 um^2. If it
+frees less, the count drops by one group for every 0.918 um^2 of the
+shortfall, rounded up, and the layout is rebuilt to confirm the area.
+
+The groups are shared out over the areas in proportion to their cell area
+after global placement, with at least one in each. A link's column north of
+the band runs between the middles of the channels that part its stacks from
+those of its neighbours. Within an area the cells are halved along the
+longer side by area until each part takes one group, which stands at the
+cell nearest to the part's centre whose row is free. Outside the fences a
+row inside a region does not count as free. A group in a fence joins the
+fence's group, so that the placer keeps it inside.
+
+============================  ==================  ======
+Area                          Cells at global     Groups
+                              placement (um^2)
+============================  ==================  ======
+link 0 column (north_link0)   1,647               17
+link 1 column (north_link1)   2,150               22
+link 2 column (north_link2)   3,631               37
+south band, link 0            833                 8
+south band, link 1            838                 8
+south band, link 2            834                 8
+solver region                 1,973               20
+total                         11,906              120
+============================  ==================  ======
+
+Spare cells are named spare_<area>_<index>_<kind>, for example
+spare_south_link1_3_aoi22, and the region check leaves them out by that
+prefix. The cells of a group must lie within 10 um of each other, measured
+as the sum of the x and y distances between their centres. The floorplan
+check requires every group of the setting to be complete, placed and tied,
+and within its fence or, outside the fences, within its link's column.
+
 Three-link derivative
 ---------------------
 
