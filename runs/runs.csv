@@ -63,3 +63,4 @@ v03,e51f70e,views of release 2.0 (adelboden_fec3) on the s12 layout; equal to v0
 r26,8c417a0,finish adelboden_fec3 (held-register gates for LINKS > 2; the flow's timing and the project's clock report),47.0,93.3,256.3,0,9.6 (FF),,0 router violations,12181,79567 placed; clk_f insertion 293.0 to 345.7 ps at SS; 71956 synthesized
 r28,fde8b20,finish from release 2.0's placed database (macro input nets padded once at the tree stage only; 535 macro-input hold buffers at a median 52.1 ps; flow's timing on the extracted SPEF),51.5,82.2,224.0,0,9.5 (FF shift),,0 router violations,12324,1288 hold buffers
 r28,17239ff,finish from release 2.0's placed database and sign-off slack and electrical PASS (macro input nets padded once at the tree and global route; 479 macro-input hold buffers at a median 34.1 ps),53.3,81.8,218.2,0,9.8 (FF func and shift),,0 router violations,12318,1227 hold buffers
+r29,4a176b5,finish adelboden_fec3 with 120 spare groups (sign-off slack and electrical PASS; cell area 91.2 um2 over its goal; not signed off),33.5,65.0,219.8,0,9.6 (FF func and shift),,0 router violations,12421,82830 placed with 960 spare cells

@@ -97,6 +97,9 @@ power by group.
 
 Open:
 
+- Release 2.1 adds 120 spare groups for fixes in the metal layers (specification section Spare cells). With them
+  the three-link layout is 12,421.2 um2 of cells against the goal of 12,330 um2 (`runs/r29_spare_cells.rst`),
+  so the count must come down to what the RTL's clock gating frees. That layout has not been signed off.
 - Each link's north logic is left to the placer. Link 1's transmit chain stands east of the solver's region,
   about 180 um from its RS encoder (90 ps of slack at placement). Three column floorplans were built and set
   aside: the rows west of the solver's region cannot hold two links' north logic in the locked outline, and the
@@ -135,6 +138,7 @@ make views     # hand-off views in build/views (build/adelboden_fec3/views): GDS
 make release-equivalence   # the two-link netlist against release 1.1's, register by register
 make xstate scan-shift decode-test clock-checks clock-report vt-share relock-report   # the project's own checks
 make hold-report worst-paths power-table clock-segments units-picture   # hold buffers by class, worst paths, power by group, clock tree by segment
+make spare-list LEVEL=adelboden_fec3   # spare groups of the final layout by location and kind, for the integration notes
 ```
 
 `LEVEL=adelboden_fec3` selects the derivative, built into `build/adelboden_fec3`; without it `make finish`,
@@ -142,7 +146,7 @@ make hold-report worst-paths power-table clock-segments units-picture   # hold b
 
 `make ci` runs, for both levels side by side, the sign-off's lock, design, bench, mutants and coverage checks
 beside the flow through global placement, the placed design's constraint, macro and supply checks, the equivalence proof and its check on a
-damaged copy, the early sign-off on the placed DEF, and the floorplan check, also on a damaged copy. It ends with
+damaged copy, the early sign-off on the placed DEF, and the floorplan check, also on two damaged copies. It ends with
 a line `ci: N passed, M failed`.
 
 The project needs the installed `signoff` command, OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD,
