@@ -681,7 +681,7 @@ groups once the clock gating of the RTL frees at least 91.2 um^2. If it
 frees less, the count drops by one group for every 0.918 um^2 of the
 shortfall, rounded up, and the layout is rebuilt to confirm the area.
 
-The groups are shared out over the areas in proportion to their cell area
+The groups are distributed over the areas in proportion to their cell area
 after global placement, with at least one in each. A link's column north of
 the band runs between the middles of the channels that part its stacks from
 those of its neighbours. Within an area the cells are halved along the

@@ -39,7 +39,7 @@ On the first finished layout ``make worst-paths`` stopped, because the timer had
     Error: worst_paths.tcl, 99 worst paths: 2040 connected nets have no parasitics in .../6_final_extracted.spef
 
 Each tie net carried the name of its tie cell. Under a name of its own (spare_<area>_<index>_low) the report
-runs, and the second build gave the same spare sites, stage slacks and ECO counts as the first. How the shared name
+runs, and the second build gave the same spare sites, stage slacks and ECO counts as the first. How the common name
 stopped the annotation was not traced further.
 
 Stages

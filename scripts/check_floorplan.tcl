@@ -608,10 +608,10 @@ dict for {key members} $spare_groups {
             dict incr covered $region [expr {[overlap [$box xMin] [$box xMax] $x0 $x1] * [overlap [$box yMin] [$box yMax] $y0 $y1]}]
         }
         set inside {}
-        dict for {region shared} $covered {
-            if {$shared == [$box dx] * [$box dy]} {
+        dict for {region overlap_area} $covered {
+            if {$overlap_area == [$box dx] * [$box dy]} {
                 lappend inside $region
-            } elseif {$shared > 0} {
+            } elseif {$overlap_area > 0} {
                 lappend inside "part of $region"
             }
         }
