@@ -148,6 +148,10 @@ Checks
   tie net and no output connected. The legalization after the tree and the ECO moved 181 of them by up to
   2.16 um, all inside their fences or columns. The other items of that run do not apply to a routed DEF.
 - ``make spare-list LEVEL=adelboden_fec3`` lists the 120 groups of the final DEF in doc/spare_groups_fec3.rst.
+  On release 2.0's final DEF, which has no spares, the list stops with an error.
+- The spare script stops the flow on a mix with a scan flip-flop (SDFHx1), on a master that the kit lacks
+  (MUX2x1, the 2-to-1 multiplexer that it does not have) and on a count below the number of areas, each seen
+  on the global placement database.
 
 The two-link block takes the same setting, and its groups come to one for every 67 um2 of its 8,015 um2 of
 placed cells in four areas (12, 13, 53 and 42 groups). It was synthesized and placed once. Its floorplan check
