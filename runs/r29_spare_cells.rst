@@ -143,7 +143,10 @@ Checks
   constrained and sdc passed and the lock not applicable in this working tree, and 74,428 timed endpoints, as
   many as s12's.
 - Equivalence of the placed netlist with the RTL: EQUIVALENT, exit 0.
-- The clock tree stage finds 14,311 sinks on clk_f, as in release 2.0.
+- The clock tree stage finds 14,311 sinks on clk_f, as in release 2.0. ``make clock-report`` passes at SS and
+  FF: clk_f 283.3 to 323.2 ps at SS (release 2.0 334 ps) with 39.9 ps of skew, clk_h and clk_q up to 313.0 and
+  315.8 ps, and 45.4 ps of crossing skew at worst.
+- ``make scan-shift`` on the final netlist: 14,252 bits over 16 chains, 0 failures, SCAN PASS.
 - The spares item also passes on the final DEF. All 960 spare cells are there, unsized, every input on its
   tie net and no output connected. The legalization after the tree and the ECO moved 181 of them by up to
   2.16 um, all inside their fences or columns. The other items of that run do not apply to a routed DEF.
@@ -159,6 +162,5 @@ passes 14 of 14 items and fails the damaged copy on the spares item, its placed 
 with no unconstrained endpoint, and its placed netlist is equivalent to the RTL. Its later stages were not run.
 
 Not run: the whole sign-off, which would fail the cell-area goal, the bench, mutants and coverage (no RTL
-change), the scan shift on the final netlist, the clock report, the hold-buffer report, the workload power and
-``make ci`` as a whole. The clock tree stage is being changed in parallel (a trunk and a balancing step), so the
+change), the hold-buffer report, the workload power and ``make ci`` as a whole. The clock tree stage is being changed in parallel (a trunk and a balancing step), so the
 tree's sinks and the spares' positions are to be checked again on the merged flow.
