@@ -161,6 +161,11 @@ placed cells in four areas (12, 13, 53 and 42 groups). It was synthesized and pl
 passes 14 of 14 items and fails the damaged copy on the spares item, its placed check passes in both modes
 with no unconstrained endpoint, and its placed netlist is equivalent to the RTL. Its later stages were not run.
 
+The spares item reads the DEF, which carries no dont_touch marks, so it cannot tell whether the logic cells
+are dont_touch. That rests on the spare script and on the final layout, in which no spare was sized or removed.
+A group's fence is judged, but a group outside the fences is held to its link's column only, not to the part of
+the column it was placed for.
+
 Not run: the whole sign-off, which would fail the cell-area goal, the bench, mutants and coverage (no RTL
 change), the hold-buffer report, the workload power and ``make ci`` as a whole. The clock tree stage is being changed in parallel (a trunk and a balancing step), so the
 tree's sinks and the spares' positions are to be checked again on the merged flow.
