@@ -64,3 +64,8 @@ r26,8c417a0,finish adelboden_fec3 (held-register gates for LINKS > 2; the flow's
 r28,fde8b20,finish from release 2.0's placed database (macro input nets padded once at the tree stage only; 535 macro-input hold buffers at a median 52.1 ps; flow's timing on the extracted SPEF),51.5,82.2,224.0,0,9.5 (FF shift),,0 router violations,12324,1288 hold buffers
 r28,17239ff,finish from release 2.0's placed database and sign-off slack and electrical PASS (macro input nets padded once at the tree and global route; 479 macro-input hold buffers at a median 34.1 ps),53.3,81.8,218.2,0,9.8 (FF func and shift),,0 router violations,12318,1227 hold buffers
 r29,4a176b5,finish adelboden_fec3 with 120 spare groups (sign-off slack and electrical PASS; cell area 91.2 um2 over its goal; not signed off),33.5,65.0,219.8,0,9.6 (FF func and shift),,0 router violations,12421,82830 placed with 960 spare cells
+r27 1,working state,tree stage of adelboden_fec3 with a clock trunk (taps at the thirds; gates beside them),,,,,,,,,clk_f 199.6 to 487.1 ps and clk_h 363.4 to 478.6 ps at the tree stage (SS); set aside
+r27 2,working state,tree stage with the trunk (taps half way; divider roots; trunk nets as clock nets),,,,,,,,,clk_f 147.3 to 380.3 ps and clk_h 289.2 to 444.5 ps at the tree stage; set aside
+r27 3,working state,tree stage with the trunk (gate copies by sixth of the die; balanced; make clock-trunk-trial),,,,,,,,,clk_f 295.3 to 359.0 / clk_h 331.0 to 400.0 / clk_q 325.3 to 357.0 ps after balancing with 143 delay cells; 898 tree cells; set aside
+r27 3F,working state,cts adelboden_fec3 with try 3 in the flow (delay cells shared at the taps),26.8,17.1,135.4,0,0.7 (FF func),,,,clk_f to 418.7 and clk_h to 419.6 ps at the tree stage; 1443 hold buffers at the tree stage against 1013; set aside
+r27 4,working state,tree stage with the trunk (taps at their loads; balanced),,,,,,,,,clk_f 310.5 to 396.0 / clk_h 367.6 to 457.8 ps after balancing; set aside
