@@ -784,8 +784,23 @@ six to eight cells from the pin, the tree builder pads the short branches
 up to the deepest ones, and those are the divided clocks to the macros:
 the root buffer, the divider gate, four repeaters across the die, a
 codeword buffer gate and a leaf (runs/r24_clock_insertion.rst,
-``make clock-segments``). The tree builder's settings do not lower it. A
-trunk built ahead of the tree could take two stages off and is left open.
+``make clock-segments``). The tree builder's settings do not lower it.
+
+A clock trunk ahead of the tree builder was built and set aside
+(runs/r27_clock_trunk.rst). It places a root buffer beside the clk_f pin
+and one behind each divider gate, a tap for each clock in each sixth of the
+die half way to its loads, the trunk gates at the middle of their sinks with
+a copy in every sixth that holds 64 of their sinks, and a register tap for
+the ungated registers and the gates of at most 32 sinks. Every gate output
+and every register tap goes to the tree builder. A balancing step moves each
+gate of at most 32 sinks to the net ahead of its leaf buffer and delays the
+early trees, gates behind gates included, to the latest tree. The divided
+clocks still need the divider gate and a root buffer ahead of their taps, so
+at the tree stage the trunk reached 359 ps on clk_f and 400 ps on clk_h at
+SS after balancing, against 347 ps for the tree builder's own tree, with
+about 60 um^2 more cell area. The flow therefore keeps the tree builder's
+tree and its 334 ps, and ``make clock-trunk-trial LEVEL=adelboden_fec3``
+rebuilds the trunk on the placed database for comparison.
 
 ::
 
