@@ -71,7 +71,7 @@ $(eval $(call stamp,synth,$(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk))
 $(eval $(call stamp,outline,flow/netlist_area.py flow/floorplan.mk))
 $(eval $(call stamp,floorplan,$(FLOOR_FILES)))
 $(eval $(call stamp,place,flow/scan_stitch.tcl flow/spare_cells.tcl))
-$(eval $(call stamp,cts,flow/cts_repair.tcl flow/scan_order.tcl flow/macro_hold.tcl tools/eco.mk))
+$(eval $(call stamp,cts,flow/cts_repair.tcl flow/clock_fences.tcl flow/scan_order.tcl flow/macro_hold.tcl tools/eco.mk))
 $(eval $(call stamp,grt,flow/grt_repair.tcl flow/macro_hold.tcl tools/eco.mk))
 $(eval $(call stamp,eco,flow/eco.tcl tools/eco.mk $(SDC_FUNC) $(SDC_SHIFT)))
 

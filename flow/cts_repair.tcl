@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] clock_fences.tcl]
+
 # the port budgets count from the mean clock arrival, known only once the tree stands
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
