@@ -3,10 +3,10 @@ set_thread_count $::env(NUM_CORES)
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set report_dir $::env(ECO_REPORTS)
 
-# hold ends at release 1.0's worst functional hold at FF (8.0 ps) or above, and the router's timer read up to
-# 1.4 ps more hold than sign-off's from the same parasitics on r14 (runs/r15_timing_agreement.rst), so hold
-# repair aims 9.5 ps above the constraints; setup repair aims at 0, where the router read setup within 0.5 ps
-set hold_margin 9.5
+# hold ends at release 2.0's worst hold at FF (9.6 ps) or above, and the router's timer read up to 1.4 ps more
+# hold than sign-off's from the same parasitics on r14 (runs/r15_timing_agreement.rst), so hold repair aims
+# 9.8 ps above the constraints; setup repair aims at 0, where the router read setup within 0.5 ps
+set hold_margin 9.8
 set setup_margin 0
 
 # libraries of both corners; the macro has one typical view for both, read after the cells, whose first
@@ -80,6 +80,26 @@ set masters_before [cell_masters]
 # slew and capacitance, then setup and hold in every scene; the new and moved cells' nets are routed incrementally
 global_route -start_incremental
 repair_design
+
+# the three-link block's repair keeps each functional clock's worst setup slack of release 2.0 (run s12) within
+# 3 ps, since the reset broadcast from the divider is buffered anew in every layout and took clk_q from 259 to
+# 205 ps once; the repair sees a target as setup uncertainty of the functional mode, set back after it
+proc func_setup_uncertainty {name offsets} {
+    global report_dir
+    set uncertainty {clk_f 25 clk_h 49 clk_q 99}
+    set file [open $report_dir/5_4_eco_$name.sdc w]
+    dict for {clock offset} $offsets {
+        puts $file "set_clock_uncertainty -setup [expr {[dict get $uncertainty $clock] + $offset}] \[get_clocks $clock\]"
+    }
+    close $file
+    read_sdc -mode func $report_dir/5_4_eco_$name.sdc
+}
+set targets [dict get {adelboden_fec {} adelboden_fec3 {clk_f 21 clk_h 84 clk_q 256}} [[ord::get_db_block] getName]]
+if {[llength $targets]} {
+    func_setup_uncertainty targets $targets
+    repair_timing -setup -setup_margin $setup_margin
+    func_setup_uncertainty constraints [dict map {clock target} $targets {expr 0}]
+}
 repair_timing -setup -setup_margin $setup_margin
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 unset_dont_use $hold_cells
@@ -122,7 +142,7 @@ dict for {name master} $masters_before {
 }
 
 set report [open $report_dir/5_4_eco.rpt w]
-puts $report "hold margin $hold_margin ps, setup margin $setup_margin ps\n"
+puts $report "hold margin $hold_margin ps, setup margin $setup_margin ps, setup targets {$targets}\n"
 puts $report "$before\n\n$after\n"
 puts $report "cells added [llength $added], resized [llength $resized], removed [llength $removed]"
 puts $report "router violations $router_faults\n"
