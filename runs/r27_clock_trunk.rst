@@ -2,11 +2,13 @@ r27: a clock trunk for the derivative
 =====================================
 
 The clock trunk that r24 suggests was built ahead of the tree builder for adelboden_fec3 and judged at the
-tree stage. None of the tries came below release 2.0's tree, so the flow keeps the tree builder's own tree and
-its insertion of 333.7 ps on clk_f at SS (s12). The trunk and its balancing step stay in the project as
-``flow/clock_trunk.tcl`` and ``flow/clock_balance.tcl``, and ``make clock-trunk-trial LEVEL=adelboden_fec3``
-builds them on the placed database and reports the insertion per clock before and after balancing
-(``scripts/clock_trunk_trial.tcl``, about two minutes at 5 threads).
+tree stage. None of the tries came below release 2.0's tree, so the flow keeps the tree builder's own tree.
+The trunk script, its balancing step and a make target that builds both on the placed database and reports
+the insertion per clock before and after balancing are kept as ``runs/r27_clock_trunk.patch`` (apply to commit
+1deabbe, then ``make clock-trunk-trial LEVEL=adelboden_fec3``, about two minutes at 5 threads). With the
+held-register gates of r26 in the netlist, the tree builder's own tree put the latest clk_f sinks at 345.7 ps;
+a step after the tree that moves the builder's cells into the fences of their loads is kept instead (section
+What the flow keeps).
 
 Every try started from release 2.0's placement database. The placement was rerun once at 5 threads with
 unchanged inputs and came out different (worst clk_f setup at placement -78.7 ps against -56.9 ps), so it
