@@ -519,10 +519,10 @@ nets are shared by the six macros of a link, and their hold buffers are
 placed before the nets branch.
 
 Hold is repaired after the clock tree and on the global routes 3 ps above
-the constraints, and in the ECO on the extracted routes 9.5 ps above them,
+the constraints, and in the ECO on the extracted routes 9.8 ps above them,
 each time only at the ends that miss the aim. The ECO's aim keeps every end
-at 8.0 ps or more, the worst functional hold of release 1.0, with the 1.4
-ps by which the router's timer read hold above sign-off's. The kit's hold
+at 9.6 ps or more, the worst hold at FF of release 2.0, with the 1.4 ps by
+which the router's timer read hold above sign-off's. The kit's hold
 buffers (HB1xp67 to HB4xp67, RVT and LVT) are allowed for hold repair alone.
 
 The macro has a typical timing view only, and its 50 ps hold arcs and pin
@@ -531,7 +531,7 @@ estimate, and is reported as one. The repairs before routing keep a margin
 of 10 ps above the constraints at the macro inputs for this view, which with
 their own 3 ps is an aim of 13 ps of FF hold. Each shared net is padded
 once, by its worst pin, ahead of the branch (runs/r28_macro_hold.rst). The
-ECO keeps every macro input at 9.5 ps or more on the extracted routes.
+ECO keeps every macro input at 9.8 ps or more on the extracted routes.
 
 Port timing
 -----------
@@ -799,8 +799,16 @@ clocks still need the divider gate and a root buffer ahead of their taps, so
 at the tree stage the trunk reached 359 ps on clk_f and 400 ps on clk_h at
 SS after balancing, against 347 ps for the tree builder's own tree, with
 about 60 um^2 more cell area. The flow therefore keeps the tree builder's
-tree and its 334 ps, and ``make clock-trunk-trial LEVEL=adelboden_fec3``
-rebuilds the trunk on the placed database for comparison.
+tree, and the trunk's scripts are kept with the run record as a patch.
+
+The tree builder's cells join no placement group, so legalizing put those
+whose loads lie in a fence (the solver's region, the south band columns,
+the divider box) on the fence's edge, up to 30 um from their loads. With
+the held-register gates in the solver's region this made the latest clk_f
+sinks 345.7 ps at SS. After the tree, and ahead of the repairs, every tree
+cell whose loads all lie in one fence joins that fence's group and is
+placed at the middle of its loads (flow/clock_fences.tcl), which took the
+latest clk_f sink to about 326 ps on a trial layout.
 
 ::
 
@@ -961,6 +969,12 @@ the capture register, and reads up to 23 ps less hold than the sign-off.
 The ECO stage works on the routed database. It times both modes at both
 corners, repairs slew, capacitance, setup and hold by sizing and buffer
 insertion, routes the changed nets incrementally and fails on any router
-violation. Its hold repair aims 3 ps above the constraints, because on the
+violation. Its hold repair aims 9.8 ps above the constraints, because on the
 shift-mode port paths at FF the router's timer reads up to 1.4 ps more hold
-than the sign-off's.
+than the sign-off's. In the three-link block the setup repair also keeps
+each functional clock within 3 ps of release 2.0's worst slack (clk_f 21,
+clk_h 84 and clk_q 256 ps). The repair sees these targets as setup
+uncertainty of the functional mode, which is set back to the constraints'
+values after it. The reset broadcast from the divider to the PMA
+registers is buffered anew in every layout, and on a trial layout it took
+clk_q from 259 to 205 ps before the ECO.
