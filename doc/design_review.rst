@@ -15,7 +15,9 @@ length that pass between clock trees through lock-up latches, the chain
 order taken again after the tree, and RVT flip-flops where the slack
 allows. D1 to D4 were found in the plan of the three-link derivative
 adelboden_fec3, against the requirements and the released two-link design. F1
-to F4 were found in the work towards release 2.0 of the derivative. A
+to F4 were found in the work towards release 2.0 of the derivative, and E1
+to E6 in the plan of its release 2.1 (held registers behind clock gates of
+their own, a clock trunk, hold at the macro inputs and spare cells). A
 fault is closed when the test or run named for it passes. Open marks a check
 that does not exist yet. Whole sign-off below means run s02 on the final
 layout. A planted fault brings a finding back in a copy of the project, from
@@ -213,6 +215,36 @@ sign-off requires the named check to fail on it.
      - low
      - The associative array of sent words, which held about 330,000 entries in the offsets run, is replaced by an open-addressing table of the same answers: the offsets run allocates 24 MB instead of 41 MB, and the twelve runs take 3% less. At low load the twelve runs take 18 to 23 s. Shorter runs would need fewer cycles, which no run gives up. Open under load.
      - runs/b02_bench_time.rst (build and run times before and after at both link counts, the logs of all 24 runs identical but for the simulator's closing report); the bench check of the whole sign-off.
+   * - E1
+     - Release 2.0 sits 0.8 um^2 under its cell-area goal of 12,330 um^2. About 120 spare groups add 80 to 93 um^2, and three ICGx4 or one trunk BUFx24 use up the rest, so every change but the hold trim fails the goal when it is judged alone.
+     - high
+     - The held-register gates go first and drop their hold multiplexers. The area they free is measured at synthesis and on a layout, and the spares and the clock changes are sized to what is left. The four changes are judged together on the finished layout.
+     - runs/r26_held_registers.rst (150.4 um^2 freed at synthesis, 148.25 um^2 on a layout); runs/r29_spare_cells.rst (120 groups, 110.2 um^2); the goals check of the recorded whole sign-off of release 2.1 (runs/s15_release_2_1.rst).
+   * - E2
+     - Spare scan flip-flops tied off stop the chain stitch (no functional clock), or, placed after it, fail the floorplan check's chain count. Spares in the south band and solver fences are pushed out by the placer or fail the region check's member item.
+     - high
+     - The spare flip-flop is a plain DFFHQNx1 with no scan pin, on a tie cell with the group's other inputs. Spares inside a fence join its group under names (spare_*) that the region item leaves to the spares item.
+     - The flow through placement in CI with the spares; the floorplan check's spares item (every group complete, placed, tied and within its region), which fails on a damaged copy with a spare flip-flop taken out of south_link1 (tests/cases/bad_floorplan_spare_outside.tcl); runs/r29_spare_cells.rst.
+   * - E3
+     - Gating at every link count changes the two-link netlist. Its workload power falls about 1.5 mW, beyond the record check's 2% of 42.90 mW, and each gate enable that ORs in a reset adds a shift-mode endpoint and changes the recorded count of excepted endpoints, so the two-link sign-off from 2.1's commit would fail and re-recording would overwrite release 1.1's record.
+     - high
+     - The gates sit behind LINKS > 2, and the lock unit keeps its released block at two links, so the two-link netlist stays equal to 1.1's.
+     - make release-equivalence on 2.1's commit (strict, register by register); the two-link whole sign-off with its goals and the record check against 1.1 (runs/s15_release_2_1.rst).
+   * - E4
+     - The trunk's balancing named only the link, solver and codeword-buffer gates. A gate on link 0's 140-bit solver holding register adds a gate and a leaf level behind branches that the tree builder leaves unbalanced, which put the group at 355 to 410 ps, and about 950 ungated clk_f flip-flops had no clk_f tap.
+     - high
+     - Every gate output goes to the tree builder, a held-register gate drives at most 32 flip-flops, and the aims are derived from the stage count. The trunk was built with its balancing step and set aside at the tree stage; with the tree builder's own tree the held-register gates' tree cells stood on the solver fence's edge, and a step after the tree places every tree cell whose loads lie in one fence among them.
+     - runs/r27_clock_trunk.rst (derivation, four trunks at the tree stage, the step that is kept); make clock-report and make clock-segments at SS and FF on the release 2.1 layout (runs/s15_release_2_1.rst). The trunk's aims are missed and open.
+   * - E5
+     - The spare group named a 2-to-1 multiplexer, which the kit does not have.
+     - low
+     - AOI22 and OAI22 with the group's inverter stand in.
+     - The spare list in the integration notes (doc/spare_groups_fec3.rst, written by make spare-list from the final DEF) against the kit's cells.
+   * - E6
+     - Easing the macro's hold arcs would relax the specification's 50 ps macro hold, and trimming the macro inputs to within 10 ps of their need leaves FF hold on about 600 pins resting on a typical-only view.
+     - low
+     - The hold arcs stay. The macro inputs keep 10 ps above the constraints in the repairs before routing, the ECO keeps every end at 9.8 ps, and their FF hold figures are marked as estimates. The excess of release 2.0 came from the repair padding each of the six pins of a shared net on its own; each shared net is now padded once, by its worst pin, ahead of the branch.
+     - runs/r28_macro_hold.rst; make hold-report by endpoint class on the release 2.1 layout (runs/s15_release_2_1.rst).
 
 The same checks found these parts of the plan sound: the rates in every
 domain (80 words, 514 symbols and 66 PMA words per 264 clk_f cycles),
