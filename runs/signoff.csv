@@ -17,17 +17,17 @@ adelboden_fec,timed_endpoints,47505
 adelboden_fec,wire_length_um,285147
 adelboden_fec3,bench_codeword_cycles,264
 adelboden_fec3,bench_rx_latency_cycles,86
-adelboden_fec3,cell_area_um2,12329.2
+adelboden_fec3,cell_area_um2,12217.6
 adelboden_fec3,core_area_um2,30051.1
 adelboden_fec3,die_area_um2,30851.3
-adelboden_fec3,excepted_endpoints,12942
+adelboden_fec3,excepted_endpoints,13020
 adelboden_fec3,exceptions,7
-adelboden_fec3,hold_slack_ns,0.00963
+adelboden_fec3,hold_slack_ns,0.008405
 adelboden_fec3,max_delays_ns,1.822
 adelboden_fec3,period_ns,0.822
-adelboden_fec3,power_mw,66.9096
+adelboden_fec3,power_mw,64.1068
 adelboden_fec3,rx_latency_spread_cycles,0
-adelboden_fec3,setup_slack_ns,0.023972
-adelboden_fec3,synth_cells,73789
-adelboden_fec3,timed_endpoints,74428
-adelboden_fec3,wire_length_um,481786
+adelboden_fec3,setup_slack_ns,0.040402
+adelboden_fec3,synth_cells,71938
+adelboden_fec3,timed_endpoints,74563
+adelboden_fec3,wire_length_um,449871
