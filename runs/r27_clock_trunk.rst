@@ -200,6 +200,81 @@ the cell-area goal.
 Two changes were not tried: feeding the codeword-buffer gates from the taps with no buffer behind them, and
 repeaters on the clk_h runs in place of the half-way taps.
 
+With the held-register gates
+----------------------------
+
+The netlist of r26 adds 57 held-register gates, 45 of them on clk_f in the solver's region and in each link's
+syndrome unit and lock. Three more trees were built with them, all at 8 threads but the first, and judged on
+the finished layout with ``make clock-report clock-segments`` at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - clk_f / clk_h / clk_q, min to max (ps)
+     - outcome
+   * - 5: the tree builder's own tree (r26's layout, 5 threads)
+     - 293.0-345.7 / 297.9-338.4 / 303.6-328.5
+     - the latest clk_f sinks are the solver's holding registers behind their gates: the leaf buffers above and
+       below each gate stand on the solver fence's east edge, 26 to 29 um from the gate and its registers
+   * - 6: every gate output but those of the held-register gates given to the builder (``-clk_nets``), so that
+       those gates drive their registers with no buffer
+     - at the tree stage the registers of clk_f lie 335.7 ps apart and those of clk_h 277.5 ps
+     - set aside at the tree stage: each listed net is a tree of its own and no tree waits for another, as in the
+       trunk's tries
+   * - 7: tree cells moved into the fences of their loads, and the gates on macro clock pins drive their pins
+       themselves as ICGx8DC, without the builder's buffer
+     - 285.3-324.1 / 277.7-347.4 / 298.1-326.0
+     - set aside: the larger gate's clock pin loads the BUFx2 leaves above it (93 ps), and the gate gives 148 ps
+       of slew at SS on the macro pin
+   * - 8: tree cells moved into the fences of their loads (kept, ``flow/clock_fences.tcl``)
+     - 287.7-326.4 / 281.6-322.3 / 298.9-326.3
+     - kept; the release 2.1 layout (s15)
+
+The builder's cells join no placement group, so legalizing put every cell whose loads lie in a fence on the
+fence's edge. After the tree, and ahead of the repairs, each tree cell whose loads all lie in one fence joins
+that fence's group and is placed at the middle of its loads (254 cells in the release layout); detailed
+placement then legalizes them inside the fence. Against release 2.0 (s12) and r24's table, at SS and FF without
+derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (s12)
+     - release 2.1 (s15)
+   * - clk_f insertion min to max, skew, SS (ps)
+     - 288.0-333.7, 45.7
+     - 287.7-326.4, 38.7
+   * - clk_h insertion, skew, SS (ps)
+     - 290.1-326.0, 35.9
+     - 281.6-322.3, 40.8
+   * - clk_q insertion, skew, SS (ps)
+     - 304.6-321.2, 16.6
+     - 298.9-326.3, 27.4
+   * - worst crossing skew, SS (ps)
+     - 46.2 (clk_h to clk_f)
+     - 48.5 (clk_f to clk_h)
+   * - clk_f / clk_h / clk_q insertion max, skew, FF (ps)
+     - 186.5 / 186.1 / 176.1, 37.1 / 25.2 / 17.7
+     - 182.2 / 182.1 / 182.2, 33.9 / 23.5 / 28.5
+   * - worst crossing skew, FF (ps)
+     - 33.6
+     - 25.4
+   * - stages of the latest path, clk_f / clk_h / clk_q
+     - 7 / 8 / 8
+     - 8 / 8 / 8
+   * - tree leaves, sinks each mean / max
+     - 553, 25.9 / 32
+     - 630, 22.7 / 33
+
+The latest clk_f sink is now a register of link 2's syndrome value behind its held-register gate, which stands
+below a leaf buffer (8 stages, 326.4 ps); the latest clk_h sink is a macro of link 0, as in release 2.0 (8
+stages, 322.3 ps), and the latest clk_q sink a register of link 0's receive gearbox (326.3 ps). The chip gains 7
+ps of clk_f margin (23.6 ps under 350), not the 50 ps that the trunk's aim of about 300 ps would give. The
+trunk's aims (clk_f about 300 ps, clk_h and clk_q below 326 and 321 ps, skew at most 45 ps, crossing skew at
+most 50 ps) are met for clk_h, the skews and the crossings, and missed for clk_f (326.4) and clk_q (326.3).
+
 Checks and what was not run
 ---------------------------
 

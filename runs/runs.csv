@@ -69,3 +69,7 @@ r27 2,working state,tree stage with the trunk (taps half way; divider roots; tru
 r27 3,working state,tree stage with the trunk (gate copies by sixth of the die; balanced; make clock-trunk-trial),,,,,,,,,clk_f 295.3 to 359.0 / clk_h 331.0 to 400.0 / clk_q 325.3 to 357.0 ps after balancing with 143 delay cells; 898 tree cells; set aside
 r27 3F,working state,cts adelboden_fec3 with try 3 in the flow (delay cells shared at the taps),26.8,17.1,135.4,0,0.7 (FF func),,,,clk_f to 418.7 and clk_h to 419.6 ps at the tree stage; 1443 hold buffers at the tree stage against 1013; set aside
 r27 4,working state,tree stage with the trunk (taps at their loads; balanced),,,,,,,,,clk_f 310.5 to 396.0 / clk_h 367.6 to 457.8 ps after balancing; set aside
+r27 5,8c417a0,finish adelboden_fec3 with the held-register gates and the tree builder's own tree (5 threads),47.0,93.3,256.3,0,9.6 (FF),,0 router violations,12181,clk_f 293.0 to 345.7 / clk_h 297.9 to 338.4 / clk_q 303.6 to 328.5 ps at SS; tree cells on the solver fence's edge
+r27 6,working state,tree stage with every gate output but the held-register gates' given to the builder (-clk_nets),0.8,0.2,132.6,0,-4.9 (FF func),,,,registers of clk_f 335.7 ps and of clk_h 277.5 ps apart at the tree stage; set aside
+r27 7,working state,finish adelboden_fec3 with tree cells moved into their fences and the macro clock gates driving their pins as ICGx8DC,43.9,103.6,220.2,0,9.6 (FF),,0 router violations,,clk_f 285.3 to 324.1 / clk_h 277.7 to 347.4 ps at SS; 148 ps of slew on a macro clock pin; set aside
+r27 8,working state,finish adelboden_fec3 with tree cells moved into their fences (kept) and the ECO's setup targets,39.7,82.2,253.8,0,9.5 (FF),,0 router violations,12217,clk_f 287.7 to 326.4 / clk_h 281.6 to 322.3 / clk_q 298.9 to 326.3 ps at SS
