@@ -169,6 +169,8 @@ def classify(name, cell, connections):
         return "divider clock gates" if name in dividers else "enable clock gates"
     if CLOCK_TREE.match(name):
         return "clock tree buffers (clkbuf, clkload)"
+    if name.startswith("spare_"):
+        return "spare cells (spare)"
     if "CLK" in connections:
         root, gates = trace_clock(name, connections["CLK"])
         clock = root
@@ -221,8 +223,8 @@ GROUPS = [("clock", label) for label in ["clock tree buffers (clkbuf, clkload)",
                                          "enable clock gates", "forwarded clock port buffers"]]
 GROUPS += [("registers", key) for key in register_keys]
 GROUPS += [("logic", label) for label in ["hold buffers (hold)", "setup repair buffers (rebuffer)",
-                                          "port buffers (input, output)", "other logic",
-                                          "fill, decap and tap cells"]]
+                                          "port buffers (input, output)", "spare cells (spare)",
+                                          "other logic", "fill, decap and tap cells"]]
 GROUPS += [("macros", "macros, Liberty power"), ("macros", "macros, modeled power")]
 for _, key in GROUPS:
     totals.setdefault(key, [0, 0.0, 0.0, 0.0, 0.0])
