@@ -192,3 +192,14 @@ The whole sign-off, the clock report, the clock tree by segment and the project'
 this layout, and the equivalence of its netlist was not proved. The two-link block shares both hooks and was not
 built again. The tree stage's shift-mode FF hold of -8.8 ps (154 ends), which the later repairs take up, is as
 in release 2.0. The replays that located the cause ran outside the flow and are not part of the project.
+
+On the release layout
+---------------------
+
+The release 2.1 layout (s15) takes these hooks together with the held-register gates, the spares, the tree
+cells in their fences and the ECO's setup targets, which hold clk_h and clk_q within 3.5 ps of release 2.0
+(83.8 and 256.2 ps). ``make hold-report`` gives 952 hold buffers (665 at the tree stage, 45 at global route, 242
+in the ECO), of which 308 serve macro inputs at a median 30.9 ps of FF hold with their cells (617 at 50.2 ps in
+release 2.0). The worst functional hold at FF is 9.8 ps. In shift mode the worst is 8.4 ps at the input port
+pma_rx_data[131], which the sign-off times from another reference register than the ECO (s15); it is listed as
+open. The ECO's hold aim is now 9.8 ps.

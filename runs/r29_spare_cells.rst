@@ -169,3 +169,13 @@ the column it was placed for.
 Not run: the whole sign-off, which would fail the cell-area goal, the bench, mutants and coverage (no RTL
 change), the hold-buffer report, the workload power and ``make ci`` as a whole. The clock tree stage is being changed in parallel (a trunk and a balancing step), so the
 tree's sinks and the spares' positions are to be checked again on the merged flow.
+
+On the release layout
+---------------------
+
+The release 2.1 layout (s15) keeps the 120 groups (960 cells, 110.2 um^2) with the held-register gates of r26,
+which free 148.25 um^2, so its cell area is 12,217.6 um^2 against the goal of 12,330 um^2. The floorplan check
+passes 16 of 16 items, the spares item among them, the scan shift passes over the 16 chains of 889 or 890
+flip-flops, and ``make power-table`` puts the spares at 0.8 uW of leakage. ``make spare-list`` wrote
+doc/spare_groups_fec3.rst from that layout's final DEF. The clock tree of the release flow (r27) left every spare
+flip-flop off the tree.

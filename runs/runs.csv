@@ -73,3 +73,6 @@ r27 5,8c417a0,finish adelboden_fec3 with the held-register gates and the tree bu
 r27 6,working state,tree stage with every gate output but the held-register gates' given to the builder (-clk_nets),0.8,0.2,132.6,0,-4.9 (FF func),,,,registers of clk_f 335.7 ps and of clk_h 277.5 ps apart at the tree stage; set aside
 r27 7,working state,finish adelboden_fec3 with tree cells moved into their fences and the macro clock gates driving their pins as ICGx8DC,43.9,103.6,220.2,0,9.6 (FF),,0 router violations,,clk_f 285.3 to 324.1 / clk_h 277.7 to 347.4 ps at SS; 148 ps of slew on a macro clock pin; set aside
 r27 8,working state,finish adelboden_fec3 with tree cells moved into their fences (kept) and the ECO's setup targets,39.7,82.2,253.8,0,9.5 (FF),,0 router violations,12217,clk_f 287.7 to 326.4 / clk_h 281.6 to 322.3 / clk_q 298.9 to 326.3 ps at SS
+s15,bd50de8,whole sign-off PASS of adelboden_fec3 release 2.1 rebuilt from an empty build in the project checkout (--record; 29 checks passed; lock 3 of 3; goals 6 of 6; 13 faults); own checks pass,40.4,83.8,256.2,0,9.8 (FF func) 8.4 (FF shift),,0 (DRC and LVS pass),12218,80032 placed; 952 hold buffers; 64.11 mW; clk_f 287.7 to 326.4 ps at SS
+s17,bd50de8,whole sign-off PASS of adelboden_fec from the same commit (not recorded; 30 checks passed; goals of release 1.1; 13 faults; record 18 of 18 within 2% of 1.1's),26.6,,,0,10.0 (FF func and shift),,0 (DRC and LVS pass),8356,55901 placed; 43.01 mW
+v04,bd50de8,views of release 2.1 (adelboden_fec3) on the s15 layout,40.4,83.8,256.2,0,9.8 (FF func) 8.1 (FF shift),,,,views within 0.3 ps of s15
