@@ -673,13 +673,9 @@ the areas below (r29), which gives 120 groups of 960 cells and 110.2 um^2.
 ``SPARE_GROUPS`` in flow/config.mk holds the count. The two-link block takes
 the same setting, which there gives one group for every 67 um^2 (r29).
 
-Release 2.0's layout is 12,329.2 um^2 against the goal of 12,330 um^2. With
-120 groups the layout of run r29 is 12,421.2 um^2, 91.2 um^2 over the goal,
-because the spares add 110.2 um^2 and the repairs of that layout took
-18.2 um^2 less than those of release 2.0. The goal therefore holds with 120
-groups once the clock gating of the RTL frees at least 91.2 um^2. If it
-frees less, the count drops by one group for every 0.918 um^2 of the
-shortfall, rounded up, and the layout is rebuilt to confirm the area.
+Release 2.0's layout is 12,329.2 um^2 against the goal of 12,330 um^2. The
+held-register gates free 148.25 um^2 on a layout (r26), so the 120 groups
+fit: the release 2.1 layout is 12,217.6 um^2 with them (s15).
 
 The groups are distributed over the areas in proportion to their cell area
 after global placement, with at least one in each. A link's column north of
@@ -858,7 +854,8 @@ and codeword_lock follow the link's clk_f gate, so their flip-flops sit
 behind two gates in series. No data path starts at a gated clock, and every
 register stays in its clock domain, so the gates add no crossing. At two
 links the registers keep their enables and the netlist stays equal to
-release 1.1's.
+release 1.1's. RTL freeze of release 2.1 is at commit a95d9ac, the last
+commit that changes a file under rtl/.
 
 Targets
 -------
