@@ -2,22 +2,23 @@ Adelboden-FEC integration notes
 ===============================
 
 Adelboden-FEC is a hard block that codes, protects and decodes CPRI option-10
-links between the chip's framer and its PMA. Release 2.0 is the three-link
+links between the chip's framer and its PMA. Release 2.1 is the three-link
 configuration ``adelboden_fec3`` (LINKS = 3), so the chip places four blocks
-for its twelve links. The layout of release 2.0 is that of run s10, which
-rebuilds exactly from the committed files and passes the whole sign-off. Its
-hand-off views were written from that layout in run v02. The release runs
-were made on the same layout rebuilt from the release commit: the whole
-sign-off with the goals of the lock (s12), the release check (s13) and the
-views (v03). They give the figures of s10 and v02 again, so the figures
-below keep the names of the runs that first made them. The two-link block
-of release 1.1 is described in section Two-link block (release 1.1).
+for its twelve links. Against release 2.0 it keeps the outline, the pin
+names, edges and layers, the ports, modes, constraints, receive latency and
+slots, and it adds clock gates of their own for 1,485 held registers, places
+the clock tree's cells inside the fences of their loads, pads the macro
+inputs once for hold and carries 120 spare groups for fixes in the metal
+layers. Its layout was built from the release commit and passes the whole
+sign-off with the goals of the lock (s15) and the release check (s16), and
+its hand-off views were written from that layout (v04). The two-link block of release 1.1 is described in section
+Two-link block (release 1.1).
 
 Each measured figure below names the run that made it (runs/runs.csv and the
 run records), and each limit is that of Adelboden-FEC specification. The pin
 positions, the port arcs and the model figures were read from the views of
-v02. The clock tree figures per link come from the clock tree reading of r24,
-which was made on the s10 layout.
+v04. The clock tree figures per link come from ``make clock-segments`` on
+the s15 layout.
 
 Block on the chip
 -----------------
@@ -44,28 +45,28 @@ layout.
      - specification
    * - die, bounding box
      - 248.4 x 124.2 um, 30,851 um2
-     - s10
+     - s15
    * - die, L-shaped
      - 26,532 um2
      - r21
    * - core, L-shaped, 1.08 um margin
      - 25,878 um2
-     - r21
+     - r21, s15
    * - utilization of the core at the floorplan
-     - 52.1%
-     - s10
+     - 51.5%
+     - s15
    * - cells
-     - 73,789 synthesized, 81,666 placed, 1,327 of them hold buffers
-     - s10
+     - 71,938 synthesized, 80,032 placed, 952 of them hold buffers
+     - s15
    * - cell area, SLVT share
-     - 12,329.2 um2, 4.4% of the cells
-     - s10
+     - 12,217.6 um2, 3.8% of the cells
+     - s15
    * - routing layers
      - M1 to M7, with M8 and M9 left to the chip
-     - s10
+     - s15
    * - receive latency
      - 86 clk_f cycles
-     - s10, v02
+     - s15, v04
 
 The links go from west to east. Link 0 takes the west part of the die, link
 1 the middle and link 2 the east part, where its clk_h logic and its macros
@@ -83,7 +84,7 @@ obstruction, and the chip can route over the block on them. The signal pins
 are on the north edge (M5), on the south edge west of the notch (M5) and on
 the west face of the notch (M4), grouped by link from west to east.
 
-.. list-table:: Pins in the LEF of v02 (x or y of the pin centres)
+.. list-table:: Pins in the LEF of v04 (x or y of the pin centres)
    :header-rows: 1
 
    * - Edge
@@ -95,17 +96,17 @@ the west face of the notch (M4), grouped by link from west to east.
      - fr_* of link 0
      - 147
      - M5
-     - x 5.484 to 59.916
+     - x 6.732 to 50.124
    * - north
      - fr_* of link 1
      - 147
      - M5
-     - x 84.108 to 162.924
+     - x 94.764 to 158.028
    * - north
      - fr_* of link 2
      - 147
      - M5
-     - x 217.548 to 244.332
+     - x 212.172 to 244.332
    * - north
      - clk_h_out
      - 1
@@ -115,17 +116,17 @@ the west face of the notch (M4), grouped by link from west to east.
      - pma_rx_data, pma_tx_data of link 0
      - 80, 80
      - M5
-     - x 1.068 to 22.380, x 27.084 to 47.244
+     - x 1.068 to 21.420, x 28.236 to 47.724
    * - south
      - pma_rx_data, pma_tx_data of link 1
      - 80, 80
      - M5
-     - x 53.964 to 72.972, x 80.172 to 103.884
+     - x 70.476 to 95.340, x 56.076 to 72.780
    * - south
      - pma_rx_data, pma_tx_data of link 2
      - 80, 80
      - M5
-     - x 109.452 to 135.660, x 142.284 to 157.452
+     - x 109.164 to 134.316, x 142.668 to 157.452
    * - south
      - clk_q_out
      - 1
@@ -143,13 +144,22 @@ the west face of the notch (M4), grouped by link from west to east.
      - see section Power and IR drop
 
 The north edge holds 442 pins (147 a link and clk_h_out), the south edge
-481 (160 a link and clk_q_out) and the notch face 39 (v02). These counts and
+481 (160 a link and clk_q_out) and the notch face 39 (v04). These counts and
 layers agree with the specification. Each link has 73 fr_rx_* pins (data,
-ctrl and valid) and 74 fr_tx_* pins (data, ctrl, valid and ready). For links
-0 and 1 the fr_rx_* pins lie west of the fr_tx_* pins, with an overlap of
-0.2 um in link 0. Link 2's north pins are packed into 26.8 um at the
-northeast corner, where its fr_rx_* and fr_tx_* pins interleave, so the
-chip's framer wiring for link 2 converges on that corner.
+ctrl and valid) and 74 fr_tx_* pins (data, ctrl, valid and ready). In link 1
+the fr_rx_* pins lie west of the fr_tx_* pins. In link 0 the two groups
+interleave over 9.8 um (x 13.548 to 23.340 um), and in link 2 the fr_tx_*
+pins lie west of the fr_rx_* pins with an overlap of 4.2 um. Link 2's north
+pins are packed into 32.2 um at the northeast corner, so the chip's framer
+wiring for link 2 converges on that corner. On the south edge the
+pma_rx_data pins of links 0 and 2 lie west of their pma_tx_data pins, and
+link 1's pma_tx_data pins lie west of its pma_rx_data pins with an overlap
+of 2.3 um.
+
+The north and south pin positions differ from those of release 2.0 (v02),
+so the chip's wiring to the fr_* and pma_* pins must be taken from the LEF
+of v04. clk_h_out, clk_q_out and the notch face pins are at the positions of
+v02.
 
 The north and south pins are 0.024 x 0.084 um and at least 0.096 um (two
 M5 tracks) apart. The notch face pins are 0.096 x 0.024 um, 1.2 or 1.248 um
@@ -196,8 +206,8 @@ Clock insertion
 The chip balances the clk_f of four blocks from its clock unit, so it must
 account for the insertion inside each block. The clock report counts from
 the clk_f pin without derates, with the port's driving cell of the func
-constraints and with the 36 macro clock pins among the sinks (s10, the same
-report written with the views of v02):
+constraints and with the 36 macro clock pins among the sinks (s15, the same
+report written with the views of v04):
 
 .. list-table::
    :header-rows: 1
@@ -211,36 +221,38 @@ report written with the views of v02):
      - Limits
    * - clk_f
      - 8,974
-     - 288.0 to 333.7
-     - 45.7
-     - 149.4 to 186.5
-     - 37.1
+     - 287.7 to 326.4
+     - 38.7
+     - 148.3 to 182.2
+     - 33.9
      - 350 ps, 80 ps
    * - clk_h
      - 4,855
-     - 290.1 to 326.0
-     - 35.9
-     - 160.9 to 186.1
-     - 25.2
+     - 281.6 to 322.3
+     - 40.8
+     - 158.5 to 182.1
+     - 23.5
      - 420 ps, 80 ps
    * - clk_q
      - 480
-     - 304.6 to 321.2
-     - 16.6
-     - 158.4 to 176.1
-     - 17.7
+     - 298.9 to 326.3
+     - 27.4
+     - 153.7 to 182.2
+     - 28.5
      - 420 ps, 80 ps
 
-clk_f keeps 16 ps below its 350 ps limit at SS. The 103 clk_f sinks later
-than the latest clk_h sink all lie in link 2's south column by the notch's
-inner corner and hang on four leaves of link 2's clk_f gate, and the latest
-of them is a register of link 2's syndrome unit (r24). The latest clk_h
-sink is a read clock of a link 0 macro (326.0 ps), and the latest clk_q sink
-is a link 2 receive gearbox register (321.2 ps).
+clk_f keeps 23.6 ps below its 350 ps limit at SS, 7.3 ps more than in
+release 2.0 (333.7 ps). The latest clk_f sink is a register of link 2's
+syndrome value behind its held-register gate, eight cells from the pin
+(326.4 ps). The latest clk_h sink is a read clock of a link 0 macro
+(322.3 ps), and the latest clk_q sink a register of link 0's receive
+gearbox (326.3 ps). A clock trunk ahead of the tree builder was tried and
+set aside (runs/r27_clock_trunk.rst), so the chip balances the insertion
+above.
 
 The mean arrivals per link show how the insertion is spread over the die.
 They were read from the final DEF and the extracted SPEF without derates
-(r24 on the s10 layout):
+(``make clock-segments`` on the s15 layout):
 
 .. list-table:: Mean arrival per link, SS / FF (ps)
    :header-rows: 1
@@ -251,33 +263,33 @@ They were read from the final DEF and the extracted SPEF without derates
      - clk_h macros
      - clk_q registers
    * - link 0
-     - 308.5 / 172.2
-     - 308.9 / 175.5
-     - 317.7 / 180.0
-     - 308.0 / 172.0
+     - 306.9 / 172.3
+     - 302.9 / 171.7
+     - 320.3 / 179.7
+     - 320.4 / 176.7
    * - link 1
-     - 306.2 / 167.2
-     - 305.1 / 170.5
-     - 318.6 / 178.2
-     - 310.0 / 173.0
+     - 304.1 / 169.6
+     - 300.9 / 164.9
+     - 318.3 / 175.7
+     - 317.8 / 174.4
    * - link 2
-     - 312.0 / 165.3
-     - 303.5 / 169.7
-     - 319.6 / 177.9
-     - 313.4 / 166.9
+     - 308.1 / 163.3
+     - 291.7 / 165.6
+     - 308.8 / 165.6
+     - 305.5 / 162.4
    * - solver
-     - 304.7 / 161.9
+     - 305.5 / 160.6
      -
      -
      -
    * - divider
-     - 297.5 / 154.3
+     - 309.4 / 165.7
      -
      -
      -
 
 The skew between launch and capture on each crossing, against 80 ps
-allowed (s10):
+allowed (s15):
 
 .. list-table::
    :header-rows: 1
@@ -286,26 +298,26 @@ allowed (s10):
      - SS (ps)
      - FF (ps)
    * - clk_f, clk_h
-     - 32.5
-     - 14.7
+     - 48.5
+     - 15.4
    * - clk_h, clk_f
      - 46.2
-     - 33.6
+     - 25.4
    * - clk_f, clk_q
-     - 36.2
-     - 26.4
+     - 41.4
+     - 21.4
    * - clk_q, clk_f
-     - 40.6
-     - 26.4
+     - 39.1
+     - 20.0
    * - clk_h, clk_q
-     - 36.2
-     - 26.4
+     - 46.2
+     - 18.2
    * - clk_q, clk_h
      - no paths
      - no paths
 
 clk_h to clk_q has 2 paths. The clock slew at the registers is at most
-50.7 ps at TT against the sign-off's 60 ps (s10).
+26.9 ps at TT against the sign-off's 60 ps (s15).
 
 Forwarded clocks and the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -313,9 +325,9 @@ Forwarded clocks and the port registers
 The chip's registers at the fr_* and pma_* ports should be clocked at the
 block's mean arrival at its port registers, because the port budgets count
 from that mean. The table gives the rising edge of each forwarded clock at
-its pin from the models of v02 (early and late, 20 ps input slew at clk_f
+its pin from the models of v04 (early and late, 20 ps input slew at clk_f
 and 5 fF), and the sign-off's mean arrival at the port registers of the
-clock that it forwards (s10, with the port's driving cell and the 5%
+clock that it forwards (s15, with the port's driving cell and the 5%
 derates).
 
 .. list-table::
@@ -326,37 +338,38 @@ derates).
      - FF
      - Run
    * - clk_h_out at its pin
-     - 288.9 to 308.9
-     - 165.6 to 175.8
-     - v02
-   * - mean arrival at the 450 clk_h port registers
-     - 295.5
-     - 166.8
-     - s10
+     - 276.1 to 295.0
+     - 161.2 to 171.5
+     - v04
+   * - mean arrival at the 448 clk_h port registers
+     - 288.6
+     - 162.5
+     - s15
    * - clk_q_out at its pin
-     - 220.9 to 238.8
-     - 119.7 to 128.1
-     - v02
+     - 214.1 to 228.6
+     - 113.6 to 120.5
+     - v04
    * - mean arrival at the 480 clk_q port registers
-     - 297.9
-     - 164.6
-     - s10
+     - 303.4
+     - 165.8
+     - s15
 
 The two kinds of figure rest on different bases. The model arcs start at
 the clk_f pin with a 20 ps input slew. The sign-off's mean counts from the
 clk_f port through the BUFx2 driving cell of the func constraints, which
 adds 12.9 to 16.4 ps at SS and 6.7 to 8.3 ps at FF in the timing of the
-views (v02), and it carries the 5% derates. A timing of the forwarded
-clocks on the basis of the mean, as s07 made for the two-link block, was
-not run for this block, so the offsets below are estimates that span both
-readings.
+views (v02), and it carries the 5% derates. This share was not read again on
+the views of v04, and the offsets below use the figures of v02. A
+timing of the forwarded clocks on the basis of the mean, as s07 made for the
+two-link block, was not run for this block, so the offsets below are
+estimates that span both readings.
 
-clk_h_out leaves the block between about 7 ps before and 30 ps after the
+clk_h_out leaves the block between about 13 ps before and 23 ps after the
 mean clk_h arrival at SS, and within about 1 ps before and 17 ps after it at
 FF. The whole insertion delay of the chip's clk_h_out tree therefore counts
 as offset from the mean in the chip's 820 ps share. clk_q_out leaves the
-block about 45 to 75 ps ahead of the mean clk_q arrival at SS and about 30
-to 45 ps ahead at FF. A chip tree of about 60 ps at SS on clk_q_out
+block about 60 to 90 ps ahead of the mean clk_q arrival at SS and about 35
+to 50 ps ahead at FF. A chip tree of about 75 ps at SS on clk_q_out
 therefore puts the chip's PMA registers near the mean. With a shorter tree
 the chip's registers are clocked early by the difference. Its captures of
 pma_tx_data then lose that much of the 1,480 ps share, and its pma_rx_data
@@ -365,10 +378,10 @@ allows a change at the mean edge and not before it. The offset differs
 between SS and FF, and the timing models give the chip's timer the real
 arrival at each corner, so the chip's sign-off checks these paths directly.
 
-At SS the models of this block put the rising edge of clk_h_out 7 to 11 ps
-and that of clk_q_out 25 to 35 ps later than the two-link models of v01, on
-the same basis. Constraints or trees copied from the two-link block are
-therefore off for this block, and the chip must take both forwarded clocks
+At SS the models of this block put the rising edge of clk_h_out 3 to 6 ps
+earlier and that of clk_q_out 18 to 25 ps later than the two-link models of
+v01, on the same basis. Constraints or trees copied from the two-link block
+are therefore off for this block, and the chip must take both forwarded clocks
 from this block's own models.
 
 Port timing
@@ -378,7 +391,7 @@ Every output port is driven from a register and every input port goes into
 a register, placed near its pin. The budgets are the delays outside the
 block, counted from the mean clock arrival at the port registers. The
 block's sign-off used these delays with the inputs driven by a
-BUFx2_ASAP7_75t_R and 5 fF on the outputs (view SDC of v02).
+BUFx2_ASAP7_75t_R and 5 fF on the outputs (view SDC of v04).
 
 .. list-table::
    :header-rows: 1
@@ -439,12 +452,12 @@ The Liberty models describe the block in functional mode as a cell with one
 clock, clk_f. Every check and arc is related to the clk_f pin and includes
 the block's insertion delay, so the chip times them with propagated clocks.
 The table gives the arcs of adelboden_fec3_slow.lib and adelboden_fec3_fast.lib
-of v02 at 20 ps input slew on clk_f and on the data pin and 5 fF load,
+of v04 at 20 ps input slew on clk_f and on the data pin and 5 fF load,
 each range taken over every bit of the group and over rise and fall.
 Clock to output is given for the early (min) and the late (max) groups of
 the models.
 
-.. list-table:: Arcs from clk_f in the models of v02 (ps)
+.. list-table:: Arcs from clk_f in the models of v04 (ps)
    :header-rows: 1
 
    * - Ports
@@ -455,112 +468,112 @@ the models.
    * - fr_tx_data, fr_tx_ctrl, fr_tx_valid
      - 219 in
      - setup
-     - -112.2 to -41.1
-     - -73.4 to -50.5
+     - -113.1 to -54.7
+     - -75.1 to -55.1
    * - fr_tx_data, fr_tx_ctrl, fr_tx_valid
      - 219 in
      - hold
-     - 142.0 to 191.6
-     - 100.4 to 120.3
+     - 142.1 to 194.5
+     - 100.6 to 121.6
    * - fr_tx_ready
      - 3 out
      - clock to output, early
-     - 410.3 to 442.2
-     - 223.3 to 239.3
+     - 385.9 to 411.7
+     - 215.3 to 223.4
    * - fr_tx_ready
      - 3 out
      - clock to output, late
-     - 435.9 to 469.7
-     - 236.6 to 253.4
+     - 411.6 to 435.0
+     - 228.8 to 236.6
    * - fr_rx_data, fr_rx_ctrl, fr_rx_valid
      - 219 out
      - clock to output, early
-     - 386.5 to 459.8
-     - 211.4 to 240.7
+     - 374.2 to 430.5
+     - 206.4 to 229.3
    * - fr_rx_data, fr_rx_ctrl, fr_rx_valid
      - 219 out
      - clock to output, late
-     - 411.3 to 486.6
-     - 223.3 to 253.8
+     - 397.4 to 456.7
+     - 218.6 to 241.4
    * - pma_rx_data
      - 240 in
      - setup
-     - -145.1 to -8.3
-     - -84.2 to -29.5
+     - -165.3 to -55.5
+     - -91.0 to -48.1
    * - pma_rx_data
      - 240 in
      - hold
-     - 105.8 to 234.1
-     - 77.5 to 132.1
+     - 142.4 to 247.4
+     - 92.8 to 135.5
    * - pma_tx_data
      - 240 out
      - clock to output, early
-     - 393.2 to 491.8
-     - 213.1 to 259.0
+     - 394.1 to 489.6
+     - 205.7 to 256.0
    * - pma_tx_data
      - 240 out
      - clock to output, late
-     - 422.5 to 523.0
-     - 226.6 to 273.3
+     - 419.1 to 517.4
+     - 217.3 to 269.2
    * - scan_in
      - 16 in
      - setup
-     - -143.4 to 9.2
-     - -79.3 to -24.8
+     - -147.7 to -42.0
+     - -79.2 to -42.2
    * - scan_in
      - 16 in
      - hold
-     - 97.3 to 227.3
-     - 74.6 to 125.1
+     - 136.3 to 218.6
+     - 89.4 to 126.3
    * - scan_out
      - 16 out
      - clock to output, early
-     - 377.4 to 520.4
-     - 206.5 to 284.4
+     - 400.6 to 543.8
+     - 222.4 to 295.1
    * - scan_out
      - 16 out
      - clock to output, late
-     - 399.7 to 545.2
-     - 218.1 to 296.1
+     - 416.5 to 568.7
+     - 230.3 to 307.1
    * - rst_n, rst_link_n
      - 4 in
      - setup of the release (rise)
-     - -238.5 to -235.3
-     - -126.2 to -125.6
+     - -241.2 to -238.8
+     - -133.1 to -126.1
    * - clk_h_out
      - 1 out
      - combinational, early (rise, fall)
-     - 288.9, 304.1
-     - 165.6, 170.9
+     - 276.1, 290.0
+     - 161.2, 166.8
    * - clk_h_out
      - 1 out
      - combinational, late (rise, fall)
-     - 308.9, 322.9
-     - 175.8, 182.0
+     - 295.0, 308.2
+     - 171.5, 178.1
    * - clk_q_out
      - 1 out
      - combinational, early (rise, fall)
-     - 220.9, 226.8
-     - 119.7, 122.3
+     - 214.1, 227.9
+     - 113.6, 116.6
    * - clk_q_out
      - 1 out
      - combinational, late (rise, fall)
-     - 238.8, 243.4
-     - 128.1, 131.1
+     - 228.6, 241.6
+     - 120.5, 123.8
 
 The widest ranges belong to link 2's PMA ports. Its pma_rx_data bits span
--145.1 to -8.3 ps of setup at SS, against -117.7 to -44.4 ps for links 0
-and 1, and its pma_tx_data and link 1's reach the latest clock to output
-delays. The fr_* ranges of the three links overlap.
+-165.3 to -55.5 ps of setup at SS, against -138.1 to -57.5 ps for links 0
+and 1. The latest pma_tx_data clock to output delays are those of link 1
+and then link 0. The fr_* ranges of the three links overlap.
 
-The models give clk_f a minimum period of 798.5 ps at SS and 434.4 ps at FF,
-and a minimum pulse width of 127.2 (low) and 132.2 ps (high) at SS and of
-81.5 and 75.7 ps at FF (v02). rst_n and rst_link_n have a setup check
+The models give clk_f a minimum period of 782.3 ps at SS and 434.3 ps at FF,
+and a minimum pulse width of 142.5 (low) and 128.1 ps (high) at SS and of
+71.1 and 63.7 ps at FF (v04). rst_n and rst_link_n have a setup check
 against clk_f for their release and no hold check. scan_en and test_mode
 have no arcs.
 
-The models also carry a clock tree path on clk_f at 20 ps input slew, 251.3
-to 313.9 ps (rise, min to max) at SS and 137.1 to 180.7 ps at FF (v02). These
+The models also carry a clock tree path on clk_f at 20 ps input slew, 242.7
+to 304.3 ps (rise, min to max) at SS and 133.0 to 175.4 ps at FF (v04). These
 were not reconciled with the clock report above, which counts with the
 port's driving cell and without derates, so the clock report is the
 reference for the insertion.
@@ -619,74 +632,78 @@ clk_q_out are clk_f divided by 1.
 Block timing
 ------------
 
-Worst slack of the block in ps, from the whole sign-off of the layout (s10)
+Worst slack of the block in ps, from the whole sign-off of the layout (s15)
 and from the views alone, timed in OpenSTA on the view netlist, SPEF and
-SDC (v02). The sign-off also times TT, which the view check does not.
+SDC (v04). The sign-off also times TT, which the view check does not.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode, corner, check
-     - Sign-off (s10)
-     - Views (v02)
+     - Sign-off (s15)
+     - Views (v04)
    * - func SS setup
-     - 24.0
-     - 24.0
+     - 40.4
+     - 40.4
    * - func SS hold
-     - 17.2
-     - 17.2
+     - 20.7
+     - 20.7
    * - func TT setup
-     - 182.4
+     - 195.2
      - not timed
    * - func TT hold
-     - 13.5
+     - 14.9
      - not timed
    * - func FF setup
-     - 226.3
-     - 226.3
+     - 235.1
+     - 235.1
    * - func FF hold
-     - 9.6
-     - 9.6
+     - 9.8
+     - 9.8
    * - shift SS setup
-     - 209.3
-     - 209.3
+     - 246.5
+     - 246.5
    * - shift SS hold
-     - 17.2
-     - 17.2
+     - 17.7
+     - 17.5
    * - shift TT setup
-     - 438.8
+     - 468.8
      - not timed
    * - shift TT hold
-     - 13.5
+     - 12.4
      - not timed
    * - shift FF setup
-     - 563.6
-     - 563.6
+     - 590.1
+     - 590.1
    * - shift FF hold
-     - 9.6
-     - 9.6
+     - 8.4
+     - 8.1
 
-The views agree with the sign-off within 0.05 ps on all eight figures
-(v02). By capture clock the views give, in func mode, setup at SS of 24.0 ps
-on clk_f, 87.3 ps on clk_h and 259.1 ps on clk_q, and hold at FF of 9.6,
-10.0 and 14.3 ps (v02). The worst clk_f setup path runs inside link 1's
-codeword buffer (write_address to write_select), and the worst clk_h and
-clk_q paths start at the divider's block reset hold register (s10). The
-output ports keep at least 322.2 ps of setup and 43.1 ps of hold above their
-budgets, both on scan_out (s10). The largest distance of a port
-register's clock from the mean arrival of its clock is 23.2 ps in func mode
-(clk_f at SS) and 24.5 ps in shift mode (s10).
+The views agree with the sign-off within 0.05 ps on the six figures of func
+mode and shift-mode setup. The shift-mode hold figures of the views are 0.2
+ps (SS) and 0.3 ps (FF) lower, within the 2 ps allowed, because the view
+SDC refers the shift-mode ports to another register than the sign-off does
+(v04). By capture clock the views give, in func mode, setup at SS of 40.4
+ps on clk_f, 83.8 ps on clk_h and 256.2 ps on clk_q, and hold at FF of 9.8,
+9.9 and 11.4 ps (v04). The worst clk_f setup path runs inside link 0's
+Chien-Forney unit (s3_power to s4_power), and the worst clk_h and clk_q
+paths start at the divider's block reset hold register (s15). The output
+ports keep at least 298.2 ps of setup (scan_out, func SS) and 46.9 ps of
+hold (fr_rx_data, func FF) above their budgets (s15). The largest distance
+of a port register's clock from the mean arrival of its clock is 16.9 ps in
+func mode (clk_h at SS) and 21.6 ps in shift mode (s15).
 
 Power and IR drop
 -----------------
 
-The block takes 66.91 mW at TT in the sustained workload run (s10), so four
-blocks take about 268 mW. The sign-off's activity comes from a run without
+The block takes 64.11 mW at TT in the sustained workload run (s15), so four
+blocks take about 256 mW. The sign-off's activity comes from a run without
 cell delays, so glitch power is left out, and the macro power rests on the
 typical-only macro Liberty and on a modeled 1.0 mW a macro, so the macro
-figure and the total are estimates.
+figure and the total are estimates. The held-register gates of release 2.1
+take 2.8 mW off release 2.0's 66.91 mW (runs/s15_release_2_1.rst).
 
-.. list-table:: Workload power at TT by group (s10)
+.. list-table:: Workload power at TT by group (s15)
    :header-rows: 1
 
    * - Group
@@ -694,28 +711,28 @@ figure and the total are estimates.
      - Power (mW)
      - Share
    * - clock network (tree buffers, divider and enable gates)
-     - 700
-     - 8.03
-     - 12.0%
+     - 844
+     - 7.46
+     - 11.6%
    * - registers
      - 14,273
-     - 20.50
-     - 30.6%
-   * - combinational logic with hold, repair and port buffers
-     - 66,693
-     - 8.59
-     - 12.8%
+     - 18.56
+     - 29.0%
+   * - combinational logic with hold, repair and port buffers and spares
+     - 64,915
+     - 8.30
+     - 12.9%
    * - macros, Liberty power
      - 18
      - 11.79
-     - 17.6%
+     - 18.4%
    * - macros, modeled power at 1.0 mW each
      - 18
      - 18.00
-     - 26.9%
+     - 28.1%
    * - total
      -
-     - 66.91
+     - 64.11
      - 100%
 
 The grid has M1 and M2 rails along the cell rows and M5 (vertical) and M6
@@ -723,23 +740,24 @@ The grid has M1 and M2 rails along the cell rows and M5 (vertical) and M6
 supply bars join the M5 straps that cross them. VDD and VSS are pins on the
 M6 straps, 23 each, 0.288 um wide. The 14 straps of each supply above the
 notch span x 1.08 to 247.32 um, and the 9 below the notch's top edge stop at
-x = 161.388 um, west of the notch (LEF of v02). The chip's grid connects to
+x = 161.388 um, west of the notch (LEF of v04). The chip's grid connects to
 them from above. The notch carries no grid.
 
 The sign-off computes the static drop with ideal supplies on the 23 M6 pin
 shapes of each rail at 0.7 V. Every instance draws its workload power at TT,
 and every macro its Liberty power plus the 1.0 mW set for it in
 signoff/adelboden_fec3.limits.toml, which comes to 1.64 to 1.67 mW a macro
-and 29.79 mW for the 18. The worst drop is 1.22% (8.54 mV) on VSS and 0.99%
-(6.93 mV) on VDD, both at clock leaf buffers in the middle of the south band
-(s10). The limit is 3% per rail within the block. The drop of the chip's
+and 29.79 mW for the 18. The worst drop is 0.61% (4.24 mV) on VDD and 0.58%
+(4.05 mV) on VSS, both at registers of link 1's codeword buffer beside its
+macros (s15); release 2.0 had 1.22% at clock leaf buffers in the middle of
+the south band. The limit is 3% per rail within the block. The drop of the chip's
 grid up to these straps comes on top, so the chip's IR budget must leave
 room for the block's 3%.
 
 The lock of the three-link block in signoff/adelboden_fec3.limits.toml also
 holds the die area to 30,852 um2, the cell area to 12,330 um2 and the
-workload power to 66.92 mW, taken from s10's own figures. s10 ran before
-these goals were locked; the release run s12 passes all three.
+workload power to 66.92 mW, taken from release 2.0's own figures. Release
+2.1 passes all three with 30,851.3 um2, 12,217.6 um2 and 64.11 mW (s15).
 
 Resets and test mode
 --------------------
@@ -768,13 +786,13 @@ sees the same divider phase and the same receive latency after every reset.
 A release inside the capture flip-flop's setup and hold window may move this
 by one edge, and the models check only the setup side.
 
-The reset and relock report of v02 simulates the RTL and the netlist of the
-s10 layout with the same testbench. Every link loops pma_tx_data back to
+The reset and relock report of v04 simulates the RTL and the netlist of the
+s15 layout with the same testbench. Every link loops pma_tx_data back to
 pma_rx_data, and the framer offers a numbered word in every cycle. Each
 table has 100 rows, and the two are identical but for the header and the
 simulation time.
 
-.. list-table:: Reset and relock report of v02, RTL and netlist
+.. list-table:: Reset and relock report of v04, RTL and netlist
    :header-rows: 1
 
    * - Events
@@ -801,7 +819,7 @@ simulation time.
 The phases are counted from the latest rst_n release. The relocks move the
 far end's bit offset between 0 and 19. The receive latency is 86 clk_f
 cycles after every reset and every relock, and 86 in every run of the
-testbench (s10).
+testbench (s15).
 
 In a four-state simulation of the chip that starts from unknown values, the
 first rst_n assertion cannot clear the divider phase, because the clear is
@@ -810,7 +828,7 @@ the outputs stay unknown until the clear at the first release, and from then
 on all registers and outputs are known. From the second assertion on, the
 outputs reach their reset values within 8 clk_f cycles. In silicon the rule
 holds from power-up (Adelboden-FEC design review, row C3). The four-state
-reset test passes at three links (s10).
+reset test passes at three links (s15).
 
 In shift mode test_mode bypasses the reset synchronizers and hold counters,
 and the internal resets follow rst_n and rst_link_n directly. Both must be
@@ -828,7 +846,7 @@ lock-up latch (scan_lockup_10_38 from clk_f to clk_h after the chain's first
 38 flip-flops, scan_lockup_15_410 from clk_h to clk_q after its first 410),
 which adds no shift cycle and does not invert.
 
-.. list-table:: Scan chains (scan shift test on the s10 netlist)
+.. list-table:: Scan chains (scan shift test on the s15 netlist)
    :header-rows: 1
 
    * - Chains
@@ -863,10 +881,10 @@ which adds no shift cycle and does not invert.
 The chains hold 14,228 scan flip-flops. The ASAP7 scan flip-flops have only
 a QN output, which drives the next scan input, so each stage inverts and a
 chain's scan_out is its scan_in inverted when its length is odd. The other
-43 of the block's 14,271 flip-flops (s10) belong to the reset synchronizers, the
+43 of the block's 14,271 flip-flops (s15) belong to the reset synchronizers, the
 reset hold counters and the divider and are plain flip-flops off the
-chains. The scan shift test of the s10 netlist compares 14,252 bits over the
-16 chains with no failure (s10).
+chains. The scan shift test of the s15 netlist compares 14,252 bits over the
+16 chains with no failure (s15).
 
 The views carry no chain file, so the chain order is read from the netlist.
 scan_in[n] reaches the SI pin of the first scan flip-flop (SDFH cells)
@@ -911,8 +929,8 @@ into build/adelboden_fec3/views, named after the top cell adelboden_fec3.
      - Verilog of the final database with the scan chains stitched, without the fill, decap and tap cells.
    * - SPEF
      - adelboden_fec3.spef
-     - OpenROAD's extractor on the final DEF with the platform's rules and via resistances, 85,335 nets
-       (v02). It serves both corners.
+     - OpenROAD's extractor on the final DEF with the platform's rules and via resistances, 83,078 nets
+       (v04). It serves both corners.
    * - SDC
      - func.sdc, shift.sdc
      - each mode's constraints run in the timer on the final database with the SS and FF libraries and written
@@ -924,7 +942,7 @@ clock_FF.txt hold the clock report on the final DEF and the view SPEF
 relock report (section Resets and test mode). timing_check.txt holds the
 worst slacks of both modes at SS and FF timed on the views alone, which
 must agree with the sign-off report of the same layout within 2 ps. They
-agree within 0.05 ps (v02).
+agree within 0.3 ps (v04).
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -950,9 +968,9 @@ What the views leave out
 Spare cells
 -----------
 
-Release 2.1 adds 120 spare groups for fixes in the metal layers. The
-figures and tables here are those of run r29, which built the layout of
-release 2.0's RTL with the spares and has not been signed off. Every group
+Release 2.1 adds 120 spare groups (960 cells) for fixes in the metal
+layers. The tables here were written from the final DEF of the s15 layout,
+which passes the whole sign-off with the spares in place. Every group
 holds a DFFHQNx1, an AOI22x1, an OAI22x1, a NAND2x1, a NOR2x1, a BUFx2 and
 an INVx1. Every input, the flip-flop's clock included, is tied low through
 the group's own TIELOx1, and no spare drives anything. The flip-flop has no
@@ -976,10 +994,20 @@ build/adelboden_fec3/reports/spare_cells.txt.
 Known limits
 ------------
 
-- clk_f insertion is 333.7 ps at SS against the 350 ps limit (s10). A clock
-  trunk that would cut it to about 260 ps was estimated from the stage
-  delays of s10 and not built (r24), so the chip balances against the
-  figures of section Clocks.
+- clk_f insertion is 326.4 ps at SS against the 350 ps limit (s15). A clock
+  trunk ahead of the tree builder was built in several forms and set aside,
+  because none came below release 2.0's tree (r27), so the chip balances
+  against the figures of section Clocks.
+- The worst hold in shift mode is 8.4 ps at FF, at the input port
+  pma_rx_data[131] into link 1's receive gearbox (s15). It meets the 0 ps
+  limit but lies 1.2 ps under release 2.0's 9.6 ps and under the 9.6 ps
+  aimed at for every endpoint other than the macro inputs. The sign-off
+  times the shift-mode input ports from one reference register (link 1's
+  syndrome term[0]), so the figure of each port depends on that register's
+  clock arrival.
+- The macro has a typical timing view only, so the FF hold figures at the
+  macro inputs and their hold buffers rest on arcs that were not made for FF
+  and are estimates (r28).
 - A locator of degree 8 (design review, row R5) cannot be built, because the
   result register holds eight coefficients. ``make decode-test`` runs six
   cases of degree above 7 from the reference model instead.
