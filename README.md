@@ -8,52 +8,62 @@ solver in fixed slots. The block runs on clk_f (1,216.512 MHz) and on clk_h and 
 from it on the block. The number of links is the top parameter `LINKS`, with six 32x46 register-file macros per
 link.
 
-Two configurations of the same RTL are signed off. **Release 2.0** is `adelboden_fec3`, three links and 18
-macros, the chip's block: four of them serve the chip's twelve links. **Release 1.1** is `adelboden_fec`, two
-links and 12 macros, which stays buildable beside it (`runs/r00_links.rst` gives the link counts' first
-syntheses).
+Two configurations of the same RTL are signed off. **Release 2.1** is `adelboden_fec3`, three links and 18
+macros, the chip's block: four of them serve the chip's twelve links. Release 2.0 of the same level stays beside
+it, and **release 1.1** is `adelboden_fec`, two links and 12 macros, which stays buildable beside them
+(`runs/r00_links.rst` gives the link counts' first syntheses).
 
-![Final layout of release 2.0, 248.4 x 124.2 um, with the notch at the southeast corner](doc/layout_fec3.png)
+![Final layout of release 2.1, 248.4 x 124.2 um, with the notch at the southeast corner](doc/layout_fec3.png)
 
-## Release 2.0, three links
+## Release 2.1, three links
 
-Release 2.0 is built from commit `915b795` (tag `v2.0`). From that commit `make finish
-LEVEL=adelboden_fec3` rebuilds the layout of s10 exactly, and the whole sign-off (`signoff`, version 1.6d) gives
-**SIGNOFF PASS** with the lock, the die area, cell area and power goals and the 13 planted faults, and records
-its figures in `runs/signoff.csv` (run s12). `signoff run --release` then gives SIGNOFF PASS with nothing open
-(run s13). The project's own checks pass on the same layout, and `make views LEVEL=adelboden_fec3` writes the
-hand-off views, which reproduce the sign-off's worst slacks (run v03). RTL freeze of this configuration is at
-commit `9af7d39`. The chip's integration notes are `doc/integration.rst`.
+Release 2.1 is built from commit `587b7bb` (tag `v2.1`). Against release 2.0 it puts 1,485 held registers behind
+57 clock gates of their own (RTL behind LINKS > 2, freeze at commit `a95d9ac`), places the clock tree's cells
+inside the fences of their loads, pads each shared macro input net once for hold, and adds 120 spare groups for
+fixes in the metal layers. From that commit `make finish LEVEL=adelboden_fec3` builds the layout, the whole
+sign-off (`signoff`, version 1.6d) gives **SIGNOFF PASS** with the lock, the die area, cell area and power goals
+and the 13 planted faults, and records its figures in `runs/signoff.csv` (run s15). `signoff run --release`
+then gives SIGNOFF PASS with nothing open (run s16). The project's own checks pass on the same layout, and `make
+views LEVEL=adelboden_fec3` writes the hand-off views (run v04). The record is `runs/s15_release_2_1.rst`, and the
+chip's integration notes are `doc/integration.rst`.
 
-| target (specification) | limit | measured, release 2.0 | source |
+| target (specification) | limit | measured, release 2.1 | source |
 |---|---|---|---|
-| setup, func, SS, 5% OCV | >= 0 | clk_f +24.0 ps, clk_h +87.3 ps, clk_q +259.1 ps | s12 slack, `make worst-paths` |
-| hold, func, FF and SS | >= 0 | +9.6 ps (FF), +17.2 ps (SS) | s12, sign-off slack |
-| setup and hold, shift at 4.0 ns | >= 0 | setup +209.3 ps (SS), hold +9.6 ps (FF) | s12, sign-off slack |
-| port budgets (pma 1,480 ps on clk_q, fr 820 ps on clk_h) | as set | met, port skew 24.5 ps | s12, sign-off sdc and clocks |
-| insertion delay clk_f / clk_h / clk_q | 350 / 420 / 420 ps | 334 / 326 / 321 ps (SS), 187 / 186 / 176 ps (FF) | `make clock-report`, s12 |
-| skew per clock | 80 ps | 45.7 / 35.9 / 16.6 ps (SS), 37.1 / 25.2 / 17.7 ps (FF) | `make clock-report`, s12 |
-| launch-to-capture skew per crossing | 80 ps | 46.2 ps worst (clk_h to clk_f, SS), 33.6 ps (FF) | `make clock-report`, s12 |
-| SLVT share | 25% of cells | 4.4% of 81,666 | `make vt-share`, s12 |
-| static IR drop, each macro at 1.0 mW | 3% per rail | 1.22% (8.5 mV) | s12, sign-off ir |
-| receive latency | 100 clk_f cycles, identical | 86 in every bench run, and after 100 resets and relocks on the RTL and the final netlist | s12 bench, `make relock-report` (v03) |
-| codeword period | 264 clk_f cycles | 264, largest interval on any link | s12, bench |
-| outline (RTL freeze) | die at most 30,852 um2 | 248.4 x 124.2 um, 30,851.3 um2 | s12, sign-off goals |
-| cell area (s10's figure) | at most 12,330 um2 | 12,329.2 um2 | s12, sign-off goals |
-| workload power at TT (s10's figure) | at most 66.92 mW | 66.91 mW, of which 29.79 mW the 18 macros | s12, sign-off goals |
-| utilization of the L-shaped core at the floorplan | 52% | 52.1% | floorplan check, s12 |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | s12 |
-| cells | ceiling 144,000 | 73,789 synthesized, 81,666 placed, 1,327 of them hold buffers | s12, `make hold-report` |
-| scan | 16 chains | 889 or 890 flip-flops each, two lock-up latches | `make scan-shift`, s12 |
+| setup, func, SS, 5% OCV | >= 0 | clk_f +40.4 ps, clk_h +83.8 ps, clk_q +256.2 ps | s15 slack, `make worst-paths` |
+| hold, func, FF and SS | >= 0 | +9.8 ps (FF), +20.7 ps (SS) | s15, sign-off slack |
+| setup and hold, shift at 4.0 ns | >= 0 | setup +246.5 ps (SS), hold +8.4 ps (FF) | s15, sign-off slack |
+| port budgets (pma 1,480 ps on clk_q, fr 820 ps on clk_h) | as set | met, port skew 21.6 ps | s15, sign-off sdc and clocks |
+| insertion delay clk_f / clk_h / clk_q | 350 / 420 / 420 ps | 326 / 322 / 326 ps (SS), 182 / 182 / 182 ps (FF) | `make clock-report`, s15 |
+| skew per clock | 80 ps | 38.7 / 40.8 / 27.4 ps (SS), 33.9 / 23.5 / 28.5 ps (FF) | `make clock-report`, s15 |
+| launch-to-capture skew per crossing | 80 ps | 48.5 ps worst (clk_f to clk_h, SS), 25.4 ps (FF) | `make clock-report`, s15 |
+| SLVT share | 25% of cells | 3.8% of 80,032 | `make vt-share`, s15 |
+| static IR drop, each macro at 1.0 mW | 3% per rail | 0.61% (4.2 mV) | s15, sign-off ir |
+| receive latency | 100 clk_f cycles, identical | 86 in every bench run, and after 100 resets and relocks on the RTL and the final netlist | s15 bench, `make relock-report` (v04) |
+| codeword period | 264 clk_f cycles | 264, largest interval on any link | s15, bench |
+| outline (RTL freeze of 2.0) | die at most 30,852 um2 | 248.4 x 124.2 um, 30,851.3 um2 | s15, sign-off goals |
+| cell area (2.0's figure) | at most 12,330 um2 | 12,217.6 um2, with 120 spare groups (110.2 um2) | s15, sign-off goals |
+| workload power at TT (2.0's figure) | at most 66.92 mW | 64.11 mW, of which 29.79 mW the 18 macros | s15, sign-off goals, `make power-table` |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | s15 |
+| cells | ceiling 144,000 | 71,938 synthesized, 80,032 placed, 952 of them hold buffers | s15, `make hold-report` |
+| scan | 16 chains | 889 or 890 flip-flops each, two lock-up latches | `make scan-shift`, s15 |
 
 The clock report counts from the clk_f port without derates, with macro clock pins among the sinks. The macro
-has a typical timing view only, so figures on macro paths are estimates.
+has a typical timing view only, so figures on macro paths are estimates. Every worst slack of release 2.0 is kept
+within 5 ps or improved. The ECO holds each functional clock within 3 ps of release 2.0's setup slack, since the
+reset broadcast from the divider is buffered anew in every layout.
 
 The derivative holds the two-link top as `u_fec` with LINKS = 3 (`rtl/derivative/adelboden_fec3.v`) and is built
 with `LEVEL=adelboden_fec3` into `build/adelboden_fec3`. At three links the solver registers the syndromes at its
 input and the results at the far end, so the receive latency is 86 cycles (`runs/r21_derivative_paths.rst`,
 review row D1), and the solver's cells hold a region in the middle of the die, with the stacks of links 0 and 1
 west of it and link 2's above the notch (`runs/r22_derivative_first_pass.rst`).
+
+## Release 2.0, three links
+
+Release 2.0 is built from commit `915b795` (tag `v2.0`, runs s12 and s13, views v03, `runs/s12_release_2_0.rst`;
+RTL freeze at commit `9af7d39`). Its figures: setup +24.0 / +87.3 / +259.1 ps on clk_f / clk_h / clk_q and +209.3
+ps in shift mode at SS, hold +9.6 ps at FF, clk_f insertion 334 ps at SS, 12,329.2 um2 of cells, 66.91 mW,
+1.22% of IR drop, 81,666 placed cells of which 1,327 hold buffers.
 
 ## Release 1.1, two links
 
@@ -75,55 +85,67 @@ commit `2f0efdd`; release 1.1 changes no RTL.
 | outline, cell area, workload power | 21,054 um2, 8,470 um2, 44.06 mW | 21,053.5 um2, 8,224.6 um2, 42.90 mW | s06, sign-off goals |
 | cells | about 52,000 (ceiling 104,000) | 50,807 synthesized, 55,194 placed, 881 of them hold buffers | s06, `make hold-report` |
 
-The two-link block built from release 2.0's commit is not release 1.1. Its netlist is proved equal to release
-1.1's register by register (`make release-equivalence`), but the solver's new text makes synthesis write other
-gates, and its layout passes the whole sign-off with its own goals and planted faults (run s14, not recorded) with
-less margin: setup 33.0 / 65.0 / 245.2 ps on clk_f / clk_h / clk_q and 163.9 ps in shift mode, against 1.1's
-30.7 / 96.8 / 282.7 and 254.4 ps. The tree stage's repair makes one clk_h chain RVT, the placer puts the roots
-of link 0's reset tree 25 um further north, and the repair buffers link 1's reset fan-out under a shift bound
-that it does not time (`runs/r23_two_link_margins.rst`). Release 1.1 stays the two-link release.
+The two-link block built from release 2.1's commit is not release 1.1. Its netlist is that of release 2.0's
+commit byte for byte and is proved equal to release 1.1's register by register (`make release-equivalence`), but
+the solver's text of 2.0 makes synthesis write other gates than 1.1's, and its layout takes the flow of 2.1. It
+passes the whole sign-off with its own goals, planted faults and the record check against 1.1 (run s17, not
+recorded): setup +26.6 ps at SS, hold +10.0 ps at FF, 8,355.8 um2 of cells, 43.01 mW. Release 2.0's commit gave
+less margin than 1.1 on clk_h, clk_q and in shift mode for reasons read in `runs/r23_two_link_margins.rst`.
+Release 1.1 stays the two-link release.
 
 ## Status
 
 Closed: the RTL at two and three links, the self-checking testbench (12 runs at either link count, all BENCH
 PASS), coverage, mutants, equivalence of the placed netlist, the layout through GDS with a post-route ECO stage,
 and the whole sign-off of both levels with their goals and the planted faults of the review findings
-(`doc/design_review.rst`). The project's own checks pass on the release 2.0 layout: the four-state reset test
+(`doc/design_review.rst`). The project's own checks pass on the release 2.1 layout: the four-state reset test
 (`make xstate`), the scan shift through all 16 chains (`make scan-shift`), the decode unit test over every slot
 phase (`make decode-test`), the clock checks from every divider state and on a disabled link (`make
 clock-checks`), the clock report and the clock tree by segment at SS and FF (`make clock-report clock-segments`),
-the SLVT share, the floorplan check, the reset and relock report, the hold-buffer report, the worst paths and
-power by group.
+the SLVT share, the floorplan check with its spares item, the reset and relock report, the hold-buffer report,
+the worst paths, power by group and the spare list.
 
 Open:
 
-- Release 2.1 adds 120 spare groups for fixes in the metal layers (specification section Spare cells). With them
-  the three-link layout is 12,421.2 um2 of cells against the goal of 12,330 um2 (`runs/r29_spare_cells.rst`),
-  so the count must come down to what the RTL's clock gating frees. That layout has not been signed off.
+- The clock trunk ahead of the tree builder was built and set aside at the tree stage: four trunks came out later
+  than the builder's own tree (`runs/r27_clock_trunk.rst`, review row E4). With the tree cells placed inside the
+  fences of their loads, clk_f insertion is 326 ps at SS against 350 ps, 7 ps below release 2.0's, where the
+  trunk aimed at about 300 ps; clk_q is 326 ps against the aim of 321.
+- The north and south pins keep their edges, layers, order by link and counts, but their positions moved with
+  the new netlist, because the pin placer sets them after global placement; clk_h_out, clk_q_out and the notch
+  face pins stand where they stood. The chip must take the fr_* and pma_* pin positions from the LEF of v04.
+  Freezing release 2.0's pin positions in the floorplan is open.
+- The worst hold in shift mode at FF is 8.4 ps, at the input port pma_rx_data[131], 1.2 ps under release 2.0's
+  9.6 ps and under the aim of 9.6 ps for every endpoint other than the macro inputs. The sign-off times the
+  shift-mode input ports from another reference register than the constraints that the ECO reads, whose timer
+  read 9.8 ps there (`runs/s15_release_2_1.rst`).
+- The macro inputs keep a median 30.9 ps of FF hold with their hold cells (308 of the 952 hold buffers) against an
+  aim of 13 ps, because the extracted routes read about 10 ps more hold there than the global-route estimates and
+  hold cells come in 6 to 8 ps steps (`runs/r28_macro_hold.rst`). Their FF figures rest on the typical-only
+  macro view.
 - Each link's north logic is left to the placer. Link 1's transmit chain stands east of the solver's region,
-  about 180 um from its RS encoder (90 ps of slack at placement). Three column floorplans were built and set
-  aside: the rows west of the solver's region cannot hold two links' north logic in the locked outline, and the
-  floorplan that moves the region to the foot of link 1's column takes clk_f to 397 ps and the cell area over
-  its goal (`runs/r25_link_columns.rst`, review row F1). The floorplan check has no column item.
-- clk_f insertion is 334 ps at SS against 350 ps. It is set by six to eight cells from the pin to every sink;
-  the tree builder's settings do not lower it, and a trunk estimated at about 260 ps was not built
-  (`runs/r24_clock_insertion.rst`, review row F2).
-- The bench's twelve runs take 18 to 23 s at low load and reach about 37 s of the 40 s allowed on a loaded
+  about 180 um from its RS encoder. Three column floorplans were built and set aside: the rows west of the
+  solver's region cannot hold two links' north logic in the locked outline, and the floorplan that moves the
+  region to the foot of link 1's column takes clk_f to 397 ps and the cell area over its goal
+  (`runs/r25_link_columns.rst`, review row F1). The floorplan check has no column item.
+- The bench's twelve runs take 15 to 23 s at low load and reach about 37 s of the 40 s allowed on a loaded
   machine, since the design's evaluation is about 98% of their instructions (`runs/b02_bench_time.rst`, review
   row F4).
-- The macro inputs end at a median 50 ps of hold with their hold cells in release 2.0 (617 of the 1,327 hold
-  buffers). The flow now pads each shared macro input net once, by its worst pin. On the layout of r28 they end
-  at a median 34.1 ps (479 of 1,227 hold buffers) against an aim of 13 ps, because the extracted routes read
-  about 10 ps more hold there than the global-route estimates. That layout loses 5.5 ps of setup on clk_h and
-  40.9 ps on clk_q to margin-only hold cells on crossings from clk_f at global route (`runs/r28_macro_hold.rst`).
+- The workload carries no errors, so most held registers load once a codeword rather than never; only the lock's
+  hunt registers never load in it (`runs/r26_held_registers.rst`). No test shows at the ports the reset term of
+  the solver's holding and result-stage gates, since a stale value after a link reset is overwritten before it
+  is read.
 - The R5 case of a locator of degree 8 cannot be built, because the result register holds eight coefficients;
   the solver marks a longer locator, and the unit test covers six such cases from the reference model.
-- Two mutant survivors of the sign-off's draw (rtl/clock_divider.v:55 and rtl/link_control.v:77) are caught only
-  by `make clock-checks`, because the sign-off bench sees the ports alone (`runs/mutants.rst`).
+- Two mutant survivors of the sign-off's draw at three links: rtl/link_control.v:54 is caught only by `make
+  clock-checks`, because the sign-off bench sees the ports alone, and rtl/rx_symbol_gearbox.v:66 changes a
+  register that no clk_h capture reads before it returns, so no port shows it (`runs/r26_held_registers.rst`).
 - The planted fault of review row R2 (a weak clock gate on a macro clock pin) is caught by the project's clock
   report only; that of H1 (lock-up latches bypassed) by the floorplan check only.
 - From 512 of the divider's power-up states clk_q_out rises once without clk_h_out before the first reset
   (`make clock-checks`); every state is cleared by the first release.
+- The floorplan check reads the DEF, which carries no dont_touch marks, so it cannot see that the spare logic
+  cells are dont_touch (`runs/r29_spare_cells.rst`).
 - The timing models cover functional mode and relate every arc to clk_f (`doc/integration.rst`).
 - The IR drop figure feeds the grid over the block's M6 pin shapes; the chip's own drop comes on top.
 
