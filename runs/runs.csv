@@ -76,3 +76,4 @@ r27 8,working state,finish adelboden_fec3 with tree cells moved into their fence
 s15,bd50de8,whole sign-off PASS of adelboden_fec3 release 2.1 rebuilt from an empty build in the project checkout (--record; 29 checks passed; lock 3 of 3; goals 6 of 6; 13 faults); own checks pass,40.4,83.8,256.2,0,9.8 (FF func) 8.4 (FF shift),,0 (DRC and LVS pass),12218,80032 placed; 952 hold buffers; 64.11 mW; clk_f 287.7 to 326.4 ps at SS
 s17,bd50de8,whole sign-off PASS of adelboden_fec from the same commit (not recorded; 30 checks passed; goals of release 1.1; 13 faults; record 18 of 18 within 2% of 1.1's),26.6,,,0,10.0 (FF func and shift),,0 (DRC and LVS pass),8356,55901 placed; 43.01 mW
 v04,bd50de8,views of release 2.1 (adelboden_fec3) on the s15 layout,40.4,83.8,256.2,0,9.8 (FF func) 8.1 (FF shift),,,,views within 0.3 ps of s15
+s16,587b7bb,release run of adelboden_fec3 release 2.1: SIGNOFF PASS with 30 checks passed and nothing open (record 18 of 18; goals; 13 faults),40.4,83.8,256.2,0,9.8 (FF func) 8.4 (FF shift),,0 (DRC and LVS pass),12218,80032 placed

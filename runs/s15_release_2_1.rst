@@ -213,6 +213,21 @@ of their own, since their flip-flops take their clock pin from a tie net). Again
 The held-register gates save 2.5 mW in the registers and the clock tree. Activity comes from the workload run
 without cell delays, and the macros from their typical-only view, so these figures are estimates.
 
+Release run, s16
+----------------
+
+``signoff run signoff/adelboden_fec3.toml --release`` on commit 587b7bb, in the project checkout with a clean
+working tree, gives::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       13 of 13 items passed, 484 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS adelboden_fec3: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Nothing is open, and ``signoff/pending`` does not exist. Its figures equal s15's. Commit 587b7bb carries the tag
+``v2.1``. s16 took 50 minutes.
+
 Two links, s17
 --------------
 
@@ -227,3 +242,26 @@ flow's own timing of its final stage gives 25.9 / 33.0 / 189.0 ps of setup at SS
 against 30.7 / 96.8 / 282.7 ps in release 1.1 and 33.0 / 65.0 / 245.2 ps from release 2.0's commit (s14); the
 ECO's setup targets apply to the three-link block only, and the two-link block's margins were not read path by
 path. The project's own checks were not run on it.
+
+Hand-off views, v04
+-------------------
+
+``make views LEVEL=adelboden_fec3`` on the release layout writes the GDS, LEF, netlist, SPEF, Liberty at SS and
+FF, the SDC of both modes, the clock report at SS and FF with the crossing skew per clock pair, and the reset and
+relock report. The views alone reproduce the sign-off's worst slacks within 0.3 ps::
+
+    mode   corner check   views_ps signoff_ps difference
+    func   SS     setup       40.4       40.4       -0.0 pass
+    func   SS     hold        20.7       20.7       -0.0 pass
+    func   FF     setup      235.1      235.1       -0.0 pass
+    func   FF     hold         9.8        9.8        0.0 pass
+    shift  SS     setup      246.5      246.5       -0.0 pass
+    shift  SS     hold        17.5       17.7       -0.2 pass
+    shift  FF     setup      590.1      590.1       -0.0 pass
+    shift  FF     hold         8.1        8.4       -0.3 pass
+    view timing: 0 failures, tolerance 2.0 ps
+
+The shift-mode hold differs because the view SDC references the input ports to the constraints' register and the
+sign-off to its own. The reset and relock report gives 100 rows on the RTL and on the final netlist, with the
+divider phases unchanged and a receive latency of 86 clk_f cycles in every row (RELOCK PASS). The LEF's north and
+south pins stand at new positions (section Three links, s15), so the integration notes were rewritten from v04.
