@@ -1,16 +1,18 @@
 # the level built: the released two-link block, or the three-link derivative, whose top holds the two-link top
 # with LINKS = 3; each has its own build folder, the two-link block the folder it always had
 LEVELS := adelboden_fec adelboden_fec3
+# metal revisions of the derivative, built from patched copies of its sources (eco/eco.mk)
+ECO_LEVELS := adelboden_fec3_eco1
 
 # finish, signoff and views with no LEVEL given build both levels in turn; every other target takes the
 # two-link block unless LEVEL says otherwise
 BOTH_LEVELS := $(if $(filter undefined,$(origin LEVEL)),$(filter finish signoff views,$(MAKECMDGOALS)))
 LEVEL ?= adelboden_fec
-TOP := $(LEVEL)
-ifeq ($(filter $(TOP),$(LEVELS)),)
-$(error LEVEL is one of $(LEVELS))
+TOP := $(if $(filter $(ECO_LEVELS),$(LEVEL)),adelboden_fec3,$(LEVEL))
+ifeq ($(filter $(LEVEL),$(LEVELS) $(ECO_LEVELS)),)
+$(error LEVEL is one of $(LEVELS) $(ECO_LEVELS))
 endif
-BUILD := $(if $(filter adelboden_fec,$(TOP)),build,build/$(TOP))
+BUILD := $(if $(filter adelboden_fec,$(LEVEL)),build,build/$(LEVEL))
 
 PARAMETERS :=
 RTL := $(sort $(wildcard rtl/*.v)) $(if $(filter adelboden_fec3,$(TOP)),rtl/derivative/adelboden_fec3.v)
@@ -66,6 +68,8 @@ endef
 
 .PHONY: FORCE
 FORCE:
+
+include eco/eco.mk
 
 $(eval $(call stamp,synth,$(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk))
 $(eval $(call stamp,outline,flow/netlist_area.py flow/floorplan.mk))

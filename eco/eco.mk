@@ -1,0 +1,58 @@
+# metal revisions, built from copies of the released sources with the patches of this folder applied. the copies
+# live in the level's build folder, so rtl/, model/, tb/ and tests/cases stay as released
+
+ifneq ($(filter $(ECO_LEVELS),$(LEVEL)),)
+
+ECO_COPY := $(BUILD)/patched
+ECO_VECTOR := $(ECO_COPY)/tests/cases/config_kat.hex
+ECO_BENCH := $(if $(wildcard eco/tb.patch),$(ECO_COPY)/tb/adelboden_fec_tb.sv)
+
+RTL := $(patsubst rtl/link_registers.v,$(ECO_COPY)/rtl/link_registers.v,$(RTL))
+
+$(eval $(call stamp,eco_rtl,rtl/link_registers.v eco/link_registers.patch))
+$(eval $(call stamp,eco_model,$(sort $(wildcard model/*.py)) eco/model.patch))
+$(eval $(call stamp,eco_bench,tb/adelboden_fec_tb.sv $(wildcard eco/tb.patch)))
+
+.PHONY: eco-copy
+eco-copy: $(ECO_COPY)/rtl/link_registers.v $(ECO_VECTOR) $(ECO_BENCH)
+
+# patch refuses fuzz, so a patch that no longer fits the released file fails here
+$(ECO_COPY)/rtl/link_registers.v: $(STAMPS)/eco_rtl.sum
+	mkdir -p $(@D)
+	patch -s -F0 -r - -o - rtl/link_registers.v eco/link_registers.patch > $@.new
+	mv $@.new $@
+
+$(ECO_COPY)/model/adelboden_model.py: $(STAMPS)/eco_model.sum
+	rm -rf $(ECO_COPY)/model
+	mkdir -p $(ECO_COPY)/model
+	cp model/*.py $(ECO_COPY)/model/
+	patch -s -F0 -r - -d $(ECO_COPY) -p1 < eco/model.patch
+
+$(ECO_COPY)/tb/adelboden_fec_tb.sv: $(STAMPS)/eco_bench.sum
+	mkdir -p $(@D)
+	patch -s -F0 -r - -o - tb/adelboden_fec_tb.sv eco/tb.patch > $@.new
+	mv $@.new $@
+
+# vectors of the patched model: every file but the configuration vector must equal the released one, and the
+# model's own tests run against the new set before it replaces the old
+$(ECO_VECTOR): $(ECO_COPY)/model/adelboden_model.py
+	rm -rf $(ECO_COPY)/cases.new
+	mkdir -p $(ECO_COPY)/cases.new
+	python3 $(ECO_COPY)/model/make_cases.py --out $(ECO_COPY)/cases.new > /dev/null
+	for file in $(ECO_COPY)/cases.new/*.hex; do \
+	    name=$$(basename $$file); \
+	    test $$name = config_kat.hex || cmp -s $$file tests/cases/$$name \
+	        || { echo "eco-copy: the patched model changes $$name"; exit 1; }; \
+	done
+	diff tests/cases/config_kat.hex $(ECO_COPY)/cases.new/config_kat.hex || true
+	rm -rf $(ECO_COPY)/tests/cases
+	mkdir -p $(ECO_COPY)/tests
+	mv $(ECO_COPY)/cases.new $(ECO_COPY)/tests/cases
+	python3 $(ECO_COPY)/model/test_model.py > $(ECO_COPY)/model_tests.log 2>&1 \
+	    || { tail -30 $(ECO_COPY)/model_tests.log; rm -f $@; exit 1; }
+	tail -1 $(ECO_COPY)/model_tests.log
+
+$(STAMPS)/synth.sum: $(ECO_COPY)/rtl/link_registers.v
+xstate clock-checks relock-rtl equivalence equivalence-bad: $(ECO_COPY)/rtl/link_registers.v
+
+endif
