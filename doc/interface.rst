@@ -283,7 +283,9 @@ gave when d <= 7, or uncorrected when d > 7.
 
 The counters are updated when a codeword's Chien search ends. They count
 every codeword that is read back, which is the codeword that gains the lock
-and every delivered one. Each counter holds at 0xFFFF.
+and every delivered one. Each counter holds at 0xFFFF. In release 2.2 of
+adelboden_fec3 nothing is added while the counter hold bit is 1 (section
+Counter hold).
 
 ========================  ========  =====================================================
 Counter                   Address   Added at the end of the Chien search
@@ -323,7 +325,8 @@ Status   Meaning
 =======  ===================================================================================
 
 The registers are per link and 32 bits wide, and unused bits read 0. Bits
-31:2 of a write to control are ignored.
+31:2 of a write to control and bits 31:1 of a write to counter hold are
+ignored.
 
 ========  ========================  ====================================  ====================  ======
 Address   Name                      Bits                                  Access                Reset
@@ -334,18 +337,68 @@ Address   Name                      Bits                                  Access
 0x03      corrected codewords       15:0                                  read, clear on read   0x0
 0x04      uncorrectable codewords   15:0                                  read, clear on read   0x0
 0x05      lock losses               15:0                                  read, clear on read   0x0
+0x06      counter hold              bit 0 hold                            read, write           0x0
 ========  ========================  ====================================  ====================  ======
+
+Counter hold exists in release 2.2 of adelboden_fec3 only. In release 2.1
+and in adelboden_fec, 0x06 is an unknown address, and a read or write of it
+is answered with status 0x80 and has no effect.
 
 A link has one request outstanding at a time. A request is executed a fixed
 number of clk_h cycles, at most 2, after the edge at which it is taken on
-fr_tx. A write to control takes effect at that execution edge. The response
-is pending from the edge at which its request is taken to the edge at which
-the response is launched on fr_rx. It is launched in the first clk_h cycle
-after execution in which fr_rx carries no data word. That is within one
-codeword period (132 clk_h cycles) of the request while the link is locked,
-and at most 4 clk_h cycles after the request when no data words are
-delivered. The value of a read is taken in the cycle before the launch edge,
-and a clear-on-read counter is cleared at the launch edge.
+fr_tx. A write to control or counter hold takes effect at that execution
+edge. The response is pending from the edge at which its request is taken to
+the edge at which the response is launched on fr_rx. It is launched in the
+first clk_h cycle after execution in which fr_rx carries no data word. That
+is within one codeword period (132 clk_h cycles) of the request while the
+link is locked, and at most 4 clk_h cycles after the request when no data
+words are delivered. The value of a read is taken in the cycle before the
+launch edge, and a clear-on-read counter is cleared at the launch edge.
+
+Counter hold
+~~~~~~~~~~~~
+
+The four counters of a link are read with four requests, and each response
+can take up to one codeword period while the link is locked, so the four
+counts cover four different intervals. Release 2.2 of adelboden_fec3 adds
+the counter hold register, which lets software read the four counts of one
+interval. While its bit is 1, the end of a Chien search and a lock loss add
+nothing to any of the link's counters. A read of a counter still returns
+the count and clears it.
+
+A snapshot is taken in three steps. Software writes 1 to 0x06, reads 0x02
+to 0x05 and then writes 0 to 0x06. The four counts then cover the same
+interval, from the execution edge of the previous write of 0 to that of the
+write of 1. Codewords whose Chien search ends while the bit is 1 are never
+counted, and a lock loss in that time is not counted either. The lock, the
+delivery and the status register are not affected by the bit.
+
+Software written for release 2.1 never sets the bit. It tells the two
+revisions apart by a read of 0x06, which is answered with status 0x81 in
+release 2.2 and with status 0x80 in release 2.1.
+
+A new value of the bit applies from the clk_h edge after the execution edge
+of its write. The table gives the outcome at the edges.
+
+==================================  ======================================================
+Case                                Outcome
+==================================  ======================================================
+write of 0x06 at the edge where     a write of 1 still counts that codeword and a write
+a Chien search ends                 of 0 does not, because the old value of the bit applies
+counter at 0xFFFF while held        the counter keeps 0xFFFF until it is read, and it
+                                    holds at 0xFFFF as before once the bit is 0
+clearing read while held            the response carries the count and the counter is
+                                    left at 0, where it stays until the bit is 0
+rst_n while held                    the bit is cleared with control on every link,
+                                    and counting resumes after the release R
+rst_link_n[n] while held            the bit of link n is cleared with its control, the
+                                    other links keep theirs
+link disable while held             the bit stays 1 and the counters keep their values,
+                                    also after the link is enabled again
+request to 0x06 with another        status 0x80 with value 0, and the bit is unchanged
+opcode than read or write
+response to a write of 0x06         status 0x82 with the new value of the bit
+==================================  ======================================================
 
 Resets
 ------
