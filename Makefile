@@ -42,6 +42,7 @@ include tools/checks.mk
 include tools/decode.mk
 include tools/relock.mk
 include views.mk
+include eco/layout.mk
 
 FLOW_THREADS ?= 8
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
