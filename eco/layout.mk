@@ -48,12 +48,12 @@ eco-layout:
 	python3 eco/layout_eco.py compare --base $(ECO_BASE)/6_final.def --final $(ECO_OUT)/6_final.def \
 	    --lef $(ECO_LEFS) --plan $(ECO_WORK)/plan.json --out $(ECO_WORK)/comparison.json
 	python3 eco/layout_eco.py report --base $(ECO_BASE) --plan $(ECO_WORK)/plan.json --summary $(ECO_WORK)/summary.json \
-	    --comparison $(ECO_WORK)/comparison.json --route-log $(ECO_WORK)/route.log --check-log $(ECO_WORK)/load.log \
-	    --base-check-log $(ECO_WORK)/base_check.log --seconds $$(( $$(date +%s) - $$(cat $(ECO_WORK)/start) )) \
+	    --comparison $(ECO_WORK)/comparison.json --route-drc $(ECO_WORK)/route_drc.rpt --check $(ECO_WORK)/check \
+	    --base-check $(ECO_WORK)/base_check --seconds $$(( $$(date +%s) - $$(cat $(ECO_WORK)/start) )) \
 	    --out $(ECO_OUT)/eco_report.txt
 
-# the step on bad input: an unknown pin, a cut that would prune wire above M4, a final DEF with one held wire
-# moved and one with a new net left open; each must stop with its own message
+# the step on bad input: an unknown pin, a cut that would prune wire above M4, and final DEFs with one held wire
+# moved, with a new net left open and with a new wire across its neighbours; each must stop with its own message
 ECO_CHECKS = $(BUILD)/eco_checks
 
 .PHONY: eco-layout-checks
@@ -78,4 +78,13 @@ eco-layout-checks:
 	    --lef $$(cat $(ECO_CHECKS)/lefs) --plan $(ECO_WORK)/plan.json --out $(ECO_CHECKS)/comparison.json \
 	    2> $(ECO_CHECKS)/compare.log; then echo "eco-layout-checks: the open net passed"; exit 1; fi
 	grep -F 'net eco_smoke_nand is open' $(ECO_CHECKS)/compare.log
+	sed -f tests/cases/eco_route_bad_short.sed $(ECO_OUT)/6_final.def > $(ECO_CHECKS)/6_final_short.def
+	ECO_LEFS="$$(cat $(ECO_CHECKS)/lefs)" ECO_DEF=$(ECO_CHECKS)/6_final_short.def ECO_DB= ECO_BOXES=$(ECO_WORK)/areas.txt \
+	ECO_CHECK=$(ECO_CHECKS)/check ECO_THREADS=$(ECO_THREADS) \
+	$(ROUTER) eco/load_layout.tcl > $(ECO_CHECKS)/check.log 2>&1 || (tail -20 $(ECO_CHECKS)/check.log; false)
+	if python3 eco/layout_eco.py report --base $(ECO_BASE) --plan $(ECO_WORK)/plan.json --summary $(ECO_WORK)/summary.json \
+	    --comparison $(ECO_WORK)/comparison.json --route-drc $(ECO_WORK)/route_drc.rpt --check $(ECO_CHECKS)/check \
+	    --base-check $(ECO_WORK)/base_check --out $(ECO_CHECKS)/report.txt > /dev/null 2> $(ECO_CHECKS)/report.log; \
+	    then echo "eco-layout-checks: the short passed the rule check"; exit 1; fi
+	grep -F 'rule violations' $(ECO_CHECKS)/report.log
 	@echo "eco-layout-checks: every bad input was refused"

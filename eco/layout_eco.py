@@ -681,12 +681,13 @@ def compare(args):
         raise LayoutError(f'the final layout differs from the base outside the change ({len(faults)} faults)')
 
 
-def violations(log, pattern, expected=None):
-    with open(log) as handle:
-        found = [int(match.group(1)) for match in re.finditer(pattern, handle.read())]
-    if not found or (expected is not None and len(found) != expected):
-        raise LayoutError(f'{log}: {len(found)} rule check counts found, {expected or "one or more"} expected')
-    return found
+def violations(path):
+    """violations in a rule check report; a report that is missing fails"""
+    try:
+        with open(path) as handle:
+            return sum(1 for line in handle if line.startswith('violation type'))
+    except OSError as error:
+        raise LayoutError(f'no rule check report: {error}')
 
 
 def table(head, rows):
@@ -707,9 +708,9 @@ def report(args):
     with open(args.comparison) as handle:
         comparison = json.load(handle)
     areas = len(summary['areas'])
-    router = violations(args.route_log, r'Number of violations = (\d+)')[-1]
-    patched = violations(args.check_log, r'check_drc: (\d+) violations', areas)
-    base = violations(args.base_check_log, r'check_drc: (\d+) violations', areas)
+    router = violations(args.route_drc)
+    patched = [violations(f'{args.check}_{number}.rpt') for number in range(areas)]
+    base = [violations(f'{args.base_check}_{number}.rpt') for number in range(areas)]
     changed = plan['changed']
     out = [f'Metal-only change of {args.base}', '']
     out += [f'Table {plan["table"]}, {len(plan["rows"])} rows applied:', '']
@@ -782,9 +783,9 @@ def main():
     step.add_argument('--plan', required=True)
     step.add_argument('--summary', required=True)
     step.add_argument('--comparison', required=True)
-    step.add_argument('--route-log', required=True)
-    step.add_argument('--check-log', required=True)
-    step.add_argument('--base-check-log', required=True)
+    step.add_argument('--route-drc', required=True)
+    step.add_argument('--check', required=True)
+    step.add_argument('--base-check', required=True)
     step.add_argument('--seconds', type=float)
     step.add_argument('--out', required=True)
     args = parser.parse_args()
