@@ -18,7 +18,7 @@ while { [gets $boxes box] >= 0 } {
   if { [llength $box] != 4 } {
     continue
   }
-  drt::check_drc -box $box -output_file $::env(ECO_CHECK)_$number.rpt -marker_name eco_$number
+  drt::check_drc -box $box -output_file $::env(ECO_CHECK)_$number.rpt
   incr number
 }
 close $boxes
