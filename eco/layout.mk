@@ -52,8 +52,9 @@ eco-layout:
 	    --base-check $(ECO_WORK)/base_check --seconds $$(( $$(date +%s) - $$(cat $(ECO_WORK)/start) )) \
 	    --out $(ECO_OUT)/eco_report.txt
 
-# the step on bad input: an unknown pin, a cut that would prune wire above M4, and final DEFs with one held wire
-# moved, with a new net left open and with a new wire across its neighbours; each must stop with its own message
+# the step on bad input: an unknown pin, a cut that would prune wire above M4, final DEFs with one held wire
+# moved, with a new net left open and with a new wire across its neighbours, and that wire's violations given
+# as the router's; each must stop with its own message
 ECO_CHECKS = $(BUILD)/eco_checks
 
 .PHONY: eco-layout-checks
@@ -87,4 +88,10 @@ eco-layout-checks:
 	    --base-check $(ECO_WORK)/base_check --out $(ECO_CHECKS)/report.txt > /dev/null 2> $(ECO_CHECKS)/report.log; \
 	    then echo "eco-layout-checks: the short passed the rule check"; exit 1; fi
 	grep -F 'rule violations' $(ECO_CHECKS)/report.log
+	cat $(ECO_CHECKS)/check_*.rpt > $(ECO_CHECKS)/route_drc.rpt
+	if python3 eco/layout_eco.py report --base $(ECO_BASE) --plan $(ECO_WORK)/plan.json --summary $(ECO_WORK)/summary.json \
+	    --comparison $(ECO_WORK)/comparison.json --route-drc $(ECO_CHECKS)/route_drc.rpt --check $(ECO_WORK)/check \
+	    --base-check $(ECO_WORK)/base_check --out $(ECO_CHECKS)/report.txt > /dev/null 2> $(ECO_CHECKS)/report.log; \
+	    then echo "eco-layout-checks: the router's violations passed"; exit 1; fi
+	grep -E '[1-9][0-9]* left by the router' $(ECO_CHECKS)/report.log
 	@echo "eco-layout-checks: every bad input was refused"

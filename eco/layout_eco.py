@@ -97,6 +97,7 @@ def tracks(design):
 
 def snap(value, low, high, grid):
     start, step, _ = grid
+    value = min(max(value, low), high)
     best = None
     for candidate in (start + step * ((value - start) // step), start + step * ((value - start) // step + 1)):
         if low <= candidate <= high and (best is None or abs(candidate - value) < abs(best - value)):
@@ -242,6 +243,7 @@ def prepare(args):
 
     # taps of the existing nets that gain pins
     taps = {}
+    landings = {}
     for name in sorted(gaining):
         if name not in nets:
             continue
@@ -251,12 +253,15 @@ def prepare(args):
                               f'a net takes one tap')
         request = requests.pop()
         pieces = kept_pieces.get(name, pieces_of(nets[name], design))
+        old = [rect for c in final[name] if c in nets[name].connections for rect in terminal_rects(design, c, pins)]
         if request == 'auto':
             targets = []
             for connection in gaining[name]:
                 for layer, x1, y1, x2, y2 in terminal_rects(design, connection, pins):
                     targets.append(((x1 + x2) // 2, (y1 + y2) // 2))
-            tap = resolve_tap(name, pieces, targets, design, grids)
+            free = [(number, piece) for number, piece in pieces
+                    if len(landing_trim(piece, old, design)) == len(piece_rects(piece, design))]
+            tap = resolve_tap(name, free, targets, design, grids)
         else:
             words = request.split()
             if len(words) != 3 or words[0] not in TAP_LAYERS or not all(re.fullmatch(r'-?\d+', w) for w in words[1:]):
@@ -265,6 +270,10 @@ def prepare(args):
         point = (tap[0], tap[1], tap[2], tap[1], tap[2])
         if not any(touch(rect, point) for _, piece in pieces for rect in piece_rects(piece, design)):
             raise LayoutError(f'net {name}: tap {tap[0]} {tap[1]} {tap[2]} is not on its wiring')
+        if not any(touch(rect, point) for _, piece in pieces for rect in landing_trim(piece, old, design)):
+            raise LayoutError(f'net {name}: tap {tap[0]} {tap[1]} {tap[2]} is on the landing of one of its pins')
+        landings[name] = [rect for _, piece in pieces for rect in piece_rects(piece, design)
+                          if len(landing_trim(piece, old, design)) < len(piece_rects(piece, design))]
         taps[name] = tap
         for connection in gaining[name]:
             moves[connection]['tap'] = f'{tap[0]} {tap[1]} {tap[2]}'
@@ -307,7 +316,8 @@ def prepare(args):
             entry['tap_pin'] = tap_pins[name]
         changed[name] = entry
     plan = {'table': args.table, 'rows': [{c: row[c] for c in COLUMNS} for row in rows], 'changed': changed,
-            'pruned': pruned, 'pruned_areas': areas}
+            'pruned': pruned, 'pruned_areas': areas,
+            'landings': {name: [list(rect) for rect in rects] for name, rects in landings.items()}}
     with open(args.plan, 'w') as handle:
         json.dump(plan, handle, indent=1)
     print(f'rows {len(rows)}, nets changed {len(final)}, routed {len(routed)} '
@@ -374,6 +384,19 @@ def kept_paths(net, kept, design):
     return texts
 
 
+def merge_areas(areas):
+    merged = []
+    for area in sorted(areas):
+        for other in merged:
+            if area[0] <= other[2] and other[0] <= area[2] and area[1] <= other[3] and other[1] <= area[3]:
+                other[:] = [min(area[0], other[0]), min(area[1], other[1]), max(area[2], other[2]),
+                            max(area[3], other[3])]
+                break
+        else:
+            merged.append(list(area))
+    return merged
+
+
 def bounds(rects, margin=1000):
     return [min(r[1] for r in rects) - margin, min(r[2] for r in rects) - margin,
             max(r[3] for r in rects) + margin, max(r[4] for r in rects) + margin]
@@ -385,6 +408,18 @@ def describe(piece):
     if piece[0] == 'via':
         return f'via {piece[1]} at ({piece[2]} {piece[3]})'
     return f'{piece[1]} patch ({piece[2]} {piece[3]}) ({piece[4]} {piece[5]})'
+
+
+def landing_trim(piece, pins, design):
+    """rects of a piece that stay in the scratch layout when it lands on one of the net's old pins, which are
+    off the net there: what lies on the pin's layer, and the cut above it, would read as a short"""
+    rects = piece_rects(piece, design)
+    touched = [rect[0] for rect in rects if any(touch(rect, pin) for pin in pins)]
+    if not touched:
+        return rects
+    order = design.library.layer_order
+    top = max(order.index(layer) for layer in touched)
+    return [rect for rect in rects if order.index(rect[0]) > top + 1]
 
 
 def special_text(name, connections, attributes, pieces, design):
@@ -433,19 +468,15 @@ def write_scratch(path, design, nets, final, kept_pieces, taps, tap_pins, routed
         if name in nets:
             net = nets[name]
             pieces = [piece for _, piece in (kept_pieces[name] if name in kept_pieces else pieces_of(net, design))]
-            # the old pins stay off the net here, or the router would wire them again; a via on one of them
-            # keeps only its upper metal, as the rest would read as a short to a pin of no net
+            # the old pins stay off the net here, or the router would wire them again
             old = [rect for c in final[name] if c in net.connections for rect in terminal_rects(design, c, pins)]
-            tap = taps.get(name)
-            point = [(tap[0], tap[1], tap[2], tap[1], tap[2])] if tap else []
             shapes = []
             for piece in pieces:
-                rects = piece_rects(piece, design)
-                if any(touch(r, p) for r in rects for p in point) or not any(touch(r, p) for r in rects for p in old):
+                rects = landing_trim(piece, old, design)
+                if len(rects) == len(piece_rects(piece, design)):
                     shapes.append(piece)
-                elif piece[0] == 'via':
-                    top = design.via_layers(piece[1])[2]
-                    shapes.extend(('rect',) + r for r in rects if r[0] == top)
+                else:
+                    shapes.extend(('rect',) + rect for rect in rects if design.library.metal(rect[0]))
             out.append(special_text(name, [], net.attributes, shapes, design))
     out.append('END SPECIALNETS')
     out.extend(lines[special_end + 1:nets_start])
@@ -496,6 +527,7 @@ def splice(args):
     new_wire = {}
     texts = {}
     areas = list(plan['pruned_areas'].values())
+    areas += merge_areas([bounds([tuple(rect)]) for rects in plan['landings'].values() for rect in rects])
     for name, entry in changed.items():
         paths = list(entry['paths'])
         if entry['routed']:
@@ -681,13 +713,36 @@ def compare(args):
         raise LayoutError(f'the final layout differs from the base outside the change ({len(faults)} faults)')
 
 
-def violations(path):
-    """violations in a rule check report; a report that is missing fails"""
+def read_violations(path):
+    """violations of a rule check report as (type, sources, layer, box); a report that is missing fails"""
     try:
         with open(path) as handle:
-            return sum(1 for line in handle if line.startswith('violation type'))
+            text = handle.read()
     except OSError as error:
         raise LayoutError(f'no rule check report: {error}')
+    found = []
+    pattern = (r'violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)'
+               r' on Layer (\S+)')
+    for match in re.finditer(pattern, text):
+        box = [round(float(match.group(k)) * 1000) for k in range(3, 7)]
+        found.append((match.group(1), match.group(2).split(), match.group(7), box))
+    if len(found) != text.count('violation type'):
+        raise LayoutError(f'{path}: {text.count("violation type")} violations, {len(found)} read')
+    return found
+
+
+def violations(path):
+    return len(read_violations(path))
+
+
+def on_landing(violation, landings):
+    """a violation of the scratch layout between a net and its own old pins, which are off the net there"""
+    _, sources, layer, box = violation
+    nets = {source[4:] for source in sources if source.startswith('net:')}
+    if len(nets) != 1 or not all(source.startswith(('net:', 'iterm:')) for source in sources):
+        return False
+    rects = landings.get(nets.pop(), [])
+    return any(touch((layer, box[0] - 100, box[1] - 100, box[2] + 100, box[3] + 100), tuple(rect)) for rect in rects)
 
 
 def table(head, rows):
@@ -708,7 +763,9 @@ def report(args):
     with open(args.comparison) as handle:
         comparison = json.load(handle)
     areas = len(summary['areas'])
-    router = violations(args.route_drc)
+    found = read_violations(args.route_drc)
+    landed = sum(1 for violation in found if on_landing(violation, plan['landings']))
+    router = len(found) - landed
     patched = [violations(f'{args.check}_{number}.rpt') for number in range(areas)]
     base = [violations(f'{args.base_check}_{number}.rpt') for number in range(areas)]
     changed = plan['changed']
@@ -735,7 +792,8 @@ def report(args):
         for layer, (count, length) in sorted(layers.items()):
             rows.append([name, layer, count, f'{length / 1000:.3f}'])
     out += ['New wiring (length of wires in um):', ''] + table(['net', 'layer', 'pieces', 'length'], rows) + ['']
-    out += [f'Router violations at the end of detailed routing: {router}',
+    out += [f'Router violations at the end of detailed routing: {router}, and {landed} between branch nets and '
+            f'their own old pins, which the scratch layout leaves off the net (checked below on the patched layout)',
             f'Rule check in {areas} areas around the change: {sum(patched)} on the patched layout, {sum(base)} on the base', '']
     out += ['Layer comparison of the final DEF against the base (shapes):', '']
     out += table(['layer', 'base', 'final', 'gone', 'new', 'nets'],
