@@ -23,11 +23,12 @@ def load(args):
 
 def read_table(path):
     with open(path) as handle:
-        lines = [line.rstrip('\n') for line in handle if line.strip() and not line.startswith('#')]
-    if not lines or lines[0].split('\t') != COLUMNS:
+        lines = [(number, line.rstrip('\n')) for number, line in enumerate(handle, 1)
+                 if line.strip() and not line.startswith('#')]
+    if not lines or lines[0][1].split('\t') != COLUMNS:
         raise LayoutError(f'{path}: the header must be the columns {" ".join(COLUMNS)}, tab separated')
     rows = []
-    for number, line in enumerate(lines[1:], 2):
+    for number, line in lines[1:]:
         fields = line.split('\t')
         if len(fields) != len(COLUMNS):
             raise LayoutError(f'{path} line {number}: {len(fields)} columns, not {len(COLUMNS)}')
