@@ -3,8 +3,6 @@
 import re
 from collections import defaultdict
 
-ORIENTS = ('N', 'S', 'FN', 'FS')
-
 
 class LayoutError(Exception):
     pass

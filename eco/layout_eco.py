@@ -787,7 +787,8 @@ def report(args):
     for name, layers in sorted(plan['pruned'].items()):
         for layer, (count, length) in sorted(layers.items()):
             rows.append([name, layer, count, f'{length / 1000:.3f}'])
-    out += ['Pruned pieces (length of wires in um):', ''] + (table(['net', 'layer', 'pieces', 'length'], rows) if rows else ['none']) + ['']
+    out += ['Pruned pieces (length of wires in um):', '']
+    out += (table(['net', 'layer', 'pieces', 'length'], rows) if rows else ['none']) + ['']
     rows = []
     for name, layers in sorted(summary['new_wire'].items()):
         for layer, (count, length) in sorted(layers.items()):
