@@ -132,6 +132,26 @@ def resolve_tap(net_name, pieces, targets, design, grids):
     return best[1], best[2][0], best[2][1]
 
 
+def early_tap(name, pieces, moves, gained, lost, final, net, design, pins, grids):
+    """tap of a net that is cut as well as branched, on its unpruned wiring near the pins it loses"""
+    requests = {moves[c]['tap'] for c in gained}
+    if len(requests) > 1:
+        raise LayoutError(f'net {name}: its rows name different taps ({", ".join(sorted(requests))}); '
+                          f'a net takes one tap')
+    request = requests.pop()
+    if request != 'auto':
+        words = request.split()
+        return words[0], int(words[1]), int(words[2])
+    moved = [rect for c in lost for rect in terminal_rects(design, c, pins)]
+    old = [rect for c in final if c in net.connections for rect in terminal_rects(design, c, pins)]
+    free = [(number, piece) for number, piece in pieces
+            if not any(touch(rect, pin) for rect in piece_rects(piece, design) for pin in moved)
+            and len(landing_trim(piece, old, design)) == len(piece_rects(piece, design))]
+    # the cut point: the wiring nearest the pins that leave, so the part of the net that fed them stays
+    targets = [((x1 + x2) // 2, (y1 + y2) // 2) for layer, x1, y1, x2, y2 in moved]
+    return resolve_tap(name, free, targets, design, grids)
+
+
 def prepare(args):
     library, design = load(args)
     rows = read_table(args.table)
@@ -212,6 +232,14 @@ def prepare(args):
         net = nets[name]
         pieces = split_segments(pieces_of(net, design), design)
         terminals = {connection: terminal_rects(design, connection, pins) for connection in final[name]}
+        # a net that is cut and gains pins keeps its wiring out to the tap, which is chosen before the pruning,
+        # off the moved pins and off the landings of the pins that stay
+        if name in gaining:
+            tap = early_tap(name, pieces, moves, gaining[name], losing[name], final[name], nets[name], design,
+                            pins, grids)
+            terminals[('tap', name)] = [(tap[0], tap[1], tap[2], tap[1], tap[2])]
+            for connection in gaining[name]:
+                moves[connection]['tap'] = f'{tap[0]} {tap[1]} {tap[2]}'
         live = live_pieces(pieces, design, terminals)
         removed = [pieces[number] for number in range(len(pieces)) if number not in live]
         kept = [pieces[number] for number in range(len(pieces)) if number in live]
@@ -532,8 +560,11 @@ def splice(args):
     for name, entry in changed.items():
         paths = list(entry['paths'])
         if entry['routed']:
-            added = [' '.join(words) for words in branches[name].paths]
-            paths += added
+            roots = [step for path in entry['paths'] for step in path_steps(path.split(), design) or []]
+            if 'tap' in entry:
+                layer, x, y = entry['tap']
+                roots.append(('seg', layer, (x, y), (x, y)))
+            paths += tree_order(name, [list(words) for words in branches[name].paths], roots, routed)
             summary = defaultdict(lambda: [0, 0])
             for words in branches[name].paths:
                 for piece in path_pieces(words, routed, branches[name].rule):
@@ -583,6 +614,117 @@ def splice(args):
     with open(args.boxes, 'w') as handle:
         handle.write(''.join(' '.join(str(v) for v in area) + '\n' for area in areas))
     print(f'spliced {len(texts)} nets ({len(news)} new) into {args.out}')
+
+
+def path_steps(words, design):
+    """one NEW path as single steps: ('seg', layer, a, b), ('via', name, x, y, bottom, top); None for a patch or a
+    path with more than points and vias"""
+    layer = words[0]
+    steps = []
+    index = 1
+    point = None
+    while index < len(words):
+        word = words[index]
+        if word == '(' and index + 3 < len(words) and words[index + 3] == ')':
+            x = point[0] if words[index + 1] == '*' else int(words[index + 1])
+            y = point[1] if words[index + 2] == '*' else int(words[index + 2])
+            if point is not None and (x, y) != point:
+                steps.append(('seg', layer, point, (x, y)))
+            point = (x, y)
+            index += 4
+        elif word in design.vias and point is not None:
+            bottom, _, top = design.via_layers(word)
+            steps.append(('via', word, point[0], point[1], bottom, top))
+            layer = top if layer == bottom else bottom
+            index += 1
+        else:
+            return None
+    return steps
+
+
+def inside(point, layer, segments):
+    x, y = point
+    for seg_layer, (x1, y1), (x2, y2) in segments:
+        if seg_layer == layer and min(x1, x2) <= x <= max(x1, x2) and min(y1, y2) <= y <= max(y1, y2) \
+                and (x1 == x2 == x or y1 == y2 == y):
+            return True
+    return False
+
+
+def tree_order(name, paths, roots, design):
+    """the router writes a branch's paths in its own order, and a path that starts where no earlier path of the
+    net has a point reads as a separate piece in the database and in its extraction; write the branch as single
+    steps outward from the net's existing wiring (or from the first step of a new net), each starting on what is
+    already written"""
+    nodes, segments = set(), []
+    for step in roots:
+        add_step(step, nodes, segments)
+    steps, patches = [], []
+    for words in paths:
+        parsed = path_steps(words, design)
+        if parsed is None:
+            patches.append(' '.join(words))
+        else:
+            steps += parsed
+    ordered = []
+    if not nodes and steps:
+        first = steps.pop(0)
+        ordered.append(step_text(first, first_end(first)))
+        add_step(first, nodes, segments)
+    while steps:
+        progress = False
+        for step in list(steps):
+            texts = start_texts(step, nodes, segments)
+            if texts is None:
+                continue
+            ordered += texts
+            add_step(step, nodes, segments)
+            steps.remove(step)
+            progress = True
+        if not progress:
+            raise LayoutError(f'net {name}: a routed step joins no other ({step_text(steps[0], first_end(steps[0]))})')
+    return ordered + patches
+
+
+def first_end(step):
+    return step[2] if step[0] == 'seg' else (step[4], (step[2], step[3]))
+
+
+def add_step(step, nodes, segments):
+    if step[0] == 'seg':
+        nodes.update({(step[1],) + step[2], (step[1],) + step[3]})
+        segments.append((step[1], step[2], step[3]))
+    else:
+        nodes.update({(step[4], step[2], step[3]), (step[5], step[2], step[3])})
+
+
+def step_text(step, start):
+    if step[0] == 'seg':
+        layer, a, b = step[1], step[2], step[3]
+        other = b if start == a else a
+        return f'{layer} ( {start[0]} {start[1]} ) ( {other[0]} {other[1]} )'
+    layer, point = start
+    return f'{layer} ( {point[0]} {point[1]} ) {step[1]}'
+
+
+def start_texts(step, nodes, segments):
+    if step[0] == 'via':
+        _, name, x, y, bottom, top = step
+        for layer in (bottom, top):
+            if (layer, x, y) in nodes or inside((x, y), layer, segments):
+                return [step_text(step, (layer, (x, y)))]
+        return None
+    _, layer, a, b = step
+    for end in (a, b):
+        if (layer,) + end in nodes:
+            return [step_text(step, end)]
+    for node in nodes:
+        if node[0] == layer and inside(node[1:], layer, [(layer, a, b)]):
+            return [step_text(('seg', layer, node[1:], a), node[1:]), step_text(('seg', layer, node[1:], b), node[1:])]
+    for end in (a, b):
+        if inside(end, layer, segments):
+            return [step_text(step, end)]
+    return None
 
 
 def special_shapes(text, design):
