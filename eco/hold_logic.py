@@ -1,11 +1,14 @@
-# cells of every link: label, kind, input nets in pin order; a name of another cell stands for its output.
-# the hold flip-flop keeps the bit inverted on QN, and hold_on is the bit itself
-COMMON = [
+# cells: label, kind, input nets in pin order; a name of another cell stands for its output. the hold flip-flop
+# keeps the bit inverted on QN, and hold_on is the bit itself
+# the request decode of links 0 and 1: a write of 0x06, and the write status widened to it at the flip-flop
+DECODE = [
     ("addr_hi",      "NAND2", ["b17", "b18"]),
     ("write_req",    "NAND2", ["zero_bits", "write_op"]),
     ("write_hold",   "NOR2",  ["addr_hi", "write_req"]),
     ("status_w_n",   "NOR2",  ["write_ok", "write_hold"]),
     ("status_w",     "INV",   ["status_w_n"]),
+]
+COMMON = [
     ("take_hold_n",  "NAND2", ["take", "write_hold"]),
     ("take_hold",    "INV",   ["take_hold_n"]),
     ("hold_next_n",  "OAI22", ["take_hold_n", "b24", "take_hold", "hold_on"]),
@@ -43,22 +46,37 @@ LINKS = {
               pend_upper="_026481_", pend_mid="_026521_", pend_a1="_026545_", pend_a0_n="_003422_"),
     cells=[
       ("read_known",  "NAND2", ["b17", "b16"], [("_099207_", "A1")]),
-      ("lock_count",  "NOR2",  ["_013992_", "hold_on"], [("_086384_", "A"), ("_125775_", "B")]),
+      # lock lost lands on M5 at both counter pins: the inverter's pin keeps it, and the gate reads its output
+      ("lock_count",  "NOR2",  ["_026971_", "hold_on"], [("_125775_", "B")]),
+      ("lock_count_n","INV",   ["lock_count"], [("_125778_", "B")]),
       ("uncorr_count","NOR2",  ["_013991_", "hold_on"], [("_120750_", "B")]),
       ("uncorr_count_n","INV", ["uncorr_count"], [("_120633_", "A")]),
-      ("corr_count",  "NOR2",  ["_013993_", "hold_on"], []),
-      ("corr_count_n","INV",   ["corr_count"], [("_085857_", "B"), ("_099843_", "A"), ("_099844_", "B1"), ("_099844_", "B2"), ("_126576_", "C"), ("_126578_", "A1")]),
+      # the router finds no legal way onto the counters' pins beside their neighbours, so the flip-flop's output
+      # moves instead: its old net keeps the six counter pins and is driven by the gated event
+      ("corr_raw",    "WIRE",  [], [("u_fec.gen_link[1].u_chien_forney.corr_evt$_DFFE_PP_", "QN"), ("_085848_", "A"),
+                                    ("u_fec.gen_link[1].u_chien_forney.held_corr$_DFFE_PP_", "SI")]),
+      ("corr_count",  "NOR2",  ["corr_raw", "hold_on"], []),
+      ("corr_count_n","INV",   ["corr_count"], []),
       ("read_bit_n",  "AOI22", ["pend_hold", "hold_on", "_051978_", "_051978_"], []),
       ("read_bit",    "INV",   ["read_bit_n"], [("_129401_", "B3")]),
     ],
+    outputs=dict(corr_count_n="_013993_"),
     status_d=("u_fec.gen_link[1].u_link_registers.pend_status[1]$_DFF_P_", "D")),
  2: dict(
-    nets=dict(b16="_016461_", b17="_017074_", b18="_017075_", b24="_017076_", nb16="_003922_", nb17="_003923_",
+    nets=dict(b16="_016461_", b17="_017074_", b18="_017075_", b24="_017076_", nb16="_003922_", nb17="_003923_", nb18="_003924_",
               zero_bits="_016934_", write_op="_016982_", write_ok="_030127_", take="_016890_", rst_cfg="net5869",
               clk_leaf="clknet_leaf_41_net1338",
               pend_upper="_016907_", pend_mid="_016908_", pend_a1="_016445_", pend_a0_n="_003576_"),
     cells=[
       ("read_known",  "NOR2",  ["nb17", "nb16"], [("_089910_", "A1")]),
+      # the write status reaches the control enable across the flip-flop's own pin, so the decode of 0x00 is
+      # widened to 0x06 at its gate, and the control enable narrowed back to 0x00
+      ("write_lo",    "NAND2", ["b17", "nb18"], [("_089536_", "C")]),
+      ("write_hi",    "NAND2", ["nb17", "b18"], [("_089536_", "D")]),
+      ("control_n",   "NAND2", ["write_ok", "nb17"], []),
+      ("control",     "INV",   ["control_n"], [("_089889_", "B")]),
+      ("write_hold_n","NAND2", ["write_ok", "b17"], []),
+      ("write_hold",  "INV",   ["write_hold_n"], []),
       ("lock_count",  "NOR2",  ["net3244", "hold_on"], []),
       ("lock_count_n","INV",   ["lock_count"], [("_123852_", "A"), ("_124277_", "B")]),
       ("uncorr_count","NOR2",  ["_013995_", "hold_on"], []),
@@ -67,22 +85,25 @@ LINKS = {
       ("corr_count_n","INV",   ["corr_count"], [("_080066_", "A"), ("_080067_", "A"), ("_080068_", "B1"), ("_080068_", "B2"), ("_117340_", "D"), ("_117429_", "B3")]),
       ("read_bit",    "AOI22", ["pend_hold", "hold_on", "_016910_", "_016910_"], [("_076509_", "C")]),
     ],
-    status_d=("u_fec.gen_link[2].u_link_registers.pend_status[1]$_DFF_P_", "D")),
+    decode=False),
 }
 
 
 def logic(link):
     """cells of one link: (label, kind, input nets, output net, moved pins)"""
     spec = LINKS[link]
-    labels = {cell[0] for cell in COMMON} | {cell[0] for cell in spec["cells"]}
+    common = (DECODE if spec.get("decode", True) else []) + COMMON
+    labels = {cell[0] for cell in common} | {cell[0] for cell in spec["cells"]}
 
     def net(item):
+        if item in spec.get("outputs", {}):
+            return spec["outputs"][item]
         if item in labels:
             return f"eco_link{link}_{item}"
         return spec["nets"].get(item, item)
 
     cells = []
-    for label, kind, inputs in COMMON:
+    for label, kind, inputs in common:
         moves = [spec["status_d"]] if label == "status_w" else []
         cells.append((label, kind, [net(item) for item in inputs], net(label), moves))
     for label, kind, inputs, moves in spec["cells"]:

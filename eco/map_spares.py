@@ -71,7 +71,7 @@ def anchor_points(cells, places, nets, centre):
     for label, kind, inputs, output, moves in cells:
         for inst, pin in moves:
             fixed[label].append(places[inst][1:])
-        for net in inputs:
+        for net in inputs + [output]:
             if net.startswith("eco_"):
                 continue
             points = [places[inst][1:] for inst, pin in nets.get(net, []) if inst in places]
@@ -95,7 +95,9 @@ def anchor_points(cells, places, nets, centre):
 def assign(cells, position, spares):
     free = {name: (kind, x, y) for name, kind, x, y in spares}
     chosen = {}
-    order = sorted(cells, key=lambda c: (c[1] != "DFF", c[1] in ("NAND2", "NOR2", "INV")))
+    # the flip-flop first, then the gates on the event paths, which have the least slack (clk_f to clk_h)
+    order = sorted((c for c in cells if c[1] != "WIRE"),
+                   key=lambda c: (c[1] != "DFF", "count" not in c[0], c[1] in ("NAND2", "NOR2", "INV")))
     for label, kind, inputs, output, moves in order:
         best = None
         for name, (spare_kind, x, y) in free.items():
@@ -128,14 +130,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--table", required=True)
+    parser.add_argument("--avoid", help="spare cells the router found no way into, one a line with its reason")
     args = parser.parse_args()
+
+    avoid = set()
+    if args.avoid:
+        avoid = {line.split()[0] for line in open(args.avoid) if line.strip() and not line.startswith("#")}
 
     places, nets = read_def(args.def_file)
     rows = []
     for link in sorted(LINKS):
         cells = logic(link)
         for label, kind, inputs, output, moves in cells:
-            for net in inputs:
+            for net in inputs + [output]:
                 if not net.startswith("eco_") and net not in nets:
                     sys.exit(f"link {link} {label}: net {net} is not in the DEF")
             for inst, pin in moves:
@@ -145,14 +152,17 @@ def main():
                      if name.startswith(f"u_fec.gen_link[{link}].u_link_registers.")]
         centre = tuple(sum(c) / len(c) for c in zip(*registers))
         position = anchor_points(cells, places, nets, centre)
-        chosen = assign(cells, position, spares_of(places, f"north_link{link}"))
+        spares = [spare for spare in spares_of(places, f"north_link{link}") if spare[0] not in avoid]
+        chosen = assign(cells, position, spares)
         for label, kind, inputs, output, moves in cells:
-            spare, spare_kind = chosen[label]
-            for pin, net in pin_rows(kind, spare_kind, inputs):
-                rows.append((link, label, spare, pin, net, "-" if net.startswith("eco_") else "auto"))
-            rows.append((link, label, spare, OUTPUT.get(spare_kind, "Y"), output, "-"))
+            tap = "-" if output.startswith("eco_") else "auto"
+            if kind != "WIRE":
+                spare, spare_kind = chosen[label]
+                for pin, net in pin_rows(kind, spare_kind, inputs):
+                    rows.append((link, label, spare, pin, net, "-" if net.startswith("eco_") else "auto"))
+                rows.append((link, label, spare, OUTPUT.get(spare_kind, "Y"), output, tap))
             for inst, pin in moves:
-                rows.append((link, label, inst, pin, output, "-"))
+                rows.append((link, label, inst, pin, output, tap))
 
     with open(args.table, "w") as stream:
         stream.write("# written by eco/map_spares.py from the logic in eco/hold_logic.py and release 2.1's DEF\n")
