@@ -13,6 +13,9 @@ ifeq ($(filter $(LEVEL),$(LEVELS) $(ECO_LEVELS)),)
 $(error LEVEL is one of $(LEVELS) $(ECO_LEVELS))
 endif
 BUILD := $(if $(filter adelboden_fec,$(LEVEL)),build,build/$(LEVEL))
+ECO_LEVEL := $(filter $(ECO_LEVELS),$(LEVEL))
+# the sign-off configuration of the level
+CONFIG := $(LEVEL)
 
 PARAMETERS :=
 RTL := $(sort $(wildcard rtl/*.v)) $(if $(filter adelboden_fec3,$(TOP)),rtl/derivative/adelboden_fec3.v)
@@ -145,10 +148,12 @@ ifneq ($(BOTH_LEVELS),)
 	for level in $(LEVELS); do $(MAKE) --no-print-directory finish LEVEL=$$level || exit 1; done
 endif
 
+ifeq ($(ECO_LEVEL),)
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.def
 	$(FLOW) do-finish
 	$(FLOW) do-gds
 	$(call routed_timing,6_final)
+endif
 
 # DEF of a stage and its timing in both modes at the slow and fast corners: stage, parasitics, clock tree built
 define stage_views
@@ -184,11 +189,11 @@ $(PICTURE): $(RESULTS)/3_place.def
 	STAGE=$(RESULTS)/3_place PICTURE=$(abspath $@) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 
 early: $(RESULTS)/3_place.def
-	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def
+	signoff run signoff/$(CONFIG).toml --early $(RESULTS)/3_place.def
 
 # timing and electrical checks of the routed layout, a few minutes between layouts
 slack: $(RESULTS)/6_final.gds
-	signoff run signoff/$(TOP).toml --only slack,electrical --out $(BUILD)/signoff_slack
+	signoff run signoff/$(CONFIG).toml --only slack,electrical --out $(BUILD)/signoff_slack
 
 # the whole sign-off, then the project's own checks of what it does not measure
 SIGNOFF_ARGS ?=
@@ -196,8 +201,9 @@ signoff: $(if $(BOTH_LEVELS),,$(RESULTS)/6_final.gds)
 ifneq ($(BOTH_LEVELS),)
 	for level in $(LEVELS); do $(MAKE) --no-print-directory signoff LEVEL=$$level || exit 1; done
 else
-	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory xstate scan-shift decode-test clock-checks clock-report vt-share ci-floorplan
+	signoff run signoff/$(CONFIG).toml $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory xstate $(if $(ECO_LEVEL),xstate-netlist) scan-shift decode-test clock-checks clock-report \
+	    vt-share ci-floorplan
 endif
 
 clean:

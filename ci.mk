@@ -4,7 +4,7 @@ ci_default_goal := $(.DEFAULT_GOAL)
 include tools/equivalence.mk
 
 CI_DIR := $(BUILD)/ci
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 # coverage joins these from RTL freeze on
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 SIGNOFF_JOBS ?=
@@ -29,15 +29,17 @@ CI_LAYOUT_STEPS := ci-model ci-place ci-placed-check ci-equivalence ci-equivalen
 # both levels side by side, each on half the machine; the counts of the two are added up
 CI_THREADS ?= 6
 
-.PHONY: ci ci-level $(CI_STEPS)
+.PHONY: ci ci-level ci-eco $(CI_STEPS)
 ci:
 	@mkdir -p build/ci
 	@jobs=; for level in $(LEVELS); do \
 	    $(MAKE) --no-print-directory ci-level LEVEL=$$level FLOW_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS) \
 	        SYNTH_THREADS=$(CI_THREADS) > build/ci/$$level.log 2>&1 & jobs="$$jobs $$!"; \
+	done; for level in $(ECO_LEVELS); do \
+	    $(MAKE) --no-print-directory ci-eco LEVEL=$$level > build/ci/$$level.log 2>&1 & jobs="$$jobs $$!"; \
 	done; for job in $$jobs; do wait $$job; done; \
 	passed=0; failed=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) $(ECO_LEVELS); do \
 	    sed "s/^/$$level: /" build/ci/$$level.log; \
 	    counts=$$(grep -E '^ci: [0-9]+ passed, [0-9]+ failed$$' build/ci/$$level.log | tail -1); \
 	    if [ -z "$$counts" ]; then failed=$$((failed + 1)); continue; fi; \
@@ -62,6 +64,21 @@ ci-level:
 
 ci-function:
 	$(call timed,function,$(SIGNOFF_RUN) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function)
+
+# a metal revision: its patched copy of the sources, then the lock and its design, bench and mutants on that copy
+CI_ECO_CHECKS := lock,design,bench,mutants
+ci-eco:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for step in eco-copy ci-eco-function; do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); break; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	exit $$(( failed > 0 ))
+
+ci-eco-function:
+	$(call timed,function of the patched copy,$(SIGNOFF_RUN) --only $(CI_ECO_CHECKS) --out $(CI_DIR)/function)
 
 ci-model:
 	$(call timed,model,python3 model/test_model.py && python3 model/make_cases.py --check)

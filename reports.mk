@@ -52,7 +52,7 @@ macro-hold:
 
 # workload power at TT by group, from a sign-off folder and the final netlist; the sign-off keeps its folder
 # under build/signoff at either level, not in the level's build folder
-POWER_SIGNOFF ?= build/signoff/$(TOP)
+POWER_SIGNOFF ?= build/signoff/$(CONFIG)
 FINAL_NETLIST ?= $(RESULTS)/6_final.v
 
 .PHONY: power-table

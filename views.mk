@@ -3,7 +3,7 @@
 # count into every arc
 VIEWS := $(BUILD)/views
 VIEWS_WORK := $(VIEWS)_work
-SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+SIGNOFF_REPORT ?= build/signoff/$(CONFIG)/report.json
 
 # the kit's libraries of each corner as sign-off reads them: the clock gates' sequential libraries are copied
 # into the work folder without the enable condition on their clock arcs
