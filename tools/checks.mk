@@ -14,18 +14,6 @@ xstate:
 	grep -q '^XSTATE PASS$$' $(CHECKS_DIR)/xstate/xstate.log || (tail -20 $(CHECKS_DIR)/xstate/xstate.log; false)
 	grep '^XSTATE' $(CHECKS_DIR)/xstate/xstate.log
 
-# the same test on the final netlist, with the kit's cell models
-XSTATE_NETLIST ?= $(RESULTS)/6_final.v
-
-.PHONY: xstate-netlist
-xstate-netlist: $(CELL_MODEL_DIR)/stamp
-	mkdir -p $(CHECKS_DIR)/xstate_netlist
-	$(SIMULATOR) sim -nospecify $(XSTATE_NETLIST) $(CELL_MODEL_DIR)/*.v tb/models/fakeregfile_32x46.v tb/xstate_tb.sv \
-	    --top xstate_tb -DLINKS=$(CHECKS_LINKS) --cache $(CHECKS_DIR)/xstate_netlist/cache \
-	    > $(CHECKS_DIR)/xstate_netlist/xstate.log 2>&1 || (tail -20 $(CHECKS_DIR)/xstate_netlist/xstate.log; false)
-	grep -q '^XSTATE PASS$$' $(CHECKS_DIR)/xstate_netlist/xstate.log || (tail -20 $(CHECKS_DIR)/xstate_netlist/xstate.log; false)
-	grep '^XSTATE' $(CHECKS_DIR)/xstate_netlist/xstate.log
-
 # kit cell models for the netlist runs, one copy a threshold voltage, made outside the repository at run time
 CELL_MODEL_DIR := $(CHECKS_DIR)/cells
 KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
@@ -39,6 +27,18 @@ $(CELL_MODEL_DIR)/stamp: $(KIT_MODELS)
 	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(CELL_MODEL_DIR)/$${name}_SL.v; \
 	done
 	touch $@
+
+# the same test on the final netlist, with the kit's cell models
+XSTATE_NETLIST ?= $(RESULTS)/6_final.v
+
+.PHONY: xstate-netlist
+xstate-netlist: $(CELL_MODEL_DIR)/stamp
+	mkdir -p $(CHECKS_DIR)/xstate_netlist
+	$(SIMULATOR) sim -nospecify $(XSTATE_NETLIST) $(CELL_MODEL_DIR)/*.v tb/models/fakeregfile_32x46.v tb/xstate_tb.sv \
+	    --top xstate_tb -DLINKS=$(CHECKS_LINKS) --cache $(CHECKS_DIR)/xstate_netlist/cache \
+	    > $(CHECKS_DIR)/xstate_netlist/xstate.log 2>&1 || (tail -20 $(CHECKS_DIR)/xstate_netlist/xstate.log; false)
+	grep -q '^XSTATE PASS$$' $(CHECKS_DIR)/xstate_netlist/xstate.log || (tail -20 $(CHECKS_DIR)/xstate_netlist/xstate.log; false)
+	grep '^XSTATE' $(CHECKS_DIR)/xstate_netlist/xstate.log
 
 # scan shift through every chain of the final netlist, in shift mode
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
