@@ -27,9 +27,11 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(abspath $(BUILD)/flow)
-RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/base
-REPORTS := $(FLOW_WORK)/reports/asap7/$(TOP)/base
-LOGS := $(FLOW_WORK)/logs/asap7/$(TOP)/base
+# a metal revision is the flow variant eco1 of its own build folder
+VARIANT := $(if $(ECO_LEVEL),eco1,base)
+RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/$(VARIANT)
+REPORTS := $(FLOW_WORK)/reports/asap7/$(TOP)/$(VARIANT)
+LOGS := $(FLOW_WORK)/logs/asap7/$(TOP)/$(VARIANT)
 PICTURE := runs/placed.png
 
 # flip-flops without a scan twin or outside the main threshold voltage, small and hold-only cells, scan cells

@@ -58,9 +58,6 @@ xstate clock-checks relock-rtl equivalence equivalence-bad: $(ECO_COPY)/rtl/link
 # the layout: release 2.1's routed database, rebuilt from the locked sources, with the change routed in metal
 ECO_BASE_LEVEL := adelboden_fec3
 ECO_BASE := build/$(ECO_BASE_LEVEL)/flow/results/asap7/$(TOP)/base
-RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/eco1
-REPORTS := $(FLOW_WORK)/reports/asap7/$(TOP)/eco1
-LOGS := $(FLOW_WORK)/logs/asap7/$(TOP)/eco1
 ECO_TABLE := eco/hold_table.tsv
 ECO_OUT := $(RESULTS)
 
@@ -71,6 +68,9 @@ CTS_DEF := $(ECO_BASE)/4_cts.def
 GRT_DEF := $(ECO_BASE)/5_1_grt.def
 FILLCELL_DEF := $(ECO_BASE)/5_3_fillcell.def
 SCAN_CHAINS := $(ECO_BASE)/scan_chains.txt
+SPARE_TABLE := doc/spare_groups_fec3_eco1.rst
+README_PICTURE := doc/layout_fec3_eco1.png
+UNITS_PICTURE := $(REPORTS_DIR)/layout_units.png
 
 $(eval $(call stamp,eco_layout,$(ECO_TABLE) eco/spares_avoided.txt eco/hold_logic.py eco/map_spares.py \
     eco/check_logic.py eco/layout_eco.py eco/def_layout.py eco/route_change.tcl eco/load_layout.tcl eco/layout.mk \

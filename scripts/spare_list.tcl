@@ -19,12 +19,30 @@ if {![dict size $groups]} {
     error "$::env(DEF) holds no spare cell"
 }
 
+# a spare cell is in use once one of its signal pins is on a net other than its group's tie
+proc in_use {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![string match "*_low" [$net getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set kinds_of_first {}
+set used_cells 0
+set used_area 0.0
+set free_area 0.0
 set cells [open $::env(CELLS) w]
 puts $cells "# spare cells of [$block getName] from $::env(DEF), written by scripts/spare_list.tcl (make spare-list)"
-puts $cells "# instance, master, lower left corner in um, orientation, status, fence"
+puts $cells "# instance, master, lower left corner in um, orientation, status, fence, use"
 set rows {}
 set by_area {}
+set used_by_area {}
 set unplaced 0
 foreach key [lsort -command {apply {{a b} {
         expr {[string compare [lindex $a 0] [lindex $b 0]] ? [string compare [lindex $a 0] [lindex $b 0]]
@@ -37,7 +55,19 @@ foreach key [lsort -command {apply {{a b} {
     set y1 -Inf
     set fences {}
     set kinds {}
+    set used 0
     foreach inst $members {
+        set master [$inst getMaster]
+        set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+        if {[in_use $inst]} {
+            incr used
+            incr ::used_cells
+            set ::used_area [expr {$::used_area + $cell_area}]
+            set use used
+        } else {
+            set ::free_area [expr {$::free_area + $cell_area}]
+            set use free
+        }
         set box [$inst getBBox]
         set x0 [expr {min($x0, [$box xMin])}]
         set y0 [expr {min($y0, [$box yMin])}]
@@ -50,8 +80,8 @@ foreach key [lsort -command {apply {{a b} {
             incr unplaced
         }
         lassign [$inst getLocation] x y
-        puts $cells [format "%-30s %-22s %8s %8s %-3s %-6s %s" [$inst getName] [[$inst getMaster] getName] \
-            [microns $x] [microns $y] [$inst getOrient] [$inst getPlacementStatus] [join [dict keys $fences] ,]]
+        puts $cells [format "%-30s %-22s %8s %8s %-3s %-6s %-12s %s" [$inst getName] [[$inst getMaster] getName] \
+            [microns $x] [microns $y] [$inst getOrient] [$inst getPlacementStatus] [join [dict keys $fences] ,] $use]
     }
     set kinds [lsort $kinds]
     if {$kinds_of_first eq ""} {
@@ -60,8 +90,9 @@ foreach key [lsort -command {apply {{a b} {
         lappend rows [list spare_${area}_$index "mix differs: [lmap kind $kinds {lindex $kind 0}]" "" "" ""]
     }
     lappend rows [list spare_${area}_$index $area [join [dict keys $fences] ,] "[microns $x0], [microns $y0]" \
-        "[microns [expr {$x1 - $x0}]] x [microns [expr {$y1 - $y0}]]"]
+        "[microns [expr {$x1 - $x0}]] x [microns [expr {$y1 - $y0}]]" $used]
     dict incr by_area $area
+    dict incr used_by_area $area $used
 }
 close $cells
 
@@ -87,11 +118,14 @@ puts $table "   [file tail $::env(DEF)]"
 puts $table ""
 puts $table "Every group holds [join [lmap kind $kinds_of_first {lindex $kind 1}] {, }]."
 puts $table ""
-simple_table $table {Area Groups} [concat [lmap {area count} $by_area {list $area $count}] [list [list total [dict size $groups]]]]
+simple_table $table {Area Groups "Cells in use"} [concat \
+    [lmap {area count} $by_area {list $area $count [dict get $used_by_area $area]}] \
+    [list [list total [dict size $groups] $used_cells]]]
 puts $table ""
-simple_table $table {Group Area Fence "Lower left (um)" "Size (um)"} $rows
+simple_table $table {Group Area Fence "Lower left (um)" "Size (um)" "In use"} $rows
 close $table
-puts "spare list: [dict size $groups] groups in [dict size $by_area] areas, $unplaced cells not placed"
+puts "spare list: [dict size $groups] groups in [dict size $by_area] areas, $unplaced cells not placed,\
+    $used_cells cells in use ([format %.2f $used_area] um2), [format %.2f $free_area] um2 free"
 if {$unplaced || [llength $rows] != [dict size $groups]} {
     exit 1
 }
