@@ -857,6 +857,91 @@ links the registers keep their enables and the netlist stays equal to
 release 1.1's. RTL freeze of release 2.1 is at commit a95d9ac, the last
 commit that changes a file under rtl/.
 
+Metal revision (release 2.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 of adelboden_fec3 adds the counter hold register (address 0x06,
+doc/interface.rst) to release 2.1 in the metal layers alone, so a chip
+built on 2.1's base layers takes it with new masks from V0 to M4. The
+change lives in eco/: a patch of link_registers.v, of the model and of the
+bench, which make applies to a copy in build/adelboden_fec3_eco1, and the
+scripts that put the register into 2.1's routed database. Its level and
+sign-off configuration are adelboden_fec3_eco1, and
+``make finish LEVEL=adelboden_fec3_eco1`` builds it.
+
+The base is frozen. The RTL, constraints, flow and synthesis script of 2.1
+stay as released, and ``make finish LEVEL=adelboden_fec3`` rebuilds 2.1's
+routed database, byte for byte in its DEF (runs/r30_base_rebuild.rst). The
+revision starts from that database. Outline, pins, ports, placement, fill,
+the clock tree and every cell stay where they are, and the wires, vias and
+shapes of V4 and every layer above it stay as they are. The frozen check of
+the sign-off holds all of these, with the three new clock sinks excepted.
+
+The patched RTL is synthesized with the locked script into
+build/adelboden_fec3_eco1/synth, which is the reference of the equivalence
+check. No cell of that netlist enters the layout. The logic of each link is
+mapped by hand onto the nets of 2.1's netlist (eco/hold_logic.py) and built
+from the spares of the link's column. eco/map_spares.py places every cell on
+the nearest free spare of its kind, the flip-flop and the event gates first,
+and writes the connection table eco/hold_table.tsv (link, function, spare
+instance, pin, net, tap). A NAND2 or NOR2 may be an OAI22 or AOI22 with its
+inputs tied in pairs, and an inverter a NAND2 or NOR2. eco/check_logic.py
+simulates every register's next state of 2.1's netlist with the table
+applied against the resynthesized patched RTL, from random and from biased
+request states, before any layout.
+
+==================  ======================================================  =================================
+Function            Cells of a link                                         Reads in 2.1's netlist
+==================  ======================================================  =================================
+write decode        2 NAND2, NOR2 (link 2: 3 NAND2, 2 INV at the AND gate   request bits 16 to 18, the
+                    of the write status, with the control enable narrowed   zero-bit and opcode terms, the
+                    back to 0x00)                                           write status
+write status        NOR2, INV into pend_status[1] (links 0 and 1)           the write status
+read status         NAND2 or NOR2 on one input of the read status gate      request bits 16 and 17
+hold register       NAND2, INV (take and write), OAI22 select, NOR2 clear,  take, request bit 24, the
+                    DFFHQNx1 on control's clk_h leaf, INV                   configuration reset
+read value          2 NAND2, NOR2 (address 0x06), AOI22 into bit 0 ahead    pend_addr terms, the read value
+                    of the zeroing (link 1: AOI22 and INV)                  of bit 0
+counter enables     NOR2 and INV for each of the three events               corrected, uncorrectable and
+                                                                            lock-loss events
+==================  ======================================================  =================================
+
+A link takes 19 to 21 logic cells and one flip-flop, 68 spare cells in 18
+groups for the three links (runs/r31_hold_mapping.rst). The flip-flop keeps
+the bit inverted on QN. The events are gated where they enter the counters,
+and in three places the netlists of the links call for another point. Link
+1's lock-loss net lands on M5 at both counter pins, so the gate reads the
+output of the counter's inverter instead. Link 2's write status reaches the
+control enable across the flip-flop's own pin, so the decode of 0x00 is
+widened to 0x06 at its gate and the control enable is narrowed back. Link
+1's corrected event has no legal access beside the neighbours of its six
+counter pins, so the flip-flop's output moves to a new net and the old net,
+with its six pins, is driven by the gated event.
+
+The layout step (eco/layout_eco.py and eco/layout.mk, runs/e01 and r32)
+applies the table to 2.1's DEF. A net that loses pins keeps its wiring up to
+the pins that stay, and the step stops if that would remove anything on V4
+or above. A net that gains pins keeps all its wiring and gets one branch from
+a tap on M2 to M4, which for a net that is also cut is chosen before the cut
+near the pins it loses. The changed nets are routed on M2 to M4 in a scratch
+layout in which every other net is special wiring, the router's branches are
+spliced into the DEF, and the result is read into the database of the flow
+variant eco1, whose report and GDS steps are the flow's own. 147 nets change
+(counted before the run), and the sign-off's goal holds nets_rerouted to
+that count.
+
+The event paths are clk_f to clk_h crossings timed in one clk_f period. At
+the cut points 2.1 had at least 144.9 ps of setup at SS, which leaves room for
+the two gates and their wire (r31), and the gates stand in the groups nearest
+the counters. The hold flip-flop's data comes from clk_h registers of the same
+leaf through at least three gates. The new flip-flops have no scan pin and
+join no chain. The test-mode net runs only in the south band by the clock
+divider, more than 50 um from every link's spares, so the hold term is not
+forced off in test mode. In scan capture the flip-flops' value is not
+controlled, and every stuck-at fault in the logic they feed up to the next
+registers counts as not covered: 5,244 faults in 588 cells over the three
+links, an upper bound from eco/scan_cover.py (r32).
+
 Targets
 -------
 
@@ -918,6 +1003,16 @@ sees its line 160 bits below A_init, and its hunt steps down across two PMA
 word boundaries before it locks. Link 1 meanwhile loses its lock twice on
 zero codewords, and the words delivered around each loss are checked.
 
+Release 2.2 adds a thirteenth run, hold, in the patched bench (eco/tb.patch),
+which the sign-off takes as an extra bench of the same top. It checks the
+counter hold register on all three links: reset value, read-back, ignored
+bits, counts held over uncorrectable and corrected codewords and a lock
+loss with exact values, clearing reads while held, counting after release,
+rst_n and rst_link_n clearing the bit, a link disable keeping it, and error
+responses that read 0. In the patched bench the register model knows 0x06,
+and a random write to 0x06 in the config run keeps bit 0 at 0, so the
+twelve released runs count as before.
+
 A run is selected with ``+test=NAME``, and every run that decodes prints
 ``FIGURE rx_latency_cycles``, which is 70 in every run at two links and 86
 at three. Every run also
@@ -930,6 +1025,7 @@ The project's own checks cover what the sign-off command does not measure.
 Target               Covers
 ===================  ===================================================================================
 make xstate          four-state reset simulation (tb/xstate_tb.sv) from unknown values
+make xstate-netlist  the same on the final netlist, for the metal revision
 make scan-shift      shift through all 16 chains of the final netlist
 make decode-test     solver and Chien/Forney unit test over every slot phase
 make clock-report    insertion and skew per clock, crossing skew per clock pair, at SS and FF
