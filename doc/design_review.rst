@@ -17,8 +17,9 @@ allows. D1 to D4 were found in the plan of the three-link derivative
 adelboden_fec3, against the requirements and the released two-link design. F1
 to F4 were found in the work towards release 2.0 of the derivative, and E1
 to E6 in the plan of its release 2.1 (held registers behind clock gates of
-their own, a clock trunk, hold at the macro inputs and spare cells). A
-fault is closed when the test or run named for it passes. Open marks a check
+their own, a clock trunk, hold at the macro inputs and spare cells). K1 to
+K6 were found in the plan of its release 2.2, the counter hold built from
+spares in the metal layers of release 2.1. A fault is closed when the test or run named for it passes. Open marks a check
 that does not exist yet. Whole sign-off below means run s02 on the final
 layout. A planted fault brings a finding back in a copy of the project, from
 a patch or a damage script in tests/cases/, and the faults check of the
@@ -245,6 +246,36 @@ sign-off requires the named check to fail on it.
      - low
      - The hold arcs stay. The macro inputs keep 10 ps above the constraints in the repairs before routing, the ECO keeps every end at 9.8 ps, and their FF hold figures are marked as estimates. The excess of release 2.0 came from the repair padding each of the six pins of a shared net on its own; each shared net is now padded once, by its worst pin, ahead of the branch.
      - runs/r28_macro_hold.rst; make hold-report by endpoint class on the release 2.1 layout (runs/s15_release_2_1.rst).
+   * - K1
+     - The plan put the hold in control bit 2. The released configuration vector writes 0xFFFFFFFE and 0xA5A5A5A7 to control and reads back 0x2, 0x3 and 0x3, which would read 0x6, 0x7 and 0x7, and software for release 2.1, which may write ones into the ignored bits 31:2, would stop all counting on release 2.2.
+     - high
+     - The hold is a register of its own at 0x06, bit 0. Release 2.1 answers 0x06 with status 0x80 and no effect, so its software never sets the bit, and control keeps its rule. Only the expected response to the vector's read of 0x06 changes, in the patched copy, written by the patched model.
+     - The twelve released runs and the hold run on the patched RTL (bench, coverage and mutants of adelboden_fec3_eco1) and on the final netlist (gatesim); the regenerated vector differs from the released one in that one response (runs/r31_hold_mapping.rst).
+   * - K2
+     - Control bit 2's data is request bit 26, which release 2.1 never reads, so synthesis removed its register, and in the base layers only the next framer word's bit exists at the write edge.
+     - high
+     - With the register at 0x06, bit 0, the data is request bit 24, which control already takes. The mapping names the existing net of every input that the fix reads, per link.
+     - eco/check_logic.py on the table before the layout; equiv against the resynthesized patched RTL and the hold run on the final netlist in the whole sign-off of adelboden_fec3_eco1 (runs/s18_release_2_2.rst).
+   * - K3
+     - A long net such as lock loss runs from the south band to the link's column on M5 to M7. An ECO route destroys and reroutes a changed net's whole wiring and moves its neighbours, so the frozen layers from V4 up would change although the fix routes on M1 to M4. The clock leaf that gains a pin is treated the same way.
+     - high
+     - Every cut and every branch is made on M4 or below. A net keeps its wiring out to the pins that stay and to a tap chosen near the pins it loses, a cut that would take anything from V4 up stops the step, and the changed nets are routed in a scratch layout where every other net is special wiring, then spliced back.
+     - The frozen check of adelboden_fec3_eco1 with V4, M5, V5, M6, V6 and M7 held (0 changes), and nets_rerouted 147 against the 147 counted before the run (runs/r32_metal_fix_layout.rst, runs/s18_release_2_2.rst).
+   * - K4
+     - The plan said every new path is in clk_h. The event nets are clk_f to clk_h crossings timed in one clk_f period, into counters whose clear path was the block's worst clk_h path (83.8 ps at SS in release 2.1).
+     - low
+     - The enable gates are budgeted from release 2.1's slack at each cut point (at least 144.9 ps at SS) and placed first, in the groups nearest the counters.
+     - make eco-paths on the layout (worst event path 61.4 ps at SS) and setup at SS in the sign-off of adelboden_fec3_eco1 (runs/r31_hold_mapping.rst, runs/s18_release_2_2.rst).
+   * - K5
+     - In scan capture the new flip-flops' value is not controlled, which makes the increment logic of all four counters of a link untestable, not only the gates that the flip-flops alone feed.
+     - low
+     - The test-mode net runs only in the south band, more than 50 um from every link's spares, so the hold term is not forced off, and the faults are counted.
+     - eco/scan_cover.py: 5,244 stuck-at faults in 588 cells, an upper bound, in the specification and the integration notes (runs/r32_metal_fix_layout.rst).
+   * - K6
+     - A fault planted in the ECO script leaves the RTL unchanged, so it cannot fail the bench, which runs on the RTL.
+     - low
+     - The revision's faults name equiv or frozen: a base cell moved by three sites, and link 0's uncorrectable-codeword enable left on its tie, which the hold run exercises.
+     - The faults check of adelboden_fec3_eco1 (K6_base_cell_moved fails frozen, K6_enable_on_tie fails equiv; runs/s18_release_2_2.rst).
 
 The same checks found these parts of the plan sound: the rates in every
 domain (80 words, 514 symbols and 66 PMA words per 264 clk_f cycles),
