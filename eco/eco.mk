@@ -106,4 +106,12 @@ eco-paths: $(RESULTS)/6_final.gds
 	    test -s $(REPORTS_DIR)/eco_paths_$$corner.txt || status=1; \
 	done; test $$status = 0 && sort -k4 -n $(REPORTS_DIR)/eco_paths_slow.txt | head -5 && sort -k4 -n $(REPORTS_DIR)/eco_paths_fast.txt | head -5
 
+# the revision's layout with the spare cells in use and the changed nets' wiring drawn over it
+.PHONY: eco-picture
+eco-picture: $(RESULTS)/6_final.gds
+	mkdir -p $(REPORTS_DIR)
+	$(PYTHON_EXE) eco/picture_changes.py $(RESULTS)/6_final.def $(RESULTS)/eco/plan.json $(REPORTS_DIR)/changes_full.png
+	convert $(REPORTS_DIR)/changes_full.png -resize 960x -colors 32 \
+	    -set comment 'drawn by eco/picture_changes.py (make eco-picture)' $(README_PICTURE)
+
 endif
