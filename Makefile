@@ -97,6 +97,8 @@ $(SYNTH_DIR)/outline.mk: $(NETLIST) $(STAMPS)/outline.sum
 	python3 flow/netlist_area.py --netlist $< --top $(TOP) --report $(SYNTH_DIR)/units.txt --outline $@ \
 	    --frozen $(FROZEN_OUTLINE)
 
+# a metal revision keeps the base's stages, so only its finish builds anything
+ifeq ($(ECO_LEVEL),)
 # layout: the flow's own stages, started from the synthesized netlist
 floorplan: $(RESULTS)/2_floorplan.def
 
@@ -144,6 +146,10 @@ $(RESULTS)/5_route.def: $(RESULTS)/5_3_fillcell.def $(STAMPS)/eco.sum
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	$(FLOW) do-5_route.sdc
 	$(call routed_views,5_route)
+else
+floorplan place cts route eco:
+	@echo "$@: $(LEVEL) is a metal revision of $(ECO_BASE_LEVEL); build that level's stages"; false
+endif
 
 finish: $(if $(BOTH_LEVELS),,$(RESULTS)/6_final.gds)
 ifneq ($(BOTH_LEVELS),)
@@ -205,7 +211,7 @@ ifneq ($(BOTH_LEVELS),)
 else
 	signoff run signoff/$(CONFIG).toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory xstate $(if $(ECO_LEVEL),xstate-netlist) scan-shift decode-test clock-checks clock-report \
-	    vt-share ci-floorplan
+	    vt-share $(if $(ECO_LEVEL),floorplan-check,ci-floorplan)
 endif
 
 clean:
