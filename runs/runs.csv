@@ -77,3 +77,7 @@ s15,bd50de8,whole sign-off PASS of adelboden_fec3 release 2.1 rebuilt from an em
 s17,bd50de8,whole sign-off PASS of adelboden_fec from the same commit (not recorded; 30 checks passed; goals of release 1.1; 13 faults; record 18 of 18 within 2% of 1.1's),26.6,,,0,10.0 (FF func and shift),,0 (DRC and LVS pass),8356,55901 placed; 43.01 mW
 v04,bd50de8,views of release 2.1 (adelboden_fec3) on the s15 layout,40.4,83.8,256.2,0,9.8 (FF func) 8.1 (FF shift),,,,views within 0.3 ps of s15
 s16,587b7bb,release run of adelboden_fec3 release 2.1: SIGNOFF PASS with 30 checks passed and nothing open (record 18 of 18; goals; 13 faults),40.4,83.8,256.2,0,9.8 (FF func) 8.4 (FF shift),,0 (DRC and LVS pass),12218,80032 placed
+e01,3a6a1d7,metal-only step on release 2.1's layout with smoke (7 rows) buffer (3) and chain (119) tables: no router violation; V4 and up; cells and fill unchanged; sign-off routing check passes,,,,,,,0 router violations,,97 nets changed by the chain table
+r30,ab40d1e,release 2.1's routed database rebuilt from tag v2.1 and from this job's commit in clean clones: one DEF digest (9ee10f03) with the project checkout's,39.7,85.3,257.0,0,9.8 (FF),,0 router violations,12218,80032 placed
+r31,b0aedd0,counter hold mapped onto 2.1's nets and spares: 258 table rows; 68 spare cells in 18 groups; logic check against the patched RTL passes and fails on damaged tables; 147 nets counted before the run,,,,,,,,,
+r32,453a176,make finish LEVEL=adelboden_fec3_eco1: metal fix routed on M2 to M4 with V4 to M7 and every cell unchanged; 147 nets changed; masks V1 to M4,39.7,61.4,257.0,0,9.8 (FF func) 9.7 (FF shift),,0 router violations; 0 in 194 rule-check areas,12218,80032 placed; 68 spare cells in use
