@@ -31,3 +31,19 @@ adelboden_fec3,setup_slack_ns,0.040402
 adelboden_fec3,synth_cells,71938
 adelboden_fec3,timed_endpoints,74563
 adelboden_fec3,wire_length_um,449871
+adelboden_fec3_eco1,bench_codeword_cycles,264
+adelboden_fec3_eco1,bench_rx_latency_cycles,86
+adelboden_fec3_eco1,cell_area_um2,12217.6
+adelboden_fec3_eco1,core_area_um2,30051.1
+adelboden_fec3_eco1,die_area_um2,30851.3
+adelboden_fec3_eco1,excepted_endpoints,13026
+adelboden_fec3_eco1,exceptions,7
+adelboden_fec3_eco1,hold_slack_ns,0.007541
+adelboden_fec3_eco1,max_delays_ns,1.822
+adelboden_fec3_eco1,period_ns,0.822
+adelboden_fec3_eco1,power_mw,64.1175
+adelboden_fec3_eco1,rx_latency_spread_cycles,0
+adelboden_fec3_eco1,setup_slack_ns,0.040402
+adelboden_fec3_eco1,synth_cells,72130
+adelboden_fec3_eco1,timed_endpoints,74569
+adelboden_fec3_eco1,wire_length_um,451622
