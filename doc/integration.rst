@@ -2,7 +2,9 @@ Adelboden-FEC integration notes
 ===============================
 
 Adelboden-FEC is a hard block that codes, protects and decodes CPRI option-10
-links between the chip's framer and its PMA. Release 2.1 is the three-link
+links between the chip's framer and its PMA. Release 2.2 is a metal revision
+of release 2.1, which section Release 2.2 describes, and everything else in
+these notes holds for both. Release 2.1 is the three-link
 configuration ``adelboden_fec3`` (LINKS = 3), so the chip places four blocks
 for its twelve links. Against release 2.0 it keeps the outline, the pin
 names, edges and layers, the ports, modes, constraints, receive latency and
@@ -19,6 +21,71 @@ run records), and each limit is that of Adelboden-FEC specification. The pin
 positions, the port arcs and the model figures were read from the views of
 v04. The clock tree figures per link come from ``make clock-segments`` on
 the s15 layout.
+
+Release 2.2
+-----------
+
+Release 2.2 adds the counter hold register at address 0x06 (Adelboden-FEC
+interface, section Counter hold) to release 2.1 in the metal layers alone.
+A chip built on 2.1's base layers takes it with new masks for V1, M2, V2,
+M3, V3 and M4; M1 and every layer from V4 up are 2.1's, shape for shape, and
+so are the cells, their placement, the fill, the outline, the pins and the
+clock tree but for three new sinks (frozen check of s18, run r32). Software
+tells the revisions apart by a read of 0x06, which 2.1 answers with status
+0x80 and 2.2 with status 0x81.
+
+The register is built from 68 spare cells of 18 groups in the three north
+link columns: per link 19 to 21 logic cells and one DFFHQNx1, whose clock
+pin moved from its tie cell to the clk_h leaf of the link's control
+register. 147 nets changed. Left for a later fix are 102 groups whole and
+the unused cells of the other 18:
+
+.. list-table:: Spare cells by area after release 2.2 (make spare-list on the s18 layout)
+   :header-rows: 1
+
+   * - Area
+     - Groups
+     - Cells in use
+     - Groups untouched
+   * - north_link0
+     - 17
+     - 22
+     - 11
+   * - north_link1
+     - 22
+     - 23
+     - 16
+   * - north_link2
+     - 37
+     - 23
+     - 31
+   * - solver, south_link0 to south_link2
+     - 44
+     - 0
+     - 44
+   * - total
+     - 120
+     - 68
+     - 102
+
+The cells in use take 6.81 um2 and 103.42 um2 of spares are left. Each
+group's use is listed in doc/spare_groups_fec3_eco1.rst, written by
+``make spare-list LEVEL=adelboden_fec3_eco1``.
+
+Against release 2.1 the block's worst slacks, power and drop hardly move
+(s18 against s15): setup at SS 40.4 ps (clk_f) as before, clk_h 61.6 ps
+(83.8), hold at FF 9.8 ps in functional mode and 7.5 ps in shift mode
+(8.4), workload power 64.12 mW (64.11), IR drop 0.61% on VDD and 0.58% on
+VSS as before. clk_h's worst path is the new gate on link 0's corrected
+event. The clock insertion at SS stays within 0.6 ps of 2.1's on every
+clock. The port arcs of the views are compared with 2.1's in section Arcs of
+the timing models.
+
+The three new flip-flops have no scan pin and join no chain, and the chains
+are 2.1's. In scan capture their value is not controlled, and the test-mode
+net lies too far from them to force the hold term off, so up to 5,244
+stuck-at faults in the counter logic that they feed are not covered by scan
+(an upper bound, Adelboden-FEC specification, section Metal revision).
 
 Block on the chip
 -----------------

@@ -8,16 +8,50 @@ solver in fixed slots. The block runs on clk_f (1,216.512 MHz) and on clk_h and 
 from it on the block. The number of links is the top parameter `LINKS`, with six 32x46 register-file macros per
 link.
 
-Two configurations of the same RTL are signed off. **Release 2.1** is `adelboden_fec3`, three links and 18
-macros, the chip's block: four of them serve the chip's twelve links. Release 2.0 of the same level stays beside
-it, and **release 1.1** is `adelboden_fec`, two links and 12 macros, which stays buildable beside them
+Two configurations of the same RTL are signed off. **Release 2.2** is `adelboden_fec3`, three links and 18
+macros, the chip's block: four of them serve the chip's twelve links. It is a metal revision of **release 2.1**,
+which adds the counter hold register on 2.1's base layers. Releases 2.1 and 2.0 of the same level stay beside it,
+and **release 1.1** is `adelboden_fec`, two links and 12 macros, which stays buildable beside them
 (`runs/r00_links.rst` gives the link counts' first syntheses).
 
-![Final layout of release 2.1, 248.4 x 124.2 um, with the notch at the southeast corner](doc/layout_fec3.png)
+![Release 2.2: the spare cells in use and the wiring of the 147 changed nets over release 2.1's layout](doc/layout_fec3_eco1.png)
+
+## Release 2.2, a metal revision of release 2.1
+
+Release 2.2 is built from commit `530dabf` (tag `v2.2`). It adds the counter hold register at address 0x06
+(`doc/interface.rst`, section Counter hold) to release 2.1 in the masks V1 to M4 alone: 68 spare cells in 18 groups
+make the register of each link, 147 nets change on M2 to M4, and every cell, the fill, the pins, the clock tree but
+for three new sinks and every shape from V4 up stay as in release 2.1. The change is a patch of the RTL, the model
+and the bench in `eco/`, applied to a copy in the build folder, the logic mapped onto 2.1's nets
+(`eco/hold_logic.py`, the table `eco/hold_table.tsv`), and a scripted metal-only step that routes the table into
+2.1's routed database with every other wire held (`eco/layout.mk`). `make finish LEVEL=adelboden_fec3_eco1`
+rebuilds 2.1's database, which equals the one built from tag `v2.1` (`runs/r30_base_rebuild.rst`), and routes the
+fix into it. The sign-off configuration `adelboden_fec3_eco1` takes 2.1's locked limits and goals, the frozen check
+against 2.1's database and two faults of its own; it gives **SIGNOFF PASS** with its record (run s18), and
+`signoff run --release` gives SIGNOFF PASS with nothing open (run s19). From the same commit release 2.1
+(`adelboden_fec3`) passes its whole sign-off with its record check against s15 (run s20). The records are
+`runs/r31_hold_mapping.rst`, `runs/r32_metal_fix_layout.rst` and `runs/s18_release_2_2.rst`.
+
+| target | limit | measured, release 2.2 (s18) | release 2.1 (s15) |
+|---|---|---|---|
+| frozen base | no cell added, removed or moved; V4 to M7 unchanged | 0, 0, 0; V4 to M7 0 changes | |
+| nets rerouted | at most the 147 counted before the run | 147 | |
+| setup, func, SS, 5% OCV | >= 0 | clk_f +40.4 ps, clk_h +61.6 ps, clk_q +256.2 ps | +40.4, +83.8, +256.2 ps |
+| hold, func FF / shift FF | >= 0 | +9.8 ps / +7.5 ps | +9.8 / +8.4 ps |
+| new paths (`make eco-paths`) | >= 0 | setup +61.4 ps (SS), hold +33.4 ps (FF), hold flip-flops +58.2 ps | |
+| insertion clk_f / clk_h / clk_q at SS | 350 / 420 / 420 ps | 326.4 / 322.4 / 326.3 ps | 326.4 / 322.3 / 326.3 ps |
+| workload power at TT, IR drop | 66.92 mW, 3% | 64.12 mW, 0.61% | 64.11 mW, 0.61% |
+| cell area, die | 12,330 um2, 30,852 um2 | 12,217.6 um2, 30,851.3 um2 | the same |
+| receive latency, codeword period | 100, 264 cycles | 86, 264 | 86, 264 |
+| bench, coverage, mutants | 13 runs; 90%; 26 of 30, 14 of 20 | 13 pass (gate level: 12 by sign-off, hold by hand); 98.8% / 96.5%; 30 of 30, 17 of 20 | 12 runs; 30, 18 |
+| faults | caught | 15 of 15 (K6: a moved base cell fails frozen, an enable on its tie fails equiv) | 13 |
+| stuck-at faults not covered by scan | counted | at most 5,244 behind the hold flip-flops | |
+
+The views of release 2.2 are written by `make views LEVEL=adelboden_fec3_eco1` (run v05).
 
 ## Release 2.1, three links
 
-Release 2.1 is built from commit `587b7bb` (tag `v2.1`). Against release 2.0 it puts 1,485 held registers behind
+Release 2.1 is built from commit `587b7bb` (tag `v2.1`); it is the base layers of release 2.2. Against release 2.0 it puts 1,485 held registers behind
 57 clock gates of their own (RTL behind LINKS > 2, freeze at commit `a95d9ac`), places the clock tree's cells
 inside the fences of their loads, pads each shared macro input net once for hold, and adds 120 spare groups for
 fixes in the metal layers. From that commit `make finish LEVEL=adelboden_fec3` builds the layout, the whole
@@ -103,9 +137,26 @@ and the whole sign-off of both levels with their goals and the planted faults of
 phase (`make decode-test`), the clock checks from every divider state and on a disabled link (`make
 clock-checks`), the clock report and the clock tree by segment at SS and FF (`make clock-report clock-segments`),
 the SLVT share, the floorplan check with its spares item, the reset and relock report, the hold-buffer report,
-the worst paths, power by group and the spare list.
+the worst paths, power by group and the spare list. Release 2.2 adds the counter hold as a metal revision of 2.1
+with the frozen check, the hold run, the logic check of its connection table against the patched RTL, and the
+four-state reset test on its final netlist (`make xstate-netlist`); the same own checks pass on its layout.
 
 Open:
+
+- Release 2.2: the worst hold in shift mode at FF is 7.5 ps, at the input port fr_tx_valid[1] into link 1's
+  in_valid, 2.1 ps under the aim of 9.6 ps; link 1's clk_h leaf, which gained the hold flip-flop, is the likely
+  cause and was not traced (`runs/s18_release_2_2.rst`).
+- Release 2.2: the sign-off simulates the twelve design runs at gate level, not the extra bench; the hold run was
+  run by hand on the sign-off's gate-level builds of both netlists (8 starts, all pass).
+- Release 2.2: the three hold flip-flops are in no scan chain and the test-mode net is out of their reach, so up
+  to 5,244 stuck-at faults of the counter logic they feed are not covered by scan (`eco/scan_cover.py`, review
+  row K5).
+- Release 2.2: near link 1's registers the column has few spare groups, so some of its cells stand 20 to 35 um
+  away and clk_h keeps 61.6 ps of setup (83.8 in 2.1); one spare AOI22 has a pin the router cannot reach
+  (`eco/spares_avoided.txt`). The metal-only step takes one tap a net and repairs only the bare-via line ends that
+  its cuts leave; the rule check around the change finds the rest (`runs/e01_eco_route.rst`).
+- Release 2.2: the mutant draw on the patched RTL takes rtl/tx_ingress.v:87 (the reserve write index compare),
+  which survives; it is not in the new logic and no better test was written.
 
 - The clock trunk ahead of the tree builder was built and set aside at the tree stage: four trunks came out later
   than the builder's own tree (`runs/r27_clock_trunk.rst`, review row E4). With the tree cells placed inside the
@@ -115,8 +166,8 @@ Open:
   the new netlist, because the pin placer sets them after global placement; clk_h_out, clk_q_out and the notch
   face pins stand where they stood. The chip must take the fr_* and pma_* pin positions from the LEF of v04.
   Freezing release 2.0's pin positions in the floorplan is open.
-- The worst hold in shift mode at FF is 8.4 ps, at the input port pma_rx_data[131], 1.2 ps under release 2.0's
-  9.6 ps and under the aim of 9.6 ps for every endpoint other than the macro inputs. The sign-off times the
+- Release 2.1: the worst hold in shift mode at FF is 8.4 ps, at the input port pma_rx_data[131], 1.2 ps under
+  release 2.0's 9.6 ps and under the aim of 9.6 ps for every endpoint other than the macro inputs. The sign-off times the
   shift-mode input ports from another reference register than the constraints that the ECO reads, whose timer
   read 9.8 ps there (`runs/s15_release_2_1.rst`).
 - The macro inputs keep a median 30.9 ps of FF hold with their hold cells (308 of the 952 hold buffers) against an
@@ -161,15 +212,21 @@ make release-equivalence   # the two-link netlist against release 1.1's, registe
 make xstate scan-shift decode-test clock-checks clock-report vt-share relock-report   # the project's own checks
 make hold-report worst-paths power-table clock-segments units-picture   # hold buffers by class, worst paths, power by group, clock tree by segment
 make spare-list LEVEL=adelboden_fec3   # spare groups of the final layout by location and kind, for the integration notes
+make finish LEVEL=adelboden_fec3_eco1  # release 2.1's database, then the metal fix of release 2.2 as the flow variant eco1
+make signoff LEVEL=adelboden_fec3_eco1 # its whole sign-off and own checks (make xstate-netlist among them)
+make eco-copy eco-table eco-paths eco-picture LEVEL=adelboden_fec3_eco1   # patched copy, table check, new paths, picture
+make eco-layout-checks   # the metal-only step on its bad inputs
 ```
 
-`LEVEL=adelboden_fec3` selects the derivative, built into `build/adelboden_fec3`; without it `make finish`,
+`LEVEL=adelboden_fec3_eco1` selects release 2.2, built into `build/adelboden_fec3_eco1` on top of
+`build/adelboden_fec3`. `LEVEL=adelboden_fec3` selects the derivative, built into `build/adelboden_fec3`; without it `make finish`,
 `make signoff` and `make views` take both levels in turn, and every other target the two-link block in `build/`.
 
 `make ci` runs, for both levels side by side, the sign-off's lock, design, bench, mutants and coverage checks
 beside the flow through global placement, the placed design's constraint, macro and supply checks, the equivalence proof and its check on a
-damaged copy, the early sign-off on the placed DEF, and the floorplan check, also on two damaged copies. It ends with
-a line `ci: N passed, M failed`.
+damaged copy, the early sign-off on the placed DEF, and the floorplan check, also on two damaged copies. Beside
+them it writes release 2.2's patched copy and runs the lock, design, bench and mutants checks on it. It ends with a
+line `ci: N passed, M failed`.
 
 The project needs the installed `signoff` command, OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD,
 Verilator and Python 3. The synthesis, layout, simulation and equivalence tools, their versions and the step each
@@ -189,6 +246,7 @@ working tree, and a plain folder in a fresh clone.
 | `flow/` | floorplan, power grid, scan, clock tree and repair hooks for the flow |
 | `scripts/` | floorplan, placement, clock and threshold-voltage checks, hold, path and power reports |
 | `signoff/` | sign-off configuration and the specification's limits of each level |
-| `designs/` | the derivative's design file (the two-link block's is `design.json`) |
+| `designs/` | the derivative's design files, of release 2.1 and of the metal revision (the two-link block's is `design.json`) |
+| `eco/` | the metal revision: patches of the RTL, model and bench, the logic and its connection table, the metal-only step |
 | `runs/` | run table and records |
 | `tools/` | tool bindings |
