@@ -78,8 +78,19 @@ Against release 2.1 the block's worst slacks, power and drop hardly move
 (8.4), workload power 64.12 mW (64.11), IR drop 0.61% on VDD and 0.58% on
 VSS as before. clk_h's worst path is the new gate on link 0's corrected
 event. The clock insertion at SS stays within 0.6 ps of 2.1's on every
-clock. The port arcs of the views are compared with 2.1's in section Arcs of
-the timing models.
+clock.
+
+``make views LEVEL=adelboden_fec3_eco1`` writes the views of release 2.2
+into build/adelboden_fec3_eco1/views (run v05), under the same names as
+2.1's. Its LEF has the same 964 pins as v04's, every pin block identical,
+and differs only in the obstructions of the changed layers, so the chip's
+floorplan and pin connections stay as for 2.1. The timing models move by at
+most 0.5 ps on the fr_* arcs of the excerpt pins at 20 ps input slew and
+5 fF (setup, hold and clock to output, at SS and FF), and the arcs of
+pma_*, rst_n, rst_link_n, scan_en, test_mode and clk_q_out are the same
+number for number. The arcs in section Arcs of the timing models are v04's
+and hold for 2.2 within those figures. Timed on the views alone, both modes
+agree with the sign-off's worst slacks of s18 within 0.7 ps.
 
 The three new flip-flops have no scan pin and join no chain, and the chains
 are 2.1's. In scan capture their value is not controlled, and the test-mode

@@ -118,3 +118,20 @@ The first s18 was stopped after 20 minutes: the project's own checks, started be
 through ``ci-floorplan``, whose placement step, taken for the revision's level, emptied the revision's results
 folder. A revision now builds no stage of its own but its finish (commit 9ab6e8e); the finish was repeated and gave
 the same DEF digest (c144d1a8), and s18 ran again from the start.
+
+Views (v05)
+-----------
+
+``make views LEVEL=adelboden_fec3_eco1`` on the s18 layout, with s18's report as the reference, wrote GDS, LEF,
+SS and FF Liberty, netlist, SPEF, the SDC of both modes, the clock report per clock pair at SS and FF and the reset
+and relock report (100 rows, 0 failures, on the RTL and the final netlist) in 4 minutes. The LEF keeps v04's 964
+pins, every pin block identical; only the obstructions of the changed layers differ. Timed on the views alone::
+
+    func   SS     setup       40.4       40.4       -0.0 pass
+    func   FF     hold         9.8        9.8       -0.0 pass
+    shift  SS     hold        17.5       18.2       -0.7 pass
+    shift  FF     hold         7.9        7.5        0.3 pass
+    view timing: 0 failures, tolerance 2.0 ps
+
+At 20 ps input slew and 5 fF the fr_* arcs of the excerpt pins move by at most 0.5 ps against v04's, and the arcs of
+pma_*, the resets, scan_en, test_mode and clk_q_out are unchanged.
