@@ -250,7 +250,7 @@ sign-off requires the named check to fail on it.
      - The plan put the hold in control bit 2. The released configuration vector writes 0xFFFFFFFE and 0xA5A5A5A7 to control and reads back 0x2, 0x3 and 0x3, which would read 0x6, 0x7 and 0x7, and software for release 2.1, which may write ones into the ignored bits 31:2, would stop all counting on release 2.2.
      - high
      - The hold is a register of its own at 0x06, bit 0. Release 2.1 answers 0x06 with status 0x80 and no effect, so its software never sets the bit, and control keeps its rule. Only the expected response to the vector's read of 0x06 changes, in the patched copy, written by the patched model.
-     - The twelve released runs and the hold run on the patched RTL (bench, coverage and mutants of adelboden_fec3_eco1) and on the final netlist (gatesim); the regenerated vector differs from the released one in that one response (runs/r31_hold_mapping.rst).
+     - The twelve released runs and the hold run on the patched RTL (bench, coverage and mutants of adelboden_fec3_eco1) and on the final netlist (the twelve by the sign-off's gatesim, the hold run by hand on its gate-level build, runs/s18_release_2_2.rst); the regenerated vector differs from the released one in that one response.
    * - K2
      - Control bit 2's data is request bit 26, which release 2.1 never reads, so synthesis removed its register, and in the base layers only the next framer word's bit exists at the write edge.
      - high
