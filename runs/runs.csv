@@ -83,3 +83,5 @@ r31,b0aedd0,counter hold mapped onto 2.1's nets and spares: 258 table rows; 68 s
 r32,453a176,make finish LEVEL=adelboden_fec3_eco1: metal fix routed on M2 to M4 with V4 to M7 and every cell unchanged; 147 nets changed; masks V1 to M4,39.7,61.4,257.0,0,9.8 (FF func) 9.7 (FF shift),,0 router violations; 0 in 194 rule-check areas,12218,80032 placed; 68 spare cells in use
 s18,9ab6e8e,whole sign-off PASS of adelboden_fec3_eco1 release 2.2 in the project checkout (--record; 30 checks passed; lock 2 of 2; goals 10 of 10 with cells added/removed/moved 0 and nets_rerouted 147; frozen 14 of 14; 15 faults); own checks pass,40.4,61.6,256.2,0,9.8 (FF func) 7.5 (FF shift),,0 (DRC and LVS pass),12218,80032 placed; 952 hold buffers; 64.12 mW; IR 0.61%
 v05,530dabf,views of release 2.2 (adelboden_fec3_eco1) on the s18 layout: LEF pins identical to v04; views within 0.7 ps of s18,40.4,61.6,256.2,0,9.8 (FF func) 7.9 (FF shift),,,,views within 0.7 ps of s18
+s19,530dabf,release run of adelboden_fec3_eco1 release 2.2: SIGNOFF PASS with 31 checks passed and nothing open (record 18 of 18; goals 10 of 10; frozen; 15 faults); tag v2.2,40.4,61.6,256.2,0,9.8 (FF func) 7.5 (FF shift),,0 (DRC and LVS pass),12218,80032 placed
+s20,530dabf,whole sign-off PASS of adelboden_fec3 release 2.1 from the release 2.2 commit (not recorded; 30 checks passed; record 18 of 18 against s15; goals 6 of 6; 13 faults),40.4,83.8,256.2,0,9.8 (FF func) 8.4 (FF shift),,0 (DRC and LVS pass),12218,80032 placed

@@ -135,3 +135,27 @@ pins, every pin block identical; only the obstructions of the changed layers dif
 
 At 20 ps input slew and 5 fF the fr_* arcs of the excerpt pins move by at most 0.5 ps against v04's, and the arcs of
 pma_*, the resets, scan_en, test_mode and clk_q_out are unchanged.
+
+Release run (s19) and release 2.1 from the same commit (s20)
+------------------------------------------------------------
+
+s19 is ``signoff run signoff/adelboden_fec3_eco1.toml --release -j 4`` at the release commit 530dabf (tag v2.2),
+beside s20::
+
+    PASS  faults       15 of 15 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS adelboden_fec3_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+Nothing is open and there is no signoff/pending. s20 is the whole sign-off of adelboden_fec3, release 2.1's
+configuration, from the same commit and the same base database, not recorded: its figures equal s15's
+(record 18 of 18), with its goals and its 13 faults::
+
+    PASS  goals        6 of 6 items passed
+    PASS  faults       13 of 13 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS adelboden_fec3: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+After the tag, ``eco/spef_nets.py`` joined the revision's finish: it checks that every changed net reaches all its
+pins through the resistors of the extracted SPEF (145 nets with a load on the s18 layout, 0 split). It fails on a
+damaged SPEF with half of the resistors of link 0's take net left out (``net _022941_: 5 of 6 pins have no
+resistive path to the first``).
