@@ -74,6 +74,7 @@ UNITS_PICTURE := $(REPORTS_DIR)/layout_units.png
 
 $(eval $(call stamp,eco_layout,$(ECO_TABLE) eco/spares_avoided.txt eco/hold_logic.py eco/map_spares.py \
     eco/check_logic.py eco/layout_eco.py eco/def_layout.py eco/route_change.tcl eco/load_layout.tcl eco/layout.mk \
+    eco/spef_nets.py \
     $(wildcard $(ECO_BASE)/6_final.def)))
 
 .PHONY: eco-base eco-table
@@ -94,6 +95,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/eco_layout.sum $(NETLIST) | eco-base
 	sed -n '/^Router violations/,/^Faults/p' $(RESULTS)/eco_report.txt
 	mkdir -p $(LOGS) $(REPORTS)
 	$(call routed_timing,6_final)
+	python3 eco/spef_nets.py --spef $(RESULTS)/6_final_extracted.spef --plan $(RESULTS)/eco/plan.json
 
 # timing of the changed paths on the revision's layout: setup at the slow corner, hold at the fast one
 .PHONY: eco-paths
