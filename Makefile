@@ -1,6 +1,10 @@
-# the level built: the released two-link block, or the three-link derivative, whose top holds the two-link top
-# with LINKS = 3; each has its own build folder, the two-link block the folder it always had
-LEVELS := adelboden_fec adelboden_fec3
+# the level built: the released two-link block, the three-link derivative, whose top holds the two-link top
+# with LINKS = 3, or the derivative's 25G speed grade; each has its own build folder, the two-link block the
+# folder it always had
+LEVELS := adelboden_fec adelboden_fec3 adelboden_fec3_25g
+# speed grades of the derivative: new base layers of its top at other clocks, built from the patched copy of the
+# latest metal revision, so that they carry its function
+GRADE_LEVELS := adelboden_fec3_25g
 # metal revisions of the derivative, built from patched copies of its sources (eco/eco.mk)
 ECO_LEVELS := adelboden_fec3_eco1
 
@@ -8,19 +12,31 @@ ECO_LEVELS := adelboden_fec3_eco1
 # two-link block unless LEVEL says otherwise
 BOTH_LEVELS := $(if $(filter undefined,$(origin LEVEL)),$(filter finish signoff views,$(MAKECMDGOALS)))
 LEVEL ?= adelboden_fec
-TOP := $(if $(filter $(ECO_LEVELS),$(LEVEL)),adelboden_fec3,$(LEVEL))
+TOP := $(if $(filter $(ECO_LEVELS) $(GRADE_LEVELS),$(LEVEL)),adelboden_fec3,$(LEVEL))
 ifeq ($(filter $(LEVEL),$(LEVELS) $(ECO_LEVELS)),)
 $(error LEVEL is one of $(LEVELS) $(ECO_LEVELS))
 endif
 BUILD := $(if $(filter adelboden_fec,$(LEVEL)),build,build/$(LEVEL))
 ECO_LEVEL := $(filter $(ECO_LEVELS),$(LEVEL))
+GRADE_LEVEL := $(filter $(GRADE_LEVELS),$(LEVEL))
 # the sign-off configuration of the level
 CONFIG := $(LEVEL)
 
+# pictures and the spare table of a speed grade go to files of its own
+ifneq ($(GRADE_LEVEL),)
+README_PICTURE := doc/layout_fec3_25g.png
+UNITS_PICTURE := doc/layout_units_fec3_25g.png
+SPARE_TABLE := doc/spare_groups_fec3_25g.rst
+endif
+
 PARAMETERS :=
 RTL := $(sort $(wildcard rtl/*.v)) $(if $(filter adelboden_fec3,$(TOP)),rtl/derivative/adelboden_fec3.v)
-SDC_FUNC := constraints/func.sdc
-SDC_SHIFT := constraints/shift.sdc
+# constraints of the two modes: each speed grade has a folder of its own, whose shift mode is the common one
+SDC_DIR := $(if $(GRADE_LEVEL),constraints/25g,constraints)
+SDC_FUNC := $(SDC_DIR)/func.sdc
+SDC_SHIFT := $(SDC_DIR)/shift.sdc
+# pin table: the 25G grade places every pin at its position in release 2.1's routed DEF before global placement
+PIN_TABLE := $(if $(GRADE_LEVEL),flow/pins_fec3.tsv)
 
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -54,9 +70,10 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) DESIGN_NAME=$(TOP) WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
     OPENROAD_EXE=$(ROUTER_EXE) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
     DONT_USE_CELLS='$(LAYOUT_DONT_USE)' NUM_CORES=$(FLOW_THREADS) OUTLINE=$(abspath $(SYNTH_DIR)/outline.mk) \
-    HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' \
+    HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' $(if $(GRADE_LEVEL),SDC_FILE=$(abspath $(SDC_FUNC)) FUNC_SDC=$(abspath $(SDC_FUNC)) PIN_TABLE=$(abspath $(PIN_TABLE))) \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
-FLOOR_FILES := $(addprefix flow/,config.mk floorplan.mk floorplan.tcl macros.tcl regions.tcl taps.tcl pdn.tcl scan_swap.tcl) $(SDC_FUNC)
+FLOOR_FILES := $(addprefix flow/,config.mk floorplan.mk floorplan.tcl macros.tcl regions.tcl taps.tcl pdn.tcl scan_swap.tcl) $(SDC_FUNC) \
+    $(if $(PIN_TABLE),flow/pins_from_table.tcl $(PIN_TABLE))
 
 .PHONY: all synth floorplan place cts route eco finish picture early slack signoff clean
 all: place
@@ -76,6 +93,7 @@ endef
 FORCE:
 
 include eco/eco.mk
+include flow/grade.mk
 
 $(eval $(call stamp,synth,$(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk))
 $(eval $(call stamp,outline,flow/netlist_area.py flow/floorplan.mk))
@@ -138,7 +156,7 @@ eco: $(RESULTS)/5_route.def
 
 $(RESULTS)/5_route.def: $(RESULTS)/5_3_fillcell.def $(STAMPS)/eco.sum
 	NUM_CORES=$(FLOW_THREADS) DONT_USE='$(LAYOUT_DONT_USE)' HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' FLOW_HOME=$(FLOW_HOME) \
-	ECO_REPORTS=$(REPORTS) \
+	ECO_REPORTS=$(REPORTS) $(if $(ECO_SETUP_TARGETS),ECO_SETUP_TARGETS='$(ECO_SETUP_TARGETS)') \
 	STAGE_IN=$(RESULTS)/5_3_fillcell SPEF_IN=$(RESULTS)/5_3_fillcell_extracted.spef STAGE_OUT=$(RESULTS)/5_4_eco \
 	SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) \
 	$(ROUTER) flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 || (tail -20 $(LOGS)/5_4_eco.log; false)
@@ -183,7 +201,7 @@ endef
 
 define stage_timing
 	jobs=; for mode in func shift; do for corner in slow fast; do \
-	    STAGE=$(RESULTS)/$(1) SDC=$(abspath constraints)/$$mode.sdc MODE=$$mode CORNER=$$corner PARASITICS=$(2) TREE=$(3) $(4) \
+	    STAGE=$(RESULTS)/$(1) SDC=$(abspath $(SDC_DIR))/$$mode.sdc MODE=$$mode CORNER=$$corner PARASITICS=$(2) TREE=$(3) $(4) \
 	    FLOW_HOME=$(FLOW_HOME) \
 	    $(ROUTER) flow/stage_timing.tcl > $(REPORTS)/$(1)_timing_$${mode}_$$corner.rpt 2>&1 & jobs="$$jobs $$!"; \
 	done; done; status=0; for job in $$jobs; do wait $$job || status=1; done; \

@@ -90,7 +90,7 @@ ci-placed-check: ci-place
 	mkdir -p $(CI_DIR)/placed
 	$(call timed,placed check,status=0; \
 	    for mode in func shift; do \
-	        PLACED_DEF=$(PLACED_DEF) SDC=constraints/$$mode.sdc MODE=$$mode REPORT_DIR=$(CI_DIR)/placed \
+	        PLACED_DEF=$(PLACED_DEF) SDC=$(SDC_DIR)/$$mode.sdc MODE=$$mode REPORT_DIR=$(CI_DIR)/placed \
 	        $(ROUTER) scripts/check_placed.tcl > $(CI_DIR)/placed/$$mode.log 2>&1 || status=1; \
 	        grep -E '^(pass|FAIL|note) |items pass' $(CI_DIR)/placed/$$mode.log || status=1; \
 	    done; exit $$status)

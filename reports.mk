@@ -76,7 +76,7 @@ worst-paths: $(FINAL_DEF) $(FINAL_SPEF) $(SDC_FUNC) $(SDC_SHIFT)
 	done; done
 	jobs=; for run in $(WORST_PATHS_RUNS); do \
 	    mode=$${run%_*}; corner=$${run#*_}; base=$(REPORTS_DIR)/worst_paths_$$run; \
-	    DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner \
+	    DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(SDC_DIR)/$$mode.sdc MODE=$$mode CORNER=$$corner \
 	    SEQ_LIBERTY=$(REPORTS_DIR)/worst_paths_liberty \
 	    TABLE=$$base.table PATHS=$$base.paths FLOW_HOME=$(FLOW_HOME) \
 	    openroad -no_init -exit scripts/worst_paths.tcl > $$base.log 2>&1 & jobs="$$jobs $$!"; \

@@ -47,7 +47,7 @@ else
 
 # constraints of each mode, resolved on the layout at SS and FF
 	jobs=; for mode in func shift; do \
-	    STAGE=$(RESULTS)/6_final SPEF=$(abspath $(VIEWS))/$(TOP).spef SDC=constraints/$$mode.sdc \
+	    STAGE=$(RESULTS)/6_final SPEF=$(abspath $(VIEWS))/$(TOP).spef SDC=$(SDC_DIR)/$$mode.sdc \
 	    OUTPUT=$(abspath $(VIEWS))/$$mode.sdc LIBERTY_SS='$(call view_liberty,SS)' LIBERTY_FF='$(call view_liberty,FF)' \
 	    $(ROUTER) -threads 2 flow/view_sdc.tcl > $(VIEWS_WORK)/sdc_$$mode.log 2>&1 & jobs="$$jobs $$!"; \
 	done; status=0; for job in $$jobs; do wait $$job || status=1; done; \

@@ -94,7 +94,12 @@ proc func_setup_uncertainty {name offsets} {
     close $file
     read_sdc -mode func $report_dir/5_4_eco_$name.sdc
 }
-set targets [dict get {adelboden_fec {} adelboden_fec3 {clk_f 21 clk_h 84 clk_q 256}} [[ord::get_db_block] getName]]
+# a speed grade gives its own targets (ECO_SETUP_TARGETS), since the 24G grade's slack is out of its reach
+if {[info exists ::env(ECO_SETUP_TARGETS)]} {
+    set targets $::env(ECO_SETUP_TARGETS)
+} else {
+    set targets [dict get {adelboden_fec {} adelboden_fec3 {clk_f 21 clk_h 84 clk_q 256}} [[ord::get_db_block] getName]]
+}
 if {[llength $targets]} {
     func_setup_uncertainty targets $targets
     repair_timing -setup -setup_margin $setup_margin

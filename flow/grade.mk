@@ -1,0 +1,32 @@
+# speed grades of the three-link derivative: new base layers built from the patched copy of release 2.2, with its
+# counter hold, and the grade's own constraints and pin table (Makefile)
+
+ifneq ($(GRADE_LEVEL),)
+
+# the patched copy of the metal revision: RTL, model, bench and regenerated vectors
+GRADE_COPY_LEVEL := adelboden_fec3_eco1
+GRADE_COPY := build/$(GRADE_COPY_LEVEL)/patched
+
+RTL := $(patsubst rtl/link_registers.v,$(GRADE_COPY)/rtl/link_registers.v,$(RTL))
+
+# the ECO's setup targets of release 2.1 (flow/eco.tcl) keep the 24G grade's slack; the grade repairs to a few
+# ps above its own constraints
+ECO_SETUP_TARGETS := clk_f 5 clk_h 10 clk_q 10
+
+.PHONY: grade-copy
+grade-copy:
+	$(MAKE) --no-print-directory eco-copy LEVEL=$(GRADE_COPY_LEVEL)
+
+$(STAMPS)/synth.sum: grade-copy
+xstate clock-checks relock-rtl equivalence equivalence-bad: grade-copy
+
+# the pin table is written again from release 2.1's routed DEF, and the committed one must be the same
+.PHONY: pin-table
+pin-table:
+	$(MAKE) --no-print-directory finish LEVEL=adelboden_fec3
+	mkdir -p $(BUILD)/pins
+	python3 scripts/pin_table.py --def build/adelboden_fec3/flow/results/asap7/adelboden_fec3/base/6_final.def \
+	    --out $(BUILD)/pins/pins.tsv
+	diff $(PIN_TABLE) $(BUILD)/pins/pins.tsv || { echo "pin-table: $(PIN_TABLE) differs from the DEF"; false; }
+
+endif
