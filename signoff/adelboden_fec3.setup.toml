@@ -1,12 +1,5 @@
-# modes, macros, scan, crossings and port budgets of adelboden_fec3, shared by release 2.1 and its metal revisions
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# macros, scan, crossings and port budgets of adelboden_fec3, shared by release 2.1, its metal revisions and its
+# speed grades; each level names its own modes, since the constraints follow the grade
 
 [[macro]]
 name = "fakeregfile_32x46"

@@ -1,6 +1,14 @@
 include = ["signoff/adelboden_fec3.limits.toml", "signoff/adelboden_fec3.setup.toml"]
 design = "designs/adelboden_fec3.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/adelboden_fec3/synth/adelboden_fec3.v"
 def = "build/adelboden_fec3/flow/results/asap7/adelboden_fec3/base/6_final.def"

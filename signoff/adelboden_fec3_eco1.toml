@@ -2,6 +2,15 @@ include = ["signoff/adelboden_fec3.limits.toml", "signoff/adelboden_fec3.setup.t
 design = "designs/adelboden_fec3_eco1.json"
 
 # release 2.2: the counter hold built from spares on the routed database of release 2.1, in metal alone
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/adelboden_fec3_eco1/synth/adelboden_fec3.v"
 def = "build/adelboden_fec3_eco1/flow/results/asap7/adelboden_fec3/eco1/6_final.def"
