@@ -30,3 +30,21 @@ pin-table:
 	diff $(PIN_TABLE) $(BUILD)/pins/pins.tsv || { echo "pin-table: $(PIN_TABLE) differs from the DEF"; false; }
 
 endif
+
+# release 2.1's routed database timed with the grade's constraints: every endpoint's worst setup slack at SS and
+# hold slack at FF on the extracted parasitics, tabled by clock pair and by unit and path class
+WALL_BASE := build/adelboden_fec3/flow/results/asap7/adelboden_fec3/base
+WALL_DIR := $(BUILD)/wall
+
+.PHONY: wall
+wall:
+	$(MAKE) --no-print-directory finish LEVEL=adelboden_fec3
+	mkdir -p $(WALL_DIR)
+	jobs=; for corner in slow fast; do \
+	    STAGE=$(WALL_BASE)/6_final SPEF=$(WALL_BASE)/6_final_extracted.spef SDC=$(SDC_FUNC) CORNER=$$corner \
+	    ENDPOINTS=$(WALL_DIR)/endpoints_$$corner.tsv FLOW_HOME=$(FLOW_HOME) \
+	    $(ROUTER) scripts/wall_endpoints.tcl > $(WALL_DIR)/endpoints_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
+	done; status=0; for job in $$jobs; do wait $$job || status=1; done; exit $$status
+	python3 scripts/wall_table.py --setup $(WALL_DIR)/endpoints_slow.tsv --hold $(WALL_DIR)/endpoints_fast.tsv \
+	    > $(WALL_DIR)/wall.txt
+	cat $(WALL_DIR)/wall.txt
