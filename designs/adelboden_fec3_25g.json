@@ -29,7 +29,7 @@
             "build/adelboden_fec3_eco1/patched/rtl/link_registers.v",
             "rtl/derivative/adelboden_fec3.v"],
   "inc": [],
-  "clocks": [{"port": "clk_f", "period_ns": 0.7758, "target_ns": 0.7758}],
+  "clocks": [{"port": "clk_f", "period_ns": 0.774, "target_ns": 0.7758}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_link_n", "active": "low", "sync": false}],
   "bench": {
