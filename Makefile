@@ -37,6 +37,8 @@ SDC_FUNC := $(SDC_DIR)/func.sdc
 SDC_SHIFT := $(SDC_DIR)/shift.sdc
 # pin table: the 25G grade places every pin at its position in release 2.1's routed DEF before global placement
 PIN_TABLE := $(if $(GRADE_LEVEL),flow/pins_fec3.tsv)
+# flow settings of the grade, which flow/config.mk takes after its own
+GRADE_CONFIG := $(if $(GRADE_LEVEL),flow/config_25g.mk)
 
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -70,10 +72,10 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) DESIGN_NAME=$(TOP) WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
     OPENROAD_EXE=$(ROUTER_EXE) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
     DONT_USE_CELLS='$(LAYOUT_DONT_USE)' NUM_CORES=$(FLOW_THREADS) OUTLINE=$(abspath $(SYNTH_DIR)/outline.mk) \
-    HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' $(if $(GRADE_LEVEL),SDC_FILE=$(abspath $(SDC_FUNC)) FUNC_SDC=$(abspath $(SDC_FUNC)) PIN_TABLE=$(abspath $(PIN_TABLE))) \
+    HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' $(if $(GRADE_LEVEL),SDC_FILE=$(abspath $(SDC_FUNC)) FUNC_SDC=$(abspath $(SDC_FUNC)) PIN_TABLE=$(abspath $(PIN_TABLE)) GRADE_CONFIG=$(abspath $(GRADE_CONFIG))) \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 FLOOR_FILES := $(addprefix flow/,config.mk floorplan.mk floorplan.tcl macros.tcl regions.tcl taps.tcl pdn.tcl scan_swap.tcl) $(SDC_FUNC) \
-    $(if $(PIN_TABLE),flow/pins_from_table.tcl $(PIN_TABLE))
+    $(if $(PIN_TABLE),flow/pins_from_table.tcl $(PIN_TABLE)) $(GRADE_CONFIG)
 
 .PHONY: all synth floorplan place cts route eco finish picture early slack signoff clean
 all: place

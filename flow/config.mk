@@ -60,3 +60,8 @@ export HOLD_SLACK_MARGIN = 3
 # routing: design and timing repair again on the global routes, by the project's hook
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
+
+# a speed grade's own settings, after the common ones
+ifneq ($(GRADE_CONFIG),)
+include $(GRADE_CONFIG)
+endif
