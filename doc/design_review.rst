@@ -19,7 +19,9 @@ to F4 were found in the work towards release 2.0 of the derivative, and E1
 to E6 in the plan of its release 2.1 (held registers behind clock gates of
 their own, a clock trunk, hold at the macro inputs and spare cells). K1 to
 K6 were found in the plan of its release 2.2, the counter hold built from
-spares in the metal layers of release 2.1. A fault is closed when the test or run named for it passes. Open marks a check
+spares in the metal layers of release 2.1. L1 to L5 were found in the plan of
+release 3.0, the 25G speed grade adelboden_fec3_25g, and L6 in its first
+layout. A fault is closed when the test or run named for it passes. Open marks a check
 that does not exist yet. Whole sign-off below means run s02 on the final
 layout. A planted fault brings a finding back in a copy of the project, from
 a patch or a damage script in tests/cases/, and the faults check of the
@@ -276,6 +278,36 @@ sign-off requires the named check to fail on it.
      - low
      - The revision's faults name equiv or frozen: a base cell moved by three sites, and link 0's uncorrectable-codeword enable left on its tie, which the hold run exercises.
      - The faults check of adelboden_fec3_eco1 (K6_base_cell_moved fails frozen, K6_enable_on_tie fails equiv; runs/s18_release_2_2.rst).
+   * - L1
+     - The plan spent the 14 spare cycles of receive latency on pipeline stages. The locked bench fixes the latency at 8 + SOLVER_WAIT + 19 = 86 cycles, the decode test fixes the Chien and Forney lags (5 and 3) and SOLVER_WAIT 59, and the bench fixes the first transmit word 16 clk_q edges after release. A stage on clk_h or clk_q also costs 2 or 4 clk_f cycles, not one.
+     - high
+     - No added cycle. Paths close by retiming across existing registers, precomputing from registered values, restructuring, cell choice and placement, and a path that cannot close without a cycle is listed with its figure. The re-timing of release 2.1's database found six clk_f endpoints short by at most 6.5 ps, so the grade changes no RTL and closed by synthesis at the new clock and an LVT clock tree.
+     - runs/r33_wall.rst and runs/r34_grade_layouts.rst; the locked bench at three links on the grade's sources and netlists (bench and gatesim of adelboden_fec3_25g) and make decode-test LEVEL=adelboden_fec3_25g (runs/s21_release_3_0.rst).
+   * - L2
+     - The plan listed thirteen design runs, so that gate-level simulation covers the hold run, but a design bench has twelve runs at most and the design check would fail.
+     - medium
+     - The hold run stays an extra bench, and make hold-run runs it on the synthesized and final netlists of release 2.2 and of release 3.0.
+     - make hold-run LEVEL=adelboden_fec3_eco1 and LEVEL=adelboden_fec3_25g, and the design check of adelboden_fec3_25g (runs/s21_release_3_0.rst).
+   * - L3
+     - Putting the counter hold into rtl/link_registers.v behind a parameter changes the lines that 2.2's patch removes and keeps, and the patch step refuses fuzz, so 2.2's patched copy, its finish and the faults built through it would stop.
+     - medium
+     - rtl/link_registers.v and the patches in eco/ stay byte for byte. The grade builds from 2.2's patched copy (flow/grade.mk).
+     - From the release 3.0 commit, 2.2's final DEF digest equals s18's and its release run passes (runs/s21_release_3_0.rst).
+   * - L4
+     - A parameter that only the 25G top sets never reaches the decode test, which instantiates the solver and a Chien unit directly, so a restructured 25G solver would never be driven through the 42 slot phases, and the C1 fault would still be caught in the 2.1 text.
+     - medium
+     - A 25G structure would be selected by a define set in the grade's design file and in the project's unit-test targets, with an RTL fault planted in its branch. The grade changes no RTL (L1), so there is no such define, and the decode test and C1 act on the one text that both grades build.
+     - make decode-test LEVEL=adelboden_fec3_25g and the faults check of adelboden_fec3_25g with C1 caught (runs/s21_release_3_0.rst).
+   * - L5
+     - The modes of adelboden_fec3 sat in the setup file that the 25G configuration would include, with the 822 ps constraints, and an included file cannot be overridden, so the 25G level would be timed at 822 ps, which its 0.7758 ns limit fails.
+     - low
+     - Each level's configuration names its own modes, and the shared setup holds only macros, scan, crossings and port budgets. The grade reads constraints/25g/func.sdc at 775.8 ps.
+     - The sdc check of the 25G sign-off, and the planted fault L5_period_822 (the grade's constraints at 822 ps fail sdc; runs/s21_release_3_0.rst).
+   * - L6
+     - The locked bench advances clk_f by half the period at 1 ps resolution and counts cycles by dividing time by the period. At 775.8 ps the half period rounds to 388 ps, so from cycle 1,939 the count runs one ahead, and the workload failed on the first 25G netlist at cycle 1,942.
+     - medium
+     - The grade's design file gives the bench 0.774 ns, whose half period is exactly 387 ps, 0.23% faster than the grade's clock. The constraints, the limits and all timing stay at 775.8 ps, and the workload power is taken at the faster clock.
+     - The bench, gatesim and power checks of adelboden_fec3_25g (runs/r34_grade_layouts.rst, runs/s21_release_3_0.rst).
 
 The same checks found these parts of the plan sound: the rates in every
 domain (80 words, 514 symbols and 66 PMA words per 264 clk_f cycles),

@@ -942,6 +942,76 @@ controlled, and every stuck-at fault in the logic they feed up to the next
 registers counts as not covered: 5,244 faults in 588 cells over the three
 links, an upper bound from eco/scan_cover.py (r32).
 
+25G speed grade (release 3.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chip variant runs its lanes at 25.78125 Gbit/s with the same coding, so
+clk_f is the lane rate over 20. Release 3.0 is the three-link block at that
+rate as new base layers and a level of its own, adelboden_fec3_25g, whose top
+module is still adelboden_fec3. It has the function of release 2.2 (the
+counter hold included), the outline and pin positions of release 2.1, and
+the same cycles at every port, so one chip floorplan, LEF, software and
+latency budget in cycles serve both grades.
+
+=========  ================  ===========  ===================  =================
+Clock      24G grade         25G grade    Setup uncertainty    Hold uncertainty
+=========  ================  ===========  ===================  =================
+clk_f      822 ps            775.8 ps     25 ps                8 ps
+clk_h      1,644 ps          1,551.6 ps   49 ps                8 ps
+clk_q      3,288 ps          3,103.2 ps   99 ps                8 ps
+=========  ================  ===========  ===================  =================
+
+The uncertainties keep their absolute values, 3.2% of the new periods,
+because the chip's clock jitter does not shrink with the period. The port
+budgets also keep their absolute values, so the block's own share of each
+interface falls with the period.
+
+=============  ======================  ============  ================  ================
+Interface      Clock                   Chip's delay  Block, 24G grade  Block, 25G grade
+=============  ======================  ============  ================  ================
+pma_rx_data,   clk_q                   1,480 ps      1,808 ps          1,623.2 ps
+pma_tx_data
+fr_*           clk_h                   820 ps        824 ps            731.6 ps
+=============  ======================  ============  ================  ================
+
+The block's share is the period less the chip's delay, before uncertainty.
+A crossing from clk_f into clk_h or clk_q is timed in one clk_f period, so it
+loses 46.2 ps like every clk_f path, while clk_h paths lose 92.4 ps and clk_q
+paths 184.8 ps.
+
+Release 2.1's routed database timed at the new clocks failed six clk_f
+endpoints by at most 6.5 ps, in the codeword lock's slip path and the Chien
+and Forney power stage, and every clk_h and clk_q path kept at least 39 ps
+(runs/r33_wall.rst). The grade therefore changes no RTL. It is synthesized
+and laid out from release 2.2's patched copy of the sources with its own
+constraints (constraints/25g/func.sdc, where the clock period and the reset
+bound are the only lines that differ) and its own flow settings
+(flow/config_25g.mk, taken after flow/config.mk): the clock tree is built
+from LVT buffers, which brought clk_f insertion at SS from 362.9 to 273.6 ps
+against the 350 ps limit (runs/r34_grade_layouts.rst). The ECO repairs setup
+to 5, 10 and 10 ps above the constraints on clk_f, clk_h and clk_q, and every
+pin is placed before global placement at its position in release 2.1's routed
+DEF (flow/pins_fec3.tsv, written from that DEF by scripts/pin_table.py).
+
+Since the RTL is that of release 2.2, the cycles at the ports are too:
+receive latency 86 clk_f cycles, SOLVER_WAIT 59, the Chien and Forney lags of
+5 and 3 cycles, the codeword period of 264 cycles, and the first transmit
+word 16 clk_q edges after the reset release. The locked benches check all
+of them on the grade's sources and netlists. No define selects a 25G
+structure, and the synthesized netlists of release 2.1 and of the two-link
+block are unchanged.
+
+The bench counts clk_f cycles by dividing simulated time by the period. At
+775.8 ps the half period of 387.9 ps cannot be kept at 1 ps resolution, so
+the count runs one cycle ahead from cycle 1,939. The grade's design file
+therefore gives the bench a clk_f period of 774 ps, 0.23% faster, while the
+constraints, the sign-off's limits and all timing stay at 775.8 ps.
+
+The 25G grade keeps the targets below, with these exceptions: cell area at
+most 12,950 um^2 (5% above release 2.0's figure) and workload power at TT at
+most 70.91 mW (2.0's figure scaled by the clock, the same energy per
+codeword).
+
 Targets
 -------
 
