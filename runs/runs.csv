@@ -85,3 +85,5 @@ s18,9ab6e8e,whole sign-off PASS of adelboden_fec3_eco1 release 2.2 in the projec
 v05,530dabf,views of release 2.2 (adelboden_fec3_eco1) on the s18 layout: LEF pins identical to v04; views within 0.7 ps of s18,40.4,61.6,256.2,0,9.8 (FF func) 7.9 (FF shift),,,,views within 0.7 ps of s18
 s19,530dabf,release run of adelboden_fec3_eco1 release 2.2: SIGNOFF PASS with 31 checks passed and nothing open (record 18 of 18; goals 10 of 10; frozen; 15 faults); tag v2.2,40.4,61.6,256.2,0,9.8 (FF func) 7.5 (FF shift),,0 (DRC and LVS pass),12218,80032 placed
 s20,530dabf,whole sign-off PASS of adelboden_fec3 release 2.1 from the release 2.2 commit (not recorded; 30 checks passed; record 18 of 18 against s15; goals 6 of 6; 13 faults),40.4,83.8,256.2,0,9.8 (FF func) 8.4 (FF shift),,0 (DRC and LVS pass),12218,80032 placed
+r33,b25c71e,release 2.1's routed database timed with the 25G constraints (make wall): 6 clk_f endpoints fail (codeword lock slip and Chien/Forney power stage); clk_h and clk_q internal paths listed for the first time,-6.5,39.1,210.8,-24.6,9.8 (FF),,,12218,80032 placed
+r34,86d5d96,first layouts of adelboden_fec3_25g at 775.8 ps: g1 (RVT clock tree) clk_f insertion 362.9 ps fails 350; g2 (LVT clock tree) 273.6 ps with 33.8 ps skew,37.1,47.9,223.6,0,9.8 (FF func) 9.8 (FF shift),0,,,81368 placed; 980 hold buffers; SLVT 4.2%
