@@ -13,7 +13,8 @@ PLACED_DEF := $(RESULTS)/3_place.def
 FLOORPLAN_DEF := $(RESULTS)/2_floorplan.def
 
 # the bad inputs that the floorplan check must reject, each with the item that must fail on it
-CI_BAD_FLOORPLANS := tests/cases/bad_floorplan_macro_r90.tcl:orientation tests/cases/bad_floorplan_spare_outside.tcl:spares
+CI_BAD_FLOORPLANS := tests/cases/bad_floorplan_macro_r90.tcl:orientation tests/cases/bad_floorplan_spare_outside.tcl:spares \
+    $(if $(PIN_TABLE),tests/cases/bad_floorplan_pin_moved.tcl:pins)
 
 CI_STEPS := ci-function ci-model ci-place ci-placed-check ci-equivalence ci-equivalence-bad ci-early ci-floorplan ci-floorplan-bad
 
@@ -113,7 +114,7 @@ ci-floorplan: ci-place
 floorplan-check:
 	mkdir -p $(CI_DIR)/floorplan
 	DESIGN=$(TOP) FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk SDC=$(SDC_FUNC) \
-	    $(ROUTER) scripts/check_floorplan.tcl > $(CI_DIR)/floorplan/check.log 2>&1; status=$$?; \
+	    PIN_TABLE=$(PIN_TABLE) $(ROUTER) scripts/check_floorplan.tcl > $(CI_DIR)/floorplan/check.log 2>&1; status=$$?; \
 	    grep -E '^(pass|FAIL|note) |^hierarchy:|items pass|^Error' $(CI_DIR)/floorplan/check.log || status=1; exit $$status
 
 floorplan-damage:
@@ -131,7 +132,7 @@ ci-floorplan-bad: ci-place
 	    SOURCE_DEF=$(PLACED_DEF) CASE=$$case BAD_DEF=$$base.def \
 	    $(ROUTER) scripts/write_bad_copy.tcl > $${base}_write.log 2>&1 || { tail -5 $${base}_write.log; exit 1; }; \
 	    DESIGN=$(TOP) FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$$base.def FLOW_CONFIG=flow/config.mk \
-	    SDC=$(SDC_FUNC) $(ROUTER) scripts/check_floorplan.tcl > $$base.log 2>&1 \
+	    SDC=$(SDC_FUNC) PIN_TABLE=$(PIN_TABLE) $(ROUTER) scripts/check_floorplan.tcl > $$base.log 2>&1 \
 	    && { echo "the check passed $$case"; exit 1; }; \
 	    grep -E "^FAIL $$item:" $$base.log \
 	    || { echo "the check did not fail $$item on $$case"; tail -20 $$base.log; exit 1; }; \

@@ -348,6 +348,77 @@ report_item "pin sides" [expr {[llength $misplaced] > 0}] \
 report_item "pin groups" [expr {[llength $disorder] > 0}] \
     "$links links west to east on both edges [join $disorder {; }]"
 
+# pin positions: where the level has a pin table, every signal pin has the layer, centre and size of its row
+# (scripts/pin_table.py), which are compared in the table's own format of three decimals in microns
+proc pin_row {bterm} {
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+        lappend boxes {*}[$bpin getBoxes]
+    }
+    if {[llength $boxes] != 1} {
+        return "[llength $boxes] shapes"
+    }
+    set box [lindex $boxes 0]
+    return [list [[$box getTechLayer] getName] \
+        [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]] \
+        [format %.3f [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]] \
+        [format %.3f [expr {double([$box dx]) / $::dbu}]] [format %.3f [expr {double([$box dy]) / $::dbu}]]]
+}
+if {![info exists ::env(PIN_TABLE)] || $::env(PIN_TABLE) eq ""} {
+    puts "note pins: the level has no pin table, so pins are checked by side and group alone"
+} elseif {![file readable $::env(PIN_TABLE)]} {
+    report_item pins 1 "no pin table $::env(PIN_TABLE)"
+} else {
+    set table_rows {}
+    set pin_faults {}
+    set stream [open $::env(PIN_TABLE)]
+    set line_number 0
+    while {[gets $stream line] >= 0} {
+        incr line_number
+        if {$line eq "" || [string match {#*} $line]} {
+            continue
+        }
+        set fields [split $line \t]
+        if {[llength $fields] != 6} {
+            lappend pin_faults "line $line_number of the table unparsed"
+            continue
+        }
+        dict set table_rows [lindex $fields 0] [lrange $fields 1 end]
+    }
+    close $stream
+    set signal_pins {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            dict set signal_pins [$bterm getName] $bterm
+        }
+    }
+    set names [lsort -unique [concat [dict keys $table_rows] [dict keys $signal_pins]]]
+    set differing 0
+    foreach name $names {
+        if {![dict exists $signal_pins $name]} {
+            lappend pin_faults "$name of the table is no pin"
+        } elseif {![dict exists $table_rows $name]} {
+            lappend pin_faults "$name has no row"
+        } else {
+            set placed [pin_row [dict get $signal_pins $name]]
+            if {$placed eq [dict get $table_rows $name]} {
+                continue
+            }
+            lappend pin_faults "$name [join $placed] against [join [dict get $table_rows $name]]"
+        }
+        incr differing
+    }
+    if {![dict size $table_rows]} {
+        lappend pin_faults "the table holds no pin"
+    }
+    if {[llength $pin_faults]} {
+        report_item pins 1 "$differing of [llength $names] pins differ from the table,\
+ among them [join [lrange $pin_faults 0 4] {; }]"
+    } else {
+        report_item pins 0 "[llength $names] pins with the layer, centre and size of their rows in [file tail $::env(PIN_TABLE)]"
+    }
+}
+
 # macros: R0 or MY only, in stacks of two that abut, each stack within one link
 set turned {}
 set columns {}
