@@ -1,6 +1,10 @@
 # metal revisions, built from copies of the released sources with the patches of this folder applied. the copies
 # live in the level's build folder, so rtl/, model/, tb/ and tests/cases stay as released
 
+# the patched copy of a revision is written under a lock, because the speed grades' synthesis and the CI jobs may
+# ask for it at the same time, and two writers would race on its stamps and vectors
+copy_patched = mkdir -p build/$(1) && flock build/$(1)/copy.lock $(MAKE) --no-print-directory eco-copy LEVEL=$(1)
+
 ifneq ($(filter $(ECO_LEVELS),$(LEVEL)),)
 
 ECO_COPY := $(BUILD)/patched

@@ -15,7 +15,7 @@ ECO_SETUP_TARGETS := clk_f 5 clk_h 10 clk_q 10
 
 .PHONY: grade-copy
 grade-copy:
-	$(MAKE) --no-print-directory eco-copy LEVEL=$(GRADE_COPY_LEVEL)
+	$(call copy_patched,$(GRADE_COPY_LEVEL))
 
 $(STAMPS)/synth.sum: grade-copy
 xstate clock-checks relock-rtl equivalence equivalence-bad: grade-copy
