@@ -27,20 +27,23 @@ endef
 
 CI_LAYOUT_STEPS := ci-model ci-place ci-placed-check ci-equivalence ci-equivalence-bad ci-early ci-floorplan ci-floorplan-bad
 
-# both levels side by side, each on half the machine; the counts of the two are added up
-CI_THREADS ?= 6
+# the levels side by side, each on a share of the machine, with the counts of all added up. The patched copies of
+# the metal revisions are written first, because the speed grades' function checks read them from the start.
+CI_THREADS ?= 4
 
-.PHONY: ci ci-level ci-eco $(CI_STEPS)
+.PHONY: ci ci-copies ci-level ci-eco ci-eco-copy ci-eco-function $(CI_STEPS)
 ci:
 	@mkdir -p build/ci
-	@jobs=; for level in $(LEVELS); do \
+	@$(MAKE) --no-print-directory ci-copies > build/ci/copies.log 2>&1 \
+	    && echo "ci: 1 passed, 0 failed" >> build/ci/copies.log || echo "ci: 0 passed, 1 failed" >> build/ci/copies.log; \
+	jobs=; for level in $(LEVELS); do \
 	    $(MAKE) --no-print-directory ci-level LEVEL=$$level FLOW_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS) \
-	        SYNTH_THREADS=$(CI_THREADS) > build/ci/$$level.log 2>&1 & jobs="$$jobs $$!"; \
+	        SYNTH_THREADS=$(CI_THREADS) SIGNOFF_JOBS=$(CI_THREADS) > build/ci/$$level.log 2>&1 & jobs="$$jobs $$!"; \
 	done; for level in $(ECO_LEVELS); do \
-	    $(MAKE) --no-print-directory ci-eco LEVEL=$$level > build/ci/$$level.log 2>&1 & jobs="$$jobs $$!"; \
+	    $(MAKE) --no-print-directory ci-eco LEVEL=$$level SIGNOFF_JOBS=$(CI_THREADS) > build/ci/$$level.log 2>&1 & jobs="$$jobs $$!"; \
 	done; for job in $$jobs; do wait $$job; done; \
 	passed=0; failed=0; \
-	for level in $(LEVELS) $(ECO_LEVELS); do \
+	for level in copies $(LEVELS) $(ECO_LEVELS); do \
 	    sed "s/^/$$level: /" build/ci/$$level.log; \
 	    counts=$$(grep -E '^ci: [0-9]+ passed, [0-9]+ failed$$' build/ci/$$level.log | tail -1); \
 	    if [ -z "$$counts" ]; then failed=$$((failed + 1)); continue; fi; \
@@ -48,6 +51,9 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	exit $$(( failed > 0 ))
+
+ci-copies:
+	$(call timed,patched copies,for level in $(ECO_LEVELS); do $(call copy_patched,$$level) || exit 1; done)
 
 # the function checks (bench and mutants) run beside the layout steps, which run in order
 ci-level:
@@ -71,12 +77,15 @@ CI_ECO_CHECKS := lock,design,bench,mutants
 ci-eco:
 	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \
-	for step in eco-copy ci-eco-function; do \
+	for step in ci-eco-copy ci-eco-function; do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); break; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	exit $$(( failed > 0 ))
+
+ci-eco-copy:
+	$(call timed,patched copy,$(call copy_patched,$(LEVEL)))
 
 ci-eco-function:
 	$(call timed,function of the patched copy,$(SIGNOFF_RUN) --only $(CI_ECO_CHECKS) --out $(CI_DIR)/function)
