@@ -222,10 +222,12 @@ make eco-layout-checks   # the metal-only step on its bad inputs
 `build/adelboden_fec3`. `LEVEL=adelboden_fec3` selects the derivative, built into `build/adelboden_fec3`; without it `make finish`,
 `make signoff` and `make views` take both levels in turn, and every other target the two-link block in `build/`.
 
-`make ci` runs, for both levels side by side, the sign-off's lock, design, bench, mutants and coverage checks
+`make ci` first writes release 2.2's patched copy, which the 25G grade is built from. It then runs, for the three
+levels side by side on four threads each, the sign-off's lock, design, bench, mutants and coverage checks
 beside the flow through global placement, the placed design's constraint, macro and supply checks, the equivalence proof and its check on a
-damaged copy, the early sign-off on the placed DEF, and the floorplan check, also on two damaged copies. Beside
-them it writes release 2.2's patched copy and runs the lock, design, bench and mutants checks on it. It ends with a
+damaged copy, the early sign-off on the placed DEF, and the floorplan check, also on two damaged copies (three at
+the 25G grade, whose pins must keep the positions of its pin table). Beside
+them it runs the lock, design, bench and mutants checks on the patched copy. It ends with a
 line `ci: N passed, M failed`.
 
 The project needs the installed `signoff` command, OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD,
