@@ -90,3 +90,16 @@ views-check-bad:
 	    --liberty-ss $(call view_liberty,SS) --liberty-ff $(call view_liberty,FF) \
 	    --signoff $(SIGNOFF_REPORT) --inputs $(RESULTS)/6_final.def $(SDC_FUNC) $(SDC_SHIFT) \
 	    --sdc-func $(VIEWS_WORK)/bad_func.sdc --report $(VIEWS_WORK)/timing_check_bad.txt
+
+# pin blocks of the LEF against those of release 2.1's views (make views LEVEL=adelboden_fec3, v04), which the
+# 25G grade keeps, and a copy with clk_h_out moved by four tracks, which must differ
+VIEW_PIN_REFERENCE ?= build/adelboden_fec3/views/adelboden_fec3.lef
+
+.PHONY: views-pins
+views-pins:
+	test -r $(VIEW_PIN_REFERENCE) || { echo "views-pins: no $(VIEW_PIN_REFERENCE), make views LEVEL=adelboden_fec3 first"; false; }
+	python3 scripts/lef_pins.py $(VIEW_PIN_REFERENCE) $(VIEWS)/$(TOP).lef
+	mkdir -p $(VIEWS_WORK)
+	sed -f tests/cases/bad_view_lef_pin_moved.sed $(VIEWS)/$(TOP).lef > $(VIEWS_WORK)/bad_pins.lef
+	! cmp -s $(VIEWS)/$(TOP).lef $(VIEWS_WORK)/bad_pins.lef
+	! python3 scripts/lef_pins.py $(VIEW_PIN_REFERENCE) $(VIEWS_WORK)/bad_pins.lef
