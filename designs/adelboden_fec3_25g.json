@@ -34,7 +34,7 @@
   "more_resets": [{"port": "rst_link_n", "active": "low", "sync": false}],
   "bench": {
     "top": "adelboden_fec_tb",
-    "files": ["tb/models/*.v", "build/adelboden_fec3_eco1/patched/tb/adelboden_fec_tb.sv"],
+    "files": ["tb/models/*.v", "build/adelboden_fec3_25g/patched/tb/adelboden_fec_tb.sv"],
     "inc": [],
     "data": ["tests/cases", "build/adelboden_fec3_eco1/patched/tests/cases"],
     "defines": {"LINKS": 3},

@@ -13,9 +13,17 @@ RTL := $(patsubst rtl/link_registers.v,$(GRADE_COPY)/rtl/link_registers.v,$(RTL)
 # ps above its own constraints
 ECO_SETUP_TARGETS := clk_f 5 clk_h 10 clk_q 10
 
+# the grade's own bench: the revision's patched bench with grade/tb_25g.patch on top, in the level's build folder
+GRADE_BENCH := $(BUILD)/patched/tb/adelboden_fec_tb.sv
+GRADE_BENCH_PATCH := grade/tb_25g.patch
+
+# patch refuses fuzz, so a patch that no longer fits the revision's bench fails here
 .PHONY: grade-copy
 grade-copy:
 	$(MAKE) --no-print-directory eco-copy LEVEL=$(GRADE_COPY_LEVEL)
+	mkdir -p $(dir $(GRADE_BENCH))
+	patch -s -F0 -r - -o - $(GRADE_COPY)/tb/adelboden_fec_tb.sv $(GRADE_BENCH_PATCH) > $(GRADE_BENCH).new
+	mv $(GRADE_BENCH).new $(GRADE_BENCH)
 
 $(STAMPS)/synth.sum: grade-copy
 xstate clock-checks relock-rtl equivalence equivalence-bad: grade-copy

@@ -17,10 +17,10 @@ synth = "build/adelboden_fec3_25g/synth/adelboden_fec3.v"
 def = "build/adelboden_fec3_25g/flow/results/asap7/adelboden_fec3/base/6_final.def"
 gds = "build/adelboden_fec3_25g/flow/results/asap7/adelboden_fec3/base/6_final.gds"
 
-# the hold run of the patched bench; the twelve released runs are the design's own
+# the hold run of the grade's bench; the twelve released runs are the design's own
 [[extra_bench]]
 top = "adelboden_fec_tb"
-files = ["tb/models/*.v", "build/adelboden_fec3_eco1/patched/tb/adelboden_fec_tb.sv"]
+files = ["tb/models/*.v", "build/adelboden_fec3_25g/patched/tb/adelboden_fec_tb.sv"]
 defines = { LINKS = 3 }
 plusargs = ["+test=hold"]
 
@@ -30,7 +30,7 @@ plusargs = ["+test=hold"]
 # R1: the divider stops clk_h and clk_q while the block reset is held, so their registers see no edge in reset
 [[fault]]
 patch = "tests/cases/fault_R1_divider_stopped.patch"
-build = "make eco-copy LEVEL=adelboden_fec3_eco1"
+build = "make grade-copy LEVEL=adelboden_fec3_25g"
 fails = "bench:run/test=resets"
 
 # R2: in a damaged copy of the final DEF, the write clock gate of one macro is an ICGx1 that drives the macro
@@ -45,37 +45,37 @@ says = "FAIL clock clk_h"
 # R5: the verdict comes from the locator degree, not the Chien root count
 [[fault]]
 patch = "tests/cases/fault_R5_degree_verdict.patch"
-build = "make eco-copy LEVEL=adelboden_fec3_eco1"
+build = "make grade-copy LEVEL=adelboden_fec3_25g"
 fails = "bench:run/test=uncorrectable_a"
 
 # R6: bit offset 0 selects the previous PMA word
 [[fault]]
 patch = "tests/cases/fault_R6_offset_zero.patch"
-build = "make eco-copy LEVEL=adelboden_fec3_eco1"
+build = "make grade-copy LEVEL=adelboden_fec3_25g"
 fails = "bench:run/test=offsets"
 
 # R7: a request is taken while a response is pending and overwrites it, planted in the RTL patch of the revision
 [[fault]]
 patch = "tests/cases/fault_R7_request_overrun_eco1.patch"
-build = "make eco-copy LEVEL=adelboden_fec3_eco1"
+build = "make grade-copy LEVEL=adelboden_fec3_25g"
 fails = "bench:run/test=config"
 
 # S1: a configuration request also enters the reserve and takes a line slot
 [[fault]]
 patch = "tests/cases/fault_S1_request_slot.patch"
-build = "make eco-copy LEVEL=adelboden_fec3_eco1"
+build = "make grade-copy LEVEL=adelboden_fec3_25g"
 fails = "bench:run/test=hyperframe"
 
 # S2: the count of nonzero received symbols is ignored, so an all-zero line gains and keeps lock
 [[fault]]
 patch = "tests/cases/fault_S2_zero_line_lock.patch"
-build = "make eco-copy LEVEL=adelboden_fec3_eco1"
+build = "make grade-copy LEVEL=adelboden_fec3_25g"
 fails = "bench:run/test=zeroline"
 
 # S3: a disabled link holds fr_tx_ready low, so the request that enables it cannot be taken
 [[fault]]
 patch = "tests/cases/fault_S3_disabled_ready.patch"
-build = "make eco-copy LEVEL=adelboden_fec3_eco1"
+build = "make grade-copy LEVEL=adelboden_fec3_25g"
 fails = "bench:run/test=resets"
 
 # S4: in a damaged copy of the final DEF, the block reset bypass takes the inverted rst_n pin in place of the
@@ -89,7 +89,7 @@ fails = "crossings:reset/rst_n"
 # S6: a one-cycle divider clear restarts the phase without parking the divided clocks
 [[fault]]
 patch = "tests/cases/fault_S6_divider_restart.patch"
-build = "make eco-copy LEVEL=adelboden_fec3_eco1"
+build = "make grade-copy LEVEL=adelboden_fec3_25g"
 fails = "bench:run/test=resets"
 
 # C1: no bypass of the holding register, so a load in the cycle before its slot waits a rotation; the decode
