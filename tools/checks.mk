@@ -54,3 +54,52 @@ scan-shift: $(CELL_MODEL_DIR)/stamp
 	    > $(CHECKS_DIR)/scan/scan.log 2>&1 || (tail -20 $(CHECKS_DIR)/scan/scan.log; false)
 	grep -q '^SCAN PASS$$' $(CHECKS_DIR)/scan/scan.log || (grep SCAN $(CHECKS_DIR)/scan/scan.log | head -20; false)
 	grep '^SCAN' $(CHECKS_DIR)/scan/scan.log
+
+# hold run of the level's bench on its synthesized and final netlists, from three random start states and from
+# all ones, as the sign-off's gate-level runs do for the design's own runs; the bench and the clk_f period are the
+# ones that the level's design file names
+HOLD_DESIGN := designs/$(LEVEL).json
+HOLD_BENCH ?= $(shell python3 -c 'import json, sys; print(*[f for f in json.load(open(sys.argv[1]))["bench"]["files"] if f.endswith(".sv")])' $(HOLD_DESIGN) 2>/dev/null)
+HOLD_PERIOD_NS ?= $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(HOLD_DESIGN) 2>/dev/null)
+HOLD_SYNTH_NETLIST ?= $(NETLIST)
+HOLD_FINAL_NETLIST ?= $(RESULTS)/6_final.v
+HOLD_TIMEOUT ?= 3600
+HOLD_DIR := $(CHECKS_DIR)/hold
+HOLD_SOURCES := $(if $(GRADE_LEVEL),grade-copy,$(if $(ECO_LEVEL),eco-copy))
+
+# a random start runs the whole bench in two states and gets one thread: the simulator keeps such a run on one
+# core, so the eight runs go side by side with make -j
+HOLD_STARTS := seed1 seed2 seed3 ones
+hold_two_state = $(if $(filter ones,$(1)),1,random:$(patsubst seed%,%,$(1)))
+hold_seed = $(if $(filter ones,$(1)),1,$(patsubst seed%,%,$(1)))
+
+# hold_rule VIEW NETLIST START: one run, which passes only on the simulator's exit 0 with BENCH PASS as the bench's
+# last verdict and no failure printed
+define hold_rule
+.PHONY: hold-run-$(1)-$(3)
+hold-run-$(1)-$(3): $(CELL_MODEL_DIR)/stamp $(HOLD_SOURCES)
+	@test -n "$(HOLD_BENCH)" || (echo "hold-run: no bench in $(HOLD_DESIGN)"; false)
+	@test -n "$(HOLD_PERIOD_NS)" || (echo "hold-run: no clk_f period in $(HOLD_DESIGN)"; false)
+	@test -f $(2) || (echo "hold-run: no netlist $(2)"; false)
+	rm -rf $(HOLD_DIR)/$(1)/$(3).log $(HOLD_DIR)/$(1)/cache_$(3)
+	mkdir -p $(HOLD_DIR)/$(1)
+	timeout $(HOLD_TIMEOUT) $(SIMULATOR) sim -nospecify $(2) $(CELL_MODEL_DIR)/*.v tb/models/fakeregfile_32x46.v \
+	    $(HOLD_BENCH) --top adelboden_fec_tb -DLINKS=$(CHECKS_LINKS) +test=hold +period_ns=$(HOLD_PERIOD_NS) \
+	    --two-state=$(call hold_two_state,$(3)) --two-state-module adelboden_fec_tb --seed $(call hold_seed,$(3)) \
+	    --threads 1 --build-threads 1 --cache $(HOLD_DIR)/$(1)/cache_$(3) \
+	    > $(HOLD_DIR)/$(1)/$(3).log 2>&1; \
+	status=$$$$?; \
+	verdict=$$$$(grep -E '^BENCH (PASS|FAIL)' $(HOLD_DIR)/$(1)/$(3).log | tail -n 1); \
+	if [ $$$$status -ne 0 ] || [ "$$$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(HOLD_DIR)/$(1)/$(3).log; then \
+	    tail -n 20 $(HOLD_DIR)/$(1)/$(3).log; echo "hold-run: $(1) netlist from $(3) failed (exit $$$$status)"; exit 1; \
+	fi; \
+	echo "hold-run: $(1) netlist $(2) from $(3): $$$$(grep -E '^hold: [0-9]+ exact' $(HOLD_DIR)/$(1)/$(3).log), $$$$verdict"
+endef
+
+$(foreach start,$(HOLD_STARTS),$(eval $(call hold_rule,synth,$(HOLD_SYNTH_NETLIST),$(start))))
+$(foreach start,$(HOLD_STARTS),$(eval $(call hold_rule,final,$(HOLD_FINAL_NETLIST),$(start))))
+
+.PHONY: hold-run hold-run-synth hold-run-final
+hold-run-synth: $(addprefix hold-run-synth-,$(HOLD_STARTS))
+hold-run-final: $(addprefix hold-run-final-,$(HOLD_STARTS))
+hold-run: hold-run-synth hold-run-final
