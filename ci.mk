@@ -140,3 +140,44 @@ ci-floorplan-bad: ci-place
 	    done)
 
 .DEFAULT_GOAL := $(ci_default_goal)
+
+# the reserve mutant of rtl/tx_ingress.v:87 that the bench cannot catch: the write enable of the last entry stuck
+# at 1 is proved to change no output of the module, and the same proof must fail with the entry before it
+RESERVE_PROOF_DIR := $(BUILD)/reserve_proof
+RESERVE_ENTRY ?= DEPTH - 1
+
+define reserve_proof_script
+[options]
+mode prove
+
+[engines]
+abc pdr
+
+[script]
+read_verilog tx_ingress.v
+read_verilog tx_ingress_mutant.v
+read_verilog -formal reserve_miter.sv
+prep -top reserve_miter
+
+[files]
+$(abspath rtl/tx_ingress.v)
+$(abspath $(RESERVE_PROOF_DIR))/tx_ingress_mutant.v
+$(abspath tests/cases/reserve_miter.sv)
+endef
+export reserve_proof_script
+
+.PHONY: reserve-proof reserve-proof-bad
+reserve-proof: rtl/tx_ingress.v tests/cases/reserve_miter.sv
+	rm -rf $(RESERVE_PROOF_DIR)
+	mkdir -p $(RESERVE_PROOF_DIR)
+	sed -e 's/^module tx_ingress (/module tx_ingress_mutant (/' \
+	    -e "s/if (push && {29'd0, write_index} == i) begin/if (push \&\& ({29'd0, write_index} == i || i == $(RESERVE_ENTRY))) begin/" \
+	    rtl/tx_ingress.v > $(RESERVE_PROOF_DIR)/tx_ingress_mutant.v
+	grep -q 'i == $(RESERVE_ENTRY)' $(RESERVE_PROOF_DIR)/tx_ingress_mutant.v || (echo "reserve-proof: the write enable was not found"; false)
+	printf '%s\n' "$$reserve_proof_script" > $(RESERVE_PROOF_DIR)/reserve.sby
+	cd $(RESERVE_PROOF_DIR) && timeout 600 sby -f reserve.sby > reserve.log 2>&1; \
+	    status=$$?; grep 'summary:.*returned\|DONE' reserve.log; test $$status -eq 0 && grep -q 'DONE (PASS, rc=0)' reserve.log
+
+reserve-proof-bad:
+	! $(MAKE) --no-print-directory reserve-proof RESERVE_ENTRY='DEPTH - 2' RESERVE_PROOF_DIR=$(BUILD)/reserve_proof_bad
+	grep -q 'DONE (FAIL, rc=2)' $(BUILD)/reserve_proof_bad/reserve.log
