@@ -78,13 +78,13 @@ hold_seed = $(if $(filter ones,$(1)),1,$(patsubst seed%,%,$(1)))
 define hold_rule
 .PHONY: hold-run-$(1)-$(3)
 hold-run-$(1)-$(3): $(CELL_MODEL_DIR)/stamp $(HOLD_SOURCES)
-	@test -n "$(HOLD_BENCH)" || (echo "hold-run: no bench in $(HOLD_DESIGN)"; false)
-	@test -n "$(HOLD_PERIOD_NS)" || (echo "hold-run: no clk_f period in $(HOLD_DESIGN)"; false)
+	@test -n "$$(HOLD_BENCH)" || (echo "hold-run: no bench in $$(HOLD_DESIGN)"; false)
+	@test -n "$$(HOLD_PERIOD_NS)" || (echo "hold-run: no clk_f period in $$(HOLD_DESIGN)"; false)
 	@test -f $(2) || (echo "hold-run: no netlist $(2)"; false)
 	rm -rf $(HOLD_DIR)/$(1)/$(3).log $(HOLD_DIR)/$(1)/cache_$(3)
 	mkdir -p $(HOLD_DIR)/$(1)
 	timeout $(HOLD_TIMEOUT) $(SIMULATOR) sim -nospecify $(2) $(CELL_MODEL_DIR)/*.v tb/models/fakeregfile_32x46.v \
-	    $(HOLD_BENCH) --top adelboden_fec_tb -DLINKS=$(CHECKS_LINKS) +test=hold +period_ns=$(HOLD_PERIOD_NS) \
+	    $$(HOLD_BENCH) --top adelboden_fec_tb -DLINKS=$(CHECKS_LINKS) +test=hold +period_ns=$$(HOLD_PERIOD_NS) \
 	    --two-state=$(call hold_two_state,$(3)) --two-state-module adelboden_fec_tb --seed $(call hold_seed,$(3)) \
 	    --threads 1 --build-threads 1 --cache $(HOLD_DIR)/$(1)/cache_$(3) \
 	    > $(HOLD_DIR)/$(1)/$(3).log 2>&1; \
