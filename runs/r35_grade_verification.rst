@@ -5,8 +5,9 @@ The 25G level ``adelboden_fec3_25g`` carries the function of release 2.2 and is 
 patched bench, now copied into its own build folder with one patch (``grade/tb_25g.patch``, applied by ``make
 grade-copy LEVEL=adelboden_fec3_25g`` with ``patch -F0``). The design file and the extra bench of
 ``signoff/adelboden_fec3_25g.toml`` name that copy. This run covers the bench at 775.8 ps, coverage and the mutant
-draw on the RTL, and the hold run at gate level on release 2.2's netlists and on the 25G synthesized netlist. The
-25G final netlist did not exist yet, so the hold run on it is open.
+draw on the RTL, and the hold run at gate level on release 2.2's netlists and on the 25G synthesized and final
+netlists. The 25G final netlist is the one of the project checkout at the time of the run (MD5 ff9d7edb), which
+may still be replaced.
 
 Bench at the 25G period
 -----------------------
@@ -21,8 +22,8 @@ delay to 388 ps. The clock therefore ran at 776 ps while the bench took the cycl
 775.8 ps. The index gains half a cycle after about 1,940 cycles, where the first check fell. At 822 ps the half
 period of 411 ps is exact, so release 2.2 never met this. The grade's patch sets the precision to 100 fs, which
 holds 387.9 ps exactly. With it ``signoff run signoff/adelboden_fec3_25g.toml --only bench -j 4`` passes 15 of 15
-items in 46 s (the twelve design runs and the hold run), with a receive latency of 86 and a codeword period of 264
-clk_f cycles.
+items in 46 s, among them the twelve design runs and the hold run, with a receive latency of 86 and a codeword
+period of 264 clk_f cycles.
 
 Coverage and mutants
 --------------------
@@ -39,9 +40,10 @@ mutants, all modules         26 of 30               30 of 30, one more proved eq
 mutants, control logic       14 of 20               17 of 20
 ===========================  =====================  =======================================
 
-The draw is release 2.2's: the same 50 mutants, the same three survivors, and rtl/link_control.v:75 proved
-equivalent. The 15 places left uncovered are those of release 2.2's run s18, among them the four saturation arms
-of the counters. No new bench test was added, so the figures before and after are these.
+The draw is release 2.2's (run s18) row for row: 31 mutants over all modules, of which rtl/link_control.v:75 was
+proved equivalent and replaced, and 20 in control logic, with the same three survivors. The 15 places left
+uncovered are those of s18, among them the four saturation arms of the counters. No new bench test was added, so
+the figures before and after are these.
 
 Survivors
 ---------
@@ -88,7 +90,7 @@ netlist                                             period       result
 release 2.2 synthesized (adelboden_fec3_eco1)       822 ps       4 of 4 BENCH PASS, 103 exact responses
 release 2.2 final (eco1/6_final.v)                  822 ps       4 of 4 BENCH PASS, 103 exact responses
 25G synthesized                                     775.8 ps     4 of 4 BENCH PASS, 103 exact responses
-25G final                                           775.8 ps     not run, no final netlist yet
+25G final (base/6_final.v, MD5 ff9d7edb)            775.8 ps     4 of 4 BENCH PASS, 103 exact responses
 release 2.1 final (base/6_final.v), as bad input    822 ps       fails from all ones, exit 1
 ==================================================  ===========  ==========================================
 
@@ -99,11 +101,11 @@ as the bench's stream does. Release 2.1's netlist has no hold register, and its 
     hold-run: final netlist from ones failed (exit 1)
 
 A time-out also fails (``HOLD_TIMEOUT=30`` on the synthesized netlist: exit 124). A two-state run stays on one
-core, so the four runs of a netlist go side by side: about 5.5 minutes for a synthesized netlist and 11 minutes
-for the final one at a load average of up to 32.
+core, so the four runs of a netlist go side by side: about 5.5 minutes for a synthesized netlist and 9 to 11
+minutes for a final one, at a load average of up to 32.
 
 Not run
 -------
 
-The hold run on the 25G final netlist waits for its layout. The faults of the 25G configuration, whose builds
-now call ``make grade-copy``, were not run, because most need the layout.
+The hold run must be repeated on the 25G final netlist that is signed off, if it differs from this one. The
+faults of the 25G configuration, whose builds now call ``make grade-copy``, were not run here.

@@ -85,4 +85,4 @@ s18,9ab6e8e,whole sign-off PASS of adelboden_fec3_eco1 release 2.2 in the projec
 v05,530dabf,views of release 2.2 (adelboden_fec3_eco1) on the s18 layout: LEF pins identical to v04; views within 0.7 ps of s18,40.4,61.6,256.2,0,9.8 (FF func) 7.9 (FF shift),,,,views within 0.7 ps of s18
 s19,530dabf,release run of adelboden_fec3_eco1 release 2.2: SIGNOFF PASS with 31 checks passed and nothing open (record 18 of 18; goals 10 of 10; frozen; 15 faults); tag v2.2,40.4,61.6,256.2,0,9.8 (FF func) 7.5 (FF shift),,0 (DRC and LVS pass),12218,80032 placed
 s20,530dabf,whole sign-off PASS of adelboden_fec3 release 2.1 from the release 2.2 commit (not recorded; 30 checks passed; record 18 of 18 against s15; goals 6 of 6; 13 faults),40.4,83.8,256.2,0,9.8 (FF func) 8.4 (FF shift),,0 (DRC and LVS pass),12218,80032 placed
-r35,dcf0223,"function of adelboden_fec3_25g: bench 15 of 15 at 775.8 ps with the grade bench (at 1 ps precision the workload run failed); coverage 98.78% lines, 96.51% branches; mutants 30 of 30 and 17 of 20, three survivors argued, the reserve one proved; hold run 12 of 12 on 2.2 synthesized and final and 25G synthesized, fails on 2.1 final",,,,,,,,,
+r35,dcf0223,"function of adelboden_fec3_25g: bench 15 of 15 at 775.8 ps with the grade bench (at 1 ps precision the workload run failed); coverage 98.78% lines, 96.51% branches; mutants 30 of 30 and 17 of 20, three survivors argued, the reserve one proved; hold run 16 of 16 on 2.2 and 25G synthesized and final, fails on 2.1 final",,,,,,,,,
