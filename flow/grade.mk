@@ -26,6 +26,7 @@ grade-copy:
 	mv $(GRADE_BENCH).new $(GRADE_BENCH)
 
 $(STAMPS)/synth.sum: grade-copy
+ci-function: grade-copy
 xstate clock-checks relock-rtl equivalence equivalence-bad: grade-copy
 
 # the pin table is written again from release 2.1's routed DEF, and the committed one must be the same
