@@ -306,8 +306,8 @@ sign-off requires the named check to fail on it.
    * - L6
      - The locked bench advances clk_f by half the period at 1 ps resolution and counts cycles by dividing time by the period. At 775.8 ps the half period rounds to 388 ps, so from cycle 1,939 the count runs one ahead, and the workload failed on the first 25G netlist at cycle 1,942.
      - medium
-     - The grade's design file gives the bench 0.774 ns, whose half period is exactly 387 ps, 0.23% faster than the grade's clock. The constraints, the limits and all timing stay at 775.8 ps, and the workload power is taken at the faster clock.
-     - The bench, gatesim and power checks of adelboden_fec3_25g (runs/r34_grade_layouts.rst, runs/s21_release_3_0.rst).
+     - The grade's bench is release 2.2's patched bench with a time precision of 100 fs (grade/tb_25g.patch on the level's own copy), which keeps the 387.9 ps half period. The locked bench and release 2.2's patch stay as they are.
+     - The bench, gatesim and power checks of adelboden_fec3_25g at 775.8 ps (runs/r35_grade_verification.rst, runs/s21_release_3_0.rst).
 
 The same checks found these parts of the plan sound: the rates in every
 domain (80 words, 514 symbols and 66 PMA words per 264 clk_f cycles),

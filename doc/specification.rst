@@ -1003,9 +1003,10 @@ block are unchanged.
 
 The bench counts clk_f cycles by dividing simulated time by the period. At
 775.8 ps the half period of 387.9 ps cannot be kept at 1 ps resolution, so
-the count runs one cycle ahead from cycle 1,939. The grade's design file
-therefore gives the bench a clk_f period of 774 ps, 0.23% faster, while the
-constraints, the sign-off's limits and all timing stay at 775.8 ps.
+the count would run one cycle ahead from cycle 1,939. The grade's bench is
+therefore release 2.2's patched bench with a time precision of 100 fs
+(grade/tb_25g.patch, applied by make grade-copy to the level's own copy),
+and it runs at 775.8 ps.
 
 The 25G grade keeps the targets below, with these exceptions: cell area at
 most 12,950 um^2 (5% above release 2.0's figure) and workload power at TT at

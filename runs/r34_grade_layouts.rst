@@ -97,6 +97,6 @@ is 9.8 ps in both modes. Global route ended with no overflow. Hold buffers: 980,
 Not run on g1: the whole sign-off. Its quick run (slack, electrical, placement pass) also showed that the
 locked bench cannot run at 775.8 ps: the bench advances its clock by half the period at 1 ps resolution
 (388 ps), while its cycle count divides time by the stated period, so from cycle 1,939 the count runs one ahead
-and every long run fails (the workload failed at cycle 1,942). The design file of the grade therefore gives the
-bench 0.774 ns (a half period of exactly 387 ps), 0.23% faster than the grade's clock; the constraints, limits
-and timing stay at 775.8 ps.
+and every long run fails (the workload failed at cycle 1,942). The grade's bench is therefore its own copy of
+release 2.2's patched bench with a time precision of 100 fs (grade/tb_25g.patch, runs/r35_grade_verification.rst),
+which keeps the 387.9 ps half period, and the bench runs at 775.8 ps.
