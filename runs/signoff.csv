@@ -31,6 +31,22 @@ adelboden_fec3,setup_slack_ns,0.040402
 adelboden_fec3,synth_cells,71938
 adelboden_fec3,timed_endpoints,74563
 adelboden_fec3,wire_length_um,449871
+adelboden_fec3_25g,bench_codeword_cycles,264
+adelboden_fec3_25g,bench_rx_latency_cycles,86
+adelboden_fec3_25g,cell_area_um2,12312.2
+adelboden_fec3_25g,core_area_um2,30051.1
+adelboden_fec3_25g,die_area_um2,30851.3
+adelboden_fec3_25g,excepted_endpoints,13026
+adelboden_fec3_25g,exceptions,7
+adelboden_fec3_25g,hold_slack_ns,0.00964
+adelboden_fec3_25g,max_delays_ns,1.7758
+adelboden_fec3_25g,period_ns,0.7758
+adelboden_fec3_25g,power_mw,66.0596
+adelboden_fec3_25g,rx_latency_spread_cycles,0
+adelboden_fec3_25g,setup_slack_ns,0.041753
+adelboden_fec3_25g,synth_cells,73394
+adelboden_fec3_25g,timed_endpoints,74578
+adelboden_fec3_25g,wire_length_um,452971
 adelboden_fec3_eco1,bench_codeword_cycles,264
 adelboden_fec3_eco1,bench_rx_latency_cycles,86
 adelboden_fec3_eco1,cell_area_um2,12217.6
