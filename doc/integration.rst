@@ -2,9 +2,10 @@ Adelboden-FEC integration notes
 ===============================
 
 Adelboden-FEC is a hard block that codes, protects and decodes CPRI option-10
-links between the chip's framer and its PMA. Release 2.2 is a metal revision
-of release 2.1, which section Release 2.2 describes, and everything else in
-these notes holds for both. Release 2.1 is the three-link
+links between the chip's framer and its PMA. Release 3.0 is the 25G speed
+grade of the three-link block, which section Release 3.0 describes. Release
+2.2 is a metal revision of release 2.1, which section Release 2.2 describes,
+and everything else in these notes holds for both. Release 2.1 is the three-link
 configuration ``adelboden_fec3`` (LINKS = 3), so the chip places four blocks
 for its twelve links. Against release 2.0 it keeps the outline, the pin
 names, edges and layers, the ports, modes, constraints, receive latency and
@@ -21,6 +22,78 @@ run records), and each limit is that of Adelboden-FEC specification. The pin
 positions, the port arcs and the model figures were read from the views of
 v04. The clock tree figures per link come from ``make clock-segments`` on
 the s15 layout.
+
+Release 3.0, the 25G speed grade
+--------------------------------
+
+Release 3.0 (``adelboden_fec3_25g``, runs s21 and v06) serves the chip's
+25.78125 Gbit/s variant. It is the cell ``adelboden_fec3`` with the function
+of release 2.2 (the counter hold at 0x06 included, read back with status
+0x81), new base layers, and the outline and pin positions of release 2.1:
+its LEF has the 964 pins of v04 with every pin block identical (``make
+views-pins``), so one chip floorplan and pin map serve both grades. The
+cycles at every port are 2.2's: receive latency 86 clk_f cycles, the
+codeword period of 264 cycles, and the first transmit word 16 clk_q edges
+after the reset release. Software and the latency budget in cycles are the
+same.
+
+============  ==================  ======================================
+Port          Frequency           Period
+============  ==================  ======================================
+clk_f         1,289.0625 MHz      775.8 ps (25.78125 Gbit/s over 20)
+clk_h_out     644.53125 MHz       1,551.6 ps
+clk_q_out     322.265625 MHz      3,103.2 ps
+============  ==================  ======================================
+
+The port budgets keep their absolute values (1,480 ps on pma_* against
+clk_q, 820 ps on fr_* against clk_h), and so do the setup uncertainties of
+25, 49 and 99 ps and the hold uncertainty of 8 ps. The chip's clock unit
+must balance the block's clk_f insertion, which the LVT clock tree of the
+grade makes shorter than release 2.2's:
+
+================================  ==============  ==============
+Mean clk_f arrival at the sinks   3.0 (s21)       2.2 (s18)
+================================  ==============  ==============
+SS                                249.0 ps        295.7 ps
+TT                                183.2 ps        209.8 ps
+FF                                146.4 ps        161.7 ps
+================================  ==============  ==============
+
+By ``make clock-report`` at SS, without derates, clk_f spans 239.9 to
+273.6 ps (skew 33.8 ps), clk_h 238.6 to 280.7 ps and clk_q 252.9 to 267.7 ps,
+against 350, 420 and 420 ps. The clock slew at TT is 43.0 ps (26.9 ps in
+2.2).
+
+The timing models of v06 (build/adelboden_fec3_25g/views) give, at 20 ps
+input slew and 5 fF, with 2.2's models of v05 beside them:
+
+===================================  =================  =================
+Arc (rise), ps                       3.0, SS / FF       2.2, SS / FF
+===================================  =================  =================
+clk_f to clk_h_out, max              276.7 / 166.7      295.0 / 171.5
+clk_f to clk_q_out, max              208.8 / 129.4      228.6 / 120.5
+clk_f to fr_rx_data[0], max          406.2 / 227.2      434.3 / 232.7
+clk_f to fr_tx_ready[1], max         443.6 / 241.0      435.2 / 232.9
+clk_f to pma_tx_data[0], max         431.8 / 234.5      499.8 / 262.9
+fr_tx_data[0] setup / hold at SS     -72.1 / 145.4      -98.6 / 173.1
+fr_tx_valid[1] setup / hold at SS    -65.2 / 136.8      -113.4 / 187.7
+pma_rx_data[0] setup / hold at SS    -71.5 / 146.4      -82.9 / 169.9
+minimum clk_f period                 738.7 / 424.8      782.3 / 434.3
+===================================  =================  =================
+
+Most arcs are shorter because the clock arrives earlier, and the hold arcs
+shrink with them, so a chip that closed hold against 2.2's models must time
+the port paths again against 3.0's. Timed on the views alone, both modes
+agree with the sign-off's worst slacks of s21 within 0.6 ps.
+
+Workload power at TT is 66.17 mW at 775.8 ps (64.12 mW for 2.2 at 822 ps),
+of which 30.38 mW the 18 macros at 1.0 mW each and their Liberty power;
+the energy of the workload falls from 340.7 to 331.1 nJ. The static IR
+drop is 0.67% (4.7 mV). The grade has 120 spare groups placed as in 2.1,
+all unused (doc/spare_groups_fec3_25g.rst), and the same 16 scan chains of
+889 or 890 flip-flops. The three counter hold registers are synthesized as
+plain flip-flops on the chains here, and the specification's count of
+stuck-at faults not covered by scan holds for release 2.2 alone.
 
 Release 2.2
 -----------

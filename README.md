@@ -8,13 +8,49 @@ solver in fixed slots. The block runs on clk_f (1,216.512 MHz) and on clk_h and 
 from it on the block. The number of links is the top parameter `LINKS`, with six 32x46 register-file macros per
 link.
 
-Two configurations of the same RTL are signed off. **Release 2.2** is `adelboden_fec3`, three links and 18
-macros, the chip's block: four of them serve the chip's twelve links. It is a metal revision of **release 2.1**,
-which adds the counter hold register on 2.1's base layers. Releases 2.1 and 2.0 of the same level stay beside it,
-and **release 1.1** is `adelboden_fec`, two links and 12 macros, which stays buildable beside them
-(`runs/r00_links.rst` gives the link counts' first syntheses).
+Two configurations of the same RTL are signed off. **Release 3.0** is `adelboden_fec3_25g`, the 25G speed grade of
+the three-link block: the function of release 2.2 at 1,289.0625 MHz (clk_f 775.8 ps), on new base layers with the
+outline and pin positions of release 2.1 and the same cycles at every port. **Release 2.2** is `adelboden_fec3`,
+three links and 18 macros, the chip's block at 1,216.512 MHz: four of them serve the chip's twelve links. It is a
+metal revision of **release 2.1**, which adds the counter hold register on 2.1's base layers. Releases 2.1 and 2.0
+of the same level stay beside it, and **release 1.1** is `adelboden_fec`, two links and 12 macros, which stays
+buildable beside them (`runs/r00_links.rst` gives the link counts' first syntheses).
 
-![Release 2.2: the spare cells in use and the wiring of the 147 changed nets over release 2.1's layout](doc/layout_fec3_eco1.png)
+![Release 3.0: the units of the 25G grade on its final layout, with the clock tree in white](doc/layout_units_fec3_25g.png)
+
+## Release 3.0, the 25G speed grade
+
+Release 3.0 is built from the commit of tag `v3.0`. A chip variant runs its lanes at 25.78125 Gbit/s,
+so clk_f is 775.8 ps, clk_h 1,551.6 ps and clk_q 3,103.2 ps, with the uncertainties and port budgets of the 24G
+grade in picoseconds. The level `adelboden_fec3_25g` keeps the top module `adelboden_fec3` and is built with
+`make finish LEVEL=adelboden_fec3_25g` into `build/adelboden_fec3_25g` from release 2.2's patched copy of the
+sources, so its function is 2.2's and its RTL is unchanged: release 2.1's routed database timed at the new clocks
+failed only six clk_f endpoints, by at most 6.5 ps (`runs/r33_wall.rst`), so no RTL change and no added cycle
+was needed. The grade has its own constraints (`constraints/25g/`), flow settings (`flow/config_25g.mk`: an LVT
+clock tree, which took clk_f insertion at SS from 362.9 to 273.6 ps, `runs/r34_grade_layouts.rst`) and pin
+table (`flow/pins_fec3.tsv`, every pin placed before global placement at its position in release 2.1's routed
+DEF). Its bench is release 2.2's patched bench at 100 fs time precision (`grade/tb_25g.patch`), since at 1 ps the
+bench's cycle count drifts from a 387.9 ps half period. The whole sign-off of `adelboden_fec3_25g` gives
+**SIGNOFF PASS** with its goals and 15 planted faults and records its figures (run s21), and `signoff run
+--release` gives SIGNOFF PASS with nothing open (run s22). From the same commit release 2.1's and 2.2's final
+DEFs equal those of r30 and s18, release 2.2's release run passes again (run s23), and the two-link and 2.1
+netlists are byte for byte those built before (`runs/s21_release_3_0.rst`).
+
+| target | limit | measured, release 3.0 (s21) | release 2.2 (s18) |
+|---|---|---|---|
+| setup, func, SS, 5% OCV | >= 0 | clk_f +41.8 ps, clk_h +52.4 ps, clk_q +219.7 ps (at 775.8 / 1,551.6 / 3,103.2 ps) | +40.4, +61.6, +256.2 ps at 822 ps |
+| hold, func FF / shift FF | >= 0, aim 9.6 ps | +9.8 ps / +9.6 ps | +9.8 / +7.5 ps |
+| insertion clk_f / clk_h / clk_q at SS | 350 / 420 / 420 ps; aim 330 ps | 273.6 / 280.7 / 267.7 ps | 326.4 / 322.4 / 326.3 ps |
+| skew per clock, crossing skew at SS | 80 ps; aims 45 and 50 ps | 33.8 / 42.1 / 14.8 ps; 46.5 ps | 38.7 / 40.8 / 27.4 ps; 48.5 ps |
+| SLVT share | 25% of cells | 4.2% of 81,368 (LVT 13.0%) | 3.8% of 80,032 |
+| workload power at TT, IR drop | 70.91 mW, 3% | 66.17 mW, 0.67% | 64.12 mW, 0.61% |
+| cell area, die | 12,950 um2, 30,852 um2 | 12,312.2 um2, 30,851.3 um2 | 12,217.6 um2, the same |
+| pins | every pin at its v04 position | 962 signal pins from the table, LEF pin blocks equal to v04's (`make views-pins`) | |
+| receive latency, codeword period | 100 and 264 cycles, spread 0 | 86, 264, 0 | 86, 264 |
+| bench, coverage, mutants | 12 runs and the hold run; 90%; 26 of 30, 14 of 20 | 13 pass; 98.8% / 96.5%; 30 of 30, 17 of 20 | the same |
+| hold run at gate level | passes | 4 of 4 on each of the synthesized and final netlists (`make hold-run`) | 4 of 4 on each |
+| hold buffers | counted against 2.1's 952 | 980 | 952 |
+| cells | ceiling 144,000 | 73,394 synthesized, 81,368 placed | 72,130, 80,032 |
 
 ## Release 2.2, a metal revision of release 2.1
 
@@ -47,7 +83,8 @@ against 2.1's database and two faults of its own; it gives **SIGNOFF PASS** with
 | faults | caught | 15 of 15 (K6: a moved base cell fails frozen, an enable on its tie fails equiv) | 13 |
 | stuck-at faults not covered by scan | counted | at most 5,244 behind the hold flip-flops | |
 
-The views of release 2.2 are written by `make views LEVEL=adelboden_fec3_eco1` (run v05).
+The views of release 2.2 are written by `make views LEVEL=adelboden_fec3_eco1` (run v05). Its picture, with the
+spare cells in use and the changed nets, is `doc/layout_fec3_eco1.png`.
 
 ## Release 2.1, three links
 
@@ -140,32 +177,42 @@ the SLVT share, the floorplan check with its spares item, the reset and relock r
 the worst paths, power by group and the spare list. Release 2.2 adds the counter hold as a metal revision of 2.1
 with the frozen check, the hold run, the logic check of its connection table against the patched RTL, and the
 four-state reset test on its final netlist (`make xstate-netlist`); the same own checks pass on its layout.
+Release 3.0 closes the 25G grade with no RTL change: the same own checks pass on its layout, the floorplan check
+gains the pin-position item, `make hold-run` runs the hold run at gate level on the synthesized and final
+netlists of releases 2.2 and 3.0, and `make views-pins` shows the LEF's pin blocks equal to release 2.1's.
 
 Open:
 
+- Release 3.0: rtl/tx_ingress.v:87 (entry 3's write enable of the transmit reserve stuck at 1) survives the
+  mutant draw. No bench test can show it at a port, since that entry is empty whenever it is written; `make
+  reserve-proof` proves the module's outputs unchanged under the datapath reset's guard and fails on entry 2
+  (`runs/r35_grade_verification.rst`). rtl/link_control.v:54 is caught only by `make clock-checks`, and
+  rtl/rx_symbol_gearbox.v:66 is argued from the RTL alone.
+- Release 3.0: the sign-off simulates the twelve design runs at gate level, not the hold run, which `make
+  hold-run` covers outside it.
+- Release 3.0: the grade's bench is its own copy at 100 fs time precision; the locked bench cannot run at
+  775.8 ps, because its cycle count drifts from a clock whose half period it rounds (review row L6).
+- Release 3.0: every clk_f crossing into clk_h and clk_q keeps one clk_f period, so the worst clk_h path is a
+  crossing with 52.4 ps at SS (61.6 ps in release 2.2 at 822 ps).
 - Release 2.2: the worst hold in shift mode at FF is 7.5 ps, at the input port fr_tx_valid[1] into link 1's
   in_valid, 2.1 ps under the aim of 9.6 ps; link 1's clk_h leaf, which gained the hold flip-flop, is the likely
-  cause and was not traced (`runs/s18_release_2_2.rst`).
-- Release 2.2: the sign-off simulates the twelve design runs at gate level, not the extra bench; the hold run was
-  run by hand on the sign-off's gate-level builds of both netlists (8 starts, all pass).
+  cause and was not traced (`runs/s18_release_2_2.rst`). Release 3.0 keeps 9.6 ps there.
 - Release 2.2: the three hold flip-flops are in no scan chain and the test-mode net is out of their reach, so up
   to 5,244 stuck-at faults of the counter logic they feed are not covered by scan (`eco/scan_cover.py`, review
-  row K5).
+  row K5). Release 3.0 has the same logic in its base layers, synthesized from the patched RTL, and shares this.
 - Release 2.2: near link 1's registers the column has few spare groups, so some of its cells stand 20 to 35 um
   away and clk_h keeps 61.6 ps of setup (83.8 in 2.1); one spare AOI22 has a pin the router cannot reach
   (`eco/spares_avoided.txt`). The metal-only step takes one tap a net and repairs only the bare-via line ends that
   its cuts leave; the rule check around the change finds the rest (`runs/e01_eco_route.rst`).
-- Release 2.2: the mutant draw on the patched RTL takes rtl/tx_ingress.v:87 (the reserve write index compare),
-  which survives; it is not in the new logic and no better test was written.
 
 - The clock trunk ahead of the tree builder was built and set aside at the tree stage: four trunks came out later
   than the builder's own tree (`runs/r27_clock_trunk.rst`, review row E4). With the tree cells placed inside the
   fences of their loads, clk_f insertion is 326 ps at SS against 350 ps, 7 ps below release 2.0's, where the
   trunk aimed at about 300 ps; clk_q is 326 ps against the aim of 321.
-- The north and south pins keep their edges, layers, order by link and counts, but their positions moved with
-  the new netlist, because the pin placer sets them after global placement; clk_h_out, clk_q_out and the notch
-  face pins stand where they stood. The chip must take the fr_* and pma_* pin positions from the LEF of v04.
-  Freezing release 2.0's pin positions in the floorplan is open.
+- Release 2.1's north and south pins keep their edges, layers, order by link and counts, but their positions
+  moved from release 2.0's with the new netlist, because the pin placer set them at the floorplan; clk_h_out,
+  clk_q_out and the notch face pins stand where they stood. The chip takes them from the LEF of v04. Release 3.0
+  places every pin at its v04 position from a table, so both grades share one LEF pin map.
 - Release 2.1: the worst hold in shift mode at FF is 8.4 ps, at the input port pma_rx_data[131], 1.2 ps under
   release 2.0's 9.6 ps and under the aim of 9.6 ps for every endpoint other than the macro inputs. The sign-off times the
   shift-mode input ports from another reference register than the constraints that the ECO reads, whose timer
@@ -203,7 +250,7 @@ Open:
 ## Build and test
 
 ```
-make ci        # what continuous integration runs for both levels (.ci/run installs what it needs and calls it)
+make ci        # what continuous integration runs for every level (.ci/run installs what it needs and calls it)
 make finish    # synthesis, floorplan, placement, clock tree, routing, fill, ECO and GDS
 make signoff   # the whole sign-off on the final layout, then the project's own checks
 make views     # hand-off views in build/views (build/adelboden_fec3/views): GDS, LEF, SS and FF Liberty, netlist,
@@ -216,11 +263,19 @@ make finish LEVEL=adelboden_fec3_eco1  # release 2.1's database, then the metal 
 make signoff LEVEL=adelboden_fec3_eco1 # its whole sign-off and own checks (make xstate-netlist among them)
 make eco-copy eco-table eco-paths eco-picture LEVEL=adelboden_fec3_eco1   # patched copy, table check, new paths, picture
 make eco-layout-checks   # the metal-only step on its bad inputs
+make finish LEVEL=adelboden_fec3_25g  # release 3.0, the 25G grade, from release 2.2's patched copy
+make signoff LEVEL=adelboden_fec3_25g # its whole sign-off and own checks
+make wall LEVEL=adelboden_fec3_25g    # release 2.1's routed database timed at the 25G clocks, by clock and path class
+make hold-run LEVEL=adelboden_fec3_25g   # the hold run on the synthesized and final netlists (also for adelboden_fec3_eco1)
+make views views-pins LEVEL=adelboden_fec3_25g   # its views, and their pin blocks against release 2.1's
+make pin-table LEVEL=adelboden_fec3_25g   # the pin table written again from release 2.1's routed DEF and compared
+make reserve-proof reserve-proof-bad      # the proof of the transmit reserve's surviving mutant, and its bad case
 ```
 
-`LEVEL=adelboden_fec3_eco1` selects release 2.2, built into `build/adelboden_fec3_eco1` on top of
-`build/adelboden_fec3`. `LEVEL=adelboden_fec3` selects the derivative, built into `build/adelboden_fec3`; without it `make finish`,
-`make signoff` and `make views` take both levels in turn, and every other target the two-link block in `build/`.
+`LEVEL=adelboden_fec3_25g` selects release 3.0, built into `build/adelboden_fec3_25g` from release 2.2's patched
+copy of the sources. `LEVEL=adelboden_fec3_eco1` selects release 2.2, built into `build/adelboden_fec3_eco1` on top of
+`build/adelboden_fec3`. `LEVEL=adelboden_fec3` selects the derivative, built into `build/adelboden_fec3`; without a LEVEL `make finish`,
+`make signoff` and `make views` take the three levels in turn, and every other target the two-link block in `build/`.
 
 `make ci` first writes release 2.2's patched copy, which the 25G grade is built from. It then runs, for the three
 levels side by side on four threads each, the sign-off's lock, design, bench, mutants and coverage checks
@@ -244,11 +299,12 @@ working tree, and a plain folder in a fresh clone.
 | `rtl/` | the RTL, one module per file; `rtl/derivative/` the three-link top |
 | `tb/` | the testbench, the four-state, scan and decode tests, and simulation models of the kit cells and macro |
 | `tests/cases/` | generated vectors and the damaged inputs of the checks |
-| `constraints/` | SDC for the func and shift modes |
+| `constraints/` | SDC for the func and shift modes; `constraints/25g/` those of the 25G grade |
 | `flow/` | floorplan, power grid, scan, clock tree and repair hooks for the flow |
 | `scripts/` | floorplan, placement, clock and threshold-voltage checks, hold, path and power reports |
 | `signoff/` | sign-off configuration and the specification's limits of each level |
-| `designs/` | the derivative's design files, of release 2.1 and of the metal revision (the two-link block's is `design.json`) |
+| `designs/` | the derivative's design files, of release 2.1, the metal revision and the 25G grade (the two-link block's is `design.json`) |
 | `eco/` | the metal revision: patches of the RTL, model and bench, the logic and its connection table, the metal-only step |
+| `grade/` | the 25G grade's patch of its bench copy |
 | `runs/` | run table and records |
 | `tools/` | tool bindings |
