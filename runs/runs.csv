@@ -88,6 +88,6 @@ s20,530dabf,whole sign-off PASS of adelboden_fec3 release 2.1 from the release 2
 r33,b25c71e,release 2.1's routed database timed with the 25G constraints (make wall): 6 clk_f endpoints fail (codeword lock slip and Chien/Forney power stage); clk_h and clk_q internal paths listed for the first time,-6.5,39.1,210.8,-24.6,9.8 (FF),,,12218,80032 placed
 r34,86d5d96,first layouts of adelboden_fec3_25g at 775.8 ps: g1 (RVT clock tree) clk_f insertion 362.9 ps fails 350; g2 (LVT clock tree) 273.6 ps with 33.8 ps skew,37.1,47.9,223.6,0,9.8 (FF func) 9.8 (FF shift),0,,,81368 placed; 980 hold buffers; SLVT 4.2%
 r35,dcf0223,"function of adelboden_fec3_25g: bench 15 of 15 at 775.8 ps with the grade bench (at 1 ps precision the workload run failed); coverage 98.78% lines, 96.51% branches; mutants 30 of 30 and 17 of 20, three survivors argued, the reserve one proved; hold run 16 of 16 on 2.2 and 25G synthesized and final, fails on 2.1 final",,,,,,,,,
-s21,8a81323,whole sign-off PASS of adelboden_fec3_25g release 3.0 in the project checkout (--record; 30 checks passed; lock 3 of 3; goals 6 of 6; 15 faults with P1 pin moved and L5 period 822); own checks pass; a clean clone rebuilds the same 25G DEF and 2.1 and 2.2 DEFs and netlists,41.8,52.4,219.7,0,9.8 (FF func) 9.6 (FF shift),0,0 (DRC and LVS pass),12312,81368 placed; 980 hold buffers; 66.17 mW; IR 0.67%
+s21,8a81323,whole sign-off PASS of adelboden_fec3_25g release 3.0 in the project checkout (--record; 29 checks passed; lock 3 of 3; goals 6 of 6; 15 faults with P1 pin moved and L5 period 822); own checks pass; a clean clone rebuilds the same 25G DEF and 2.1 and 2.2 DEFs and netlists,41.8,52.4,219.7,0,9.8 (FF func) 9.6 (FF shift),0,0 (DRC and LVS pass),12312,81368 placed; 980 hold buffers; 66.17 mW; IR 0.67%
 s23,8a81323,release run of adelboden_fec3_eco1 release 2.2 from the release 3.0 files: SIGNOFF PASS with 31 checks passed and nothing open (record against s18; not recorded),40.4,61.6,256.2,0,9.8 (FF func) 7.5 (FF shift),,0 (DRC and LVS pass),12218,80032 placed
 v06,8a81323,views of release 3.0 (adelboden_fec3_25g) on the s21 layout: LEF pin blocks equal to v04's (make views-pins); views within 0.6 ps of s21,41.8,52.4,219.7,0,9.8 (FF func) 9.1 (FF shift),,,,views within 0.6 ps of s21

@@ -15,9 +15,10 @@ the whole sign-off with the record and then the project's own checks::
     PASS  mutants      2 of 2 items passed
     PASS  goals        6 of 6 items passed
     PASS  faults       15 of 15 items passed
-    SIGNOFF PASS adelboden_fec3_25g: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS adelboden_fec3_25g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-The lock check passes (3 of 3 items, with the grade's locked limits included). Run s22 is ``signoff run
+The record check had no row of this level before and is not applicable in s21, which writes its figures into
+runs/signoff.csv. The lock check passes (3 of 3 items, with the grade's locked limits included). Run s22 is ``signoff run
 signoff/adelboden_fec3_25g.toml --release -j 4`` on the commit of tag v3.0, which adds the record and the
 documents to 8a81323 (row s22 of runs/runs.csv).
 
