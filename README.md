@@ -8,7 +8,7 @@ solver in fixed slots. The block runs on clk_f (1,216.512 MHz) and on clk_h and 
 from it on the block. The number of links is the top parameter `LINKS`, with six 32x46 register-file macros per
 link.
 
-Two configurations of the same RTL are signed off. **Release 3.0** is `adelboden_fec3_25g`, the 25G speed grade of
+Three configurations of the same RTL are signed off. **Release 3.0** is `adelboden_fec3_25g`, the 25G speed grade of
 the three-link block: the function of release 2.2 at 1,289.0625 MHz (clk_f 775.8 ps), on new base layers with the
 outline and pin positions of release 2.1 and the same cycles at every port. **Release 2.2** is `adelboden_fec3`,
 three links and 18 macros, the chip's block at 1,216.512 MHz: four of them serve the chip's twelve links. It is a
