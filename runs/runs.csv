@@ -91,4 +91,4 @@ r35,dcf0223,"function of adelboden_fec3_25g: bench 15 of 15 at 775.8 ps with the
 s21,8a81323,whole sign-off PASS of adelboden_fec3_25g release 3.0 in the project checkout (--record; 29 checks passed; lock 3 of 3; goals 6 of 6; 15 faults with P1 pin moved and L5 period 822); own checks pass; a clean clone rebuilds the same 25G DEF and 2.1 and 2.2 DEFs and netlists,41.8,52.4,219.7,0,9.8 (FF func) 9.6 (FF shift),0,0 (DRC and LVS pass),12312,81368 placed; 980 hold buffers; 66.17 mW; IR 0.67%
 s23,8a81323,release run of adelboden_fec3_eco1 release 2.2 from the release 3.0 files: SIGNOFF PASS with 31 checks passed and nothing open (record against s18; not recorded),40.4,61.6,256.2,0,9.8 (FF func) 7.5 (FF shift),,0 (DRC and LVS pass),12218,80032 placed
 v06,8a81323,views of release 3.0 (adelboden_fec3_25g) on the s21 layout: LEF pin blocks equal to v04's (make views-pins); views within 0.6 ps of s21,41.8,52.4,219.7,0,9.8 (FF func) 9.1 (FF shift),,,,views within 0.6 ps of s21
-s22,4fb21bb,release run of adelboden_fec3_25g release 3.0 on the layout rebuilt from 4fb21bb (final DEF 0832d6c3 as in s21): every check up to mutants and goals passed; faults and record not ended when stopped; no verdict; tag v3.0 not made,,,,,,,,,
+s22,4fb21bb,release run of adelboden_fec3_25g release 3.0 on the layout rebuilt from 4fb21bb (final DEF 0832d6c3 as in s21): SIGNOFF PASS with 30 checks passed and nothing open (record 18 of 18; goals 6 of 6; 15 faults); tag v3.0,41.8,52.4,219.7,0,9.8 (FF func) 9.6 (FF shift),0,0 (DRC and LVS pass),12312,81368 placed

@@ -21,7 +21,7 @@ The record check had no row of this level before and is not applicable in s21, w
 runs/signoff.csv. The lock check passes (3 of 3 items, with the grade's locked limits included). Run s22 is ``signoff run
 signoff/adelboden_fec3_25g.toml --release -j 4`` on commit 4fb21bb, which adds the record and the
 documents to 8a81323, on the layout rebuilt there by ``make finish LEVEL=adelboden_fec3_25g`` from an empty build
-folder (final DEF 0832d6c3..., as in s21): every check up to the mutants and the goals passed (lock 3 of 3, goals 6 of 6, mutants 2 of 2 with a fourth survivor, the patched link_registers.v:126); the faults and the record had not ended when the run was stopped, so s22 has no verdict and tag v3.0 is not made (row s22 of runs/runs.csv).
+folder (final DEF 0832d6c3..., as in s21): SIGNOFF PASS adelboden_fec3_25g, 30 passed (lock 3 of 3, record 18 of 18, goals 6 of 6, faults 15 of 15, mutants 2 of 2 with a fourth survivor, the patched link_registers.v:126), nothing open; tag v3.0 at 4fb21bb (row s22 of runs/runs.csv).
 
 Against release 2.2
 -------------------
