@@ -200,6 +200,7 @@ class DecodeResult:
     correctable: bool
     syndromes_zero: bool
     nonzero_symbols: int
+    length: int = 0
     corrections: list = field(default_factory=list)
 
 
@@ -215,9 +216,10 @@ def rs_decode(received, fec_enable=True):
         degree = length
         corrections = []
     roots = len(corrections)
-    correctable = degree <= T and roots == degree
+    # a pattern of at most 7 errors needs deg Lambda = L <= 7 and L roots
+    correctable = length <= T and degree == length and roots == length
     delivered = list(received)
-    if fec_enable and degree <= T:
+    if fec_enable and length <= T:
         for index, value in corrections:
             delivered[index] ^= value
     return DecodeResult(
@@ -227,6 +229,7 @@ def rs_decode(received, fec_enable=True):
         correctable=correctable,
         syndromes_zero=not any(syndrome_values),
         nonzero_symbols=sum(1 for symbol in received if symbol),
+        length=length,
         corrections=corrections,
     )
 

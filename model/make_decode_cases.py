@@ -16,6 +16,7 @@ EDGE_POSITIONS = [0, 1, model.K - 1, model.K, model.N - 2, model.N - 1]
 
 # kind codes in decode_verdicts.hex
 ZERO, ZERO_ERRORS, CLEAN, PARITY, EDGE, FEW, MANY, ROOTED, OVER = range(9)
+LONG_SPARSE, SHORT_SPARSE, SHORT_ROOTED, DISTURBED = range(9, 13)
 
 
 def random_codeword(rng):
@@ -73,24 +74,58 @@ def rooted_pattern(rng, errors):
             return pattern
 
 
+def parity_pattern(target):
+    """Errors in the 14 parity symbols whose syndromes equal target."""
+    pattern = [0] * model.N
+    for position, value in zip(PARITY_POSITIONS, solve_pattern(target, PARITY_POSITIONS)):
+        pattern[position] = value
+    assert model.syndromes(pattern) == target
+    return pattern
+
+
+def single_syndrome(index, value):
+    target = [0] * model.PARITY
+    target[index] = value
+    return target
+
+
+def disturbed(rng, errors, index):
+    """Random errors plus parity errors that add a random value to syndrome S_index only."""
+    pattern = inject([0] * model.N, rng.sample(range(model.N), errors), rng)
+    extra = parity_pattern(single_syndrome(index, rng.randrange(1, 1024)))
+    return [a ^ b for a, b in zip(pattern, extra)]
+
+
+def short_rooted_pattern(rng):
+    """One error and one disturbed syndrome giving L <= 7, a locator degree below L and a root."""
+    while True:
+        pattern = disturbed(rng, 1, rng.randrange(model.PARITY))
+        classic, length = model.berlekamp_massey(model.syndromes(pattern))
+        if length <= model.T and model.poly_degree(classic) < length and model.rs_decode(pattern).roots:
+            return pattern
+
+
 def expected(received, fec_enable):
     """Solver result and read-back verdict as the hardware gives them.
 
-    The 8-coefficient locator of ribm cannot show a degree above 7, so the classic solver decides it.
-    Such a result carries Lambda_0 = 0, finds no root, and the codeword leaves as received.
+    The 8-coefficient locator of ribm cannot show a register length above 7, so the classic solver
+    decides it. Such a result carries Lambda_0 = 0, finds no root, and the codeword leaves as received.
+    The solver flags a result whose length is above 7 or differs from the degree of Lambda.
     """
     syndrome_values = model.syndromes(received)
     locator, evaluator = model.ribm(syndrome_values)
-    classic, _ = model.berlekamp_massey(syndrome_values)
+    classic, length = model.berlekamp_massey(syndrome_values)
     degree = model.poly_degree(classic)
-    if degree > model.T:
+    result = model.rs_decode(received, fec_enable)
+    if length > model.T:
+        assert not result.correctable and not result.roots and result.symbols == received
         return dict(syndromes=syndrome_values, locator=[0] + locator[1:], evaluator=evaluator,
-                    degree=degree, roots=0, correctable=False, symbols=list(received))
+                    degree=degree, length=length, fail=True, roots=0, correctable=False, symbols=list(received))
     scale = locator[0]
     assert scale != 0 and locator == [model.gf_mul(scale, c) for c in (classic + [0] * 8)[:8]]
-    result = model.rs_decode(received, fec_enable)
     return dict(syndromes=syndrome_values, locator=locator, evaluator=evaluator, degree=degree,
-                roots=result.roots, correctable=result.correctable, symbols=result.symbols)
+                length=length, fail=degree != length, roots=result.roots, correctable=result.correctable,
+                symbols=result.symbols)
 
 
 def case_list():
@@ -133,6 +168,42 @@ def case_list():
 
     # spread the kinds over the schedule
     rng.shuffle(cases)
+    return cases + added_case_list()
+
+
+def added_case_list():
+    """Cases after the first 62, left unshuffled because the testbench runs them in order."""
+    rng = random.Random(SEED + 1)
+    cases = []
+
+    def add(kind, pattern):
+        errors = sum(1 for e in pattern if e)
+        cases.append((kind, [c ^ e for c, e in zip(random_codeword(rng), pattern)], errors))
+
+    # register length above 7 with Lambda_1 to Lambda_7 zero
+    for index in (7, 8, 9, 10):
+        add(LONG_SPARSE, parity_pattern(single_syndrome(index, 0x001)))
+    for index in (8, 9, 10):
+        target = single_syndrome(index, 0x001)
+        target[0] = 0x001
+        add(LONG_SPARSE, parity_pattern(target))
+
+    # register length j + 1 with a constant Lambda
+    for index in range(7):
+        add(SHORT_SPARSE, parity_pattern(single_syndrome(index, 0x001)))
+
+    # 0x255 at c_374 and 0x3A4 added to S_0, then the same with random values
+    pattern = parity_pattern(single_syndrome(0, 0x3A4))
+    pattern[374] ^= 0x255
+    add(SHORT_ROOTED, pattern)
+    for _ in range(3):
+        pattern = short_rooted_pattern(rng)
+        add(SHORT_ROOTED, pattern)
+
+    # 1 to 7 errors with one syndrome disturbed, as drawn
+    for _ in range(8):
+        pattern = disturbed(rng, rng.randint(1, model.T), rng.randrange(model.PARITY))
+        add(DISTURBED, pattern)
     return cases
 
 
@@ -153,12 +224,16 @@ def pairs(symbols):
 # decode_verdicts.hex: one line per case, bits 2:0 roots, 3 correctable, 7:4 locator degree (15 for
 # any degree above 7), 15:8 injected symbol errors, 19:16 kind (0 zero, 1 zero with errors, 2 clean,
 # 3 parity only, 4 edge positions, 5 one to seven, 6 eight to fifteen, 7 degree 7 with some roots,
-# 8 degree above 7).
+# 8 degree above 7, 9 register length above 7 from one or two syndromes, 10 register length 1 to 7
+# with a constant Lambda, 11 one error with a disturbed syndrome and a degree below the register
+# length, 12 one to seven errors with a disturbed syndrome).
+# decode_fail.hex: one line per case, bits 7:4 the register length L, bit 0 the solver's res_fail
+# (L above 7 or unequal to the degree of Lambda).
 # decode_received.hex: 264 lines per case, the read-back pairs, bits 9:0 the earlier symbol.
 # decode_corrected.hex: 264 lines per case, the pairs delivered with FEC enabled.
 def build():
     files = {name: [] for name in ("decode_syndromes.hex", "decode_results.hex", "decode_verdicts.hex",
-                                   "decode_received.hex", "decode_corrected.hex")}
+                                   "decode_received.hex", "decode_corrected.hex", "decode_fail.hex")}
     summary = {}
     for kind, received, errors in case_list():
         result = expected(received, True)
@@ -170,6 +245,7 @@ def build():
         files["decode_verdicts.hex"].append(
             f"{result['roots'] | int(result['correctable']) << 3 | degree << 4 | errors << 8 | kind << 16:05x}")
         files["decode_received.hex"].extend(pairs(received))
+        files["decode_fail.hex"].append(f"{result['length'] << 4 | int(result['fail']):02x}")
         files["decode_corrected.hex"].extend(pairs(result["symbols"]))
         key = (kind, result["correctable"], result["roots"] > 0)
         summary[key] = summary.get(key, 0) + 1

@@ -122,6 +122,47 @@ def test_uncorrectable_keeps_root_corrections():
     assert m.rs_decode(received, fec_enable=False).symbols == received
 
 
+def parity_errors(target):
+    """Errors in c_514..c_527 whose syndromes equal target."""
+    from make_decode_cases import solve_pattern
+    positions = list(range(m.K, m.N))
+    pattern = [0] * m.N
+    for position, value in zip(positions, solve_pattern(target, positions)):
+        pattern[position] = value
+    assert m.syndromes(pattern) == target
+    return pattern
+
+
+def one_syndrome(index, value=0x001):
+    return [value if j == index else 0 for j in range(14)]
+
+
+def test_register_length_rule():
+    rng = random.Random(17)
+    codeword = m.rs_encode(random_message(rng))
+    long_targets = [one_syndrome(j) for j in (7, 8, 9, 10)]
+    long_targets += [[0x001 if j in (0, index) else 0 for j in range(14)] for index in (8, 9, 10)]
+    for target in long_targets:
+        received = [c ^ e for c, e in zip(codeword, parity_errors(target))]
+        result = m.rs_decode(received)
+        assert result.length > m.T and not result.correctable and result.roots == 0
+        assert result.symbols == received and m.codeword_bad(result)
+    for index in range(7):
+        received = [c ^ e for c, e in zip(codeword, parity_errors(one_syndrome(index)))]
+        result = m.rs_decode(received)
+        assert (result.length, result.degree, result.roots) == (index + 1, 0, 0)
+        assert not result.correctable and result.symbols == received and m.codeword_bad(result)
+
+    # one root of a degree-1 locator under L = 2 is corrected, yet the codeword is uncorrectable
+    received = [c ^ e for c, e in zip(codeword, parity_errors(one_syndrome(0, 0x3A4)))]
+    received[374] ^= 0x255
+    result = m.rs_decode(received)
+    assert (result.length, result.degree, result.roots) == (2, 1, 1)
+    assert result.corrections == [(374, 0x255)] and not result.correctable and m.codeword_bad(result)
+    assert result.symbols[374] == codeword[374] and any(m.syndromes(result.symbols))
+    assert m.rs_decode(received, fec_enable=False).symbols == received
+
+
 def test_ribm_matches_berlekamp_massey():
     rng = random.Random(6)
     codeword = m.rs_encode(random_message(rng))
@@ -355,6 +396,21 @@ def test_lock_loss_after_four_bad():
     assert counters.lock_losses == 1
     assert counters.uncorrectable_codewords == 5
     assert [r.delivered for r in records] == [False] + [True] * 6 + [False]
+
+
+def test_lock_loss_after_four_short_registers():
+    rng = random.Random(18)
+    transmitter = m.Transmitter()
+    pma = []
+    for index in range(14):
+        codeword = transmitter.codeword([random_framer_word(rng) for _ in range(80)])
+        if index == 4 or 8 <= index <= 11:
+            target = one_syndrome(7) if index in (4, 8) else one_syndrome(index - 8)
+            codeword = [c ^ e for c, e in zip(codeword, parity_errors(target))]
+        pma += m.pma_from_codeword(codeword)
+    records, counters = m.receive(pma)
+    assert counters == m.Counters(uncorrectable_codewords=5, lock_losses=1)
+    assert [r.delivered for r in records] == [False] + [True] * 11 + [False, True]
 
 
 def test_hunt_order():

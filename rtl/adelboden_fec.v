@@ -34,6 +34,7 @@ module adelboden_fec #(
     wire [LINKS-1:0]     syn_load;
     wire [80*LINKS-1:0]  res_lambda;
     wire [70*LINKS-1:0]  res_omega;
+    wire [LINKS-1:0]     res_fail;
 
     // scan chains are stitched in the layout
     assign scan_out = 16'd0;
@@ -70,6 +71,7 @@ module adelboden_fec #(
         .syn_value(syn_load_value),
         .res_lambda(res_lambda),
         .res_omega(res_omega),
+        .res_fail(res_fail),
         .test_en(scan_en)
     );
 
@@ -402,6 +404,7 @@ module adelboden_fec #(
                 .rd_pair(rd_pair),
                 .res_lambda(res_lambda[80*link +: 80]),
                 .res_omega(res_omega[70*link +: 70]),
+                .res_fail(res_fail[link]),
                 .phase(phase),
                 .cor_valid(cor_valid),
                 .cor_first(cor_first),

@@ -8,6 +8,7 @@ module bm_solver #(
     input  wire [140*LINKS-1:0]  syn_value,
     output reg  [80*LINKS-1:0]   res_lambda,
     output reg  [70*LINKS-1:0]   res_omega,
+    output reg  [LINKS-1:0]      res_fail,
     input  wire                  test_en
 );
 
@@ -209,13 +210,35 @@ module bm_solver #(
     end
 
     // result write at the slot end
-    // Lambda_0 of a solver result is never zero, so a zero Lambda_0 with
-    // higher coefficients set marks a locator degree above 7 that the result
-    // cannot hold. Lambda and Omega share one nonzero scale, and the error
-    // value at locator X is Omega(X^-1) X^-14 / Lambda_odd(X^-1).
+    // Lambda_0 of a solver result is never zero, so a zero Lambda_0 marks a
+    // register length above 7, for which the Chien search finds no roots.
+    // The step counter ends at 14 - 2L for register length L, and a result
+    // whose length is above 7 or differs from the degree of Lambda is flagged
+    // uncorrectable beside Lambda and Omega. Lambda and Omega share one
+    // nonzero scale, and the error value at locator X is
+    // Omega(X^-1) X^-14 / Lambda_odd(X^-1).
     wire       degree_over = |delta[10*PES-1:10*(2*T+1)];
-    wire [79:0] lambda_out = {delta[10*(2*T+1)-1:10*(T+1)], degree_over ? 10'd0 : delta[10*T +: 10]};
-    wire [69:0] omega_out  = delta[10*T-1:0];
+    wire       length_over = step_k[4] | degree_over;
+
+    wire [7:0] lambda_set;
+    generate
+        for (i = 0; i < 8; i = i + 1) begin : g_lambda_set
+            assign lambda_set[i] = |delta[10*(T+i) +: 10];
+        end
+    endgenerate
+
+    reg [2:0] lambda_degree;
+    integer n;
+    always @(*) begin
+        lambda_degree = 3'd0;
+        for (n = 1; n < 8; n = n + 1)
+            if (lambda_set[n])
+                lambda_degree = n[2:0];
+    end
+
+    wire        length_fail = length_over | (step_k != 5'd14 - {1'b0, lambda_degree, 1'b0});
+    wire [79:0] lambda_out  = {delta[10*(2*T+1)-1:10*(T+1)], length_over ? 10'd0 : delta[10*T +: 10]};
+    wire [69:0] omega_out   = delta[10*T-1:0];
 
     wire [LINKS-1:0] result_write = {LINKS{slot_last & running}} & slot_owner;
 
@@ -223,14 +246,15 @@ module bm_solver #(
         if (LINKS > 2) begin : g_result_transport
             reg [80*LINKS-1:0] lambda_slot;
             reg [70*LINKS-1:0] omega_slot;
+            reg [LINKS-1:0]    fail_slot;
 
             for (link = 0; link < LINKS; link = link + 1) begin : g_result
-                // result slices, Omega above Lambda
-                wire [149:0] result_out = {omega_out, lambda_out};
+                // result slices, the flag above Omega above Lambda
+                wire [150:0] result_out = {length_fail, omega_out, lambda_out};
 
                 for (slice = 0; slice < 5; slice = slice + 1) begin : g_slice
                     localparam integer LOW = 32*slice;
-                    localparam integer WIDTH = (slice < 4) ? 32 : 22;
+                    localparam integer WIDTH = (slice < 4) ? 32 : 23;
                     wire held_clk;
 
                     clock_gate u_held_gate (
@@ -247,17 +271,21 @@ module bm_solver #(
                         for (bit_index = LOW; bit_index < LOW + WIDTH; bit_index = bit_index + 1)
                             if (bit_index < 80)
                                 lambda_slot[80*link + bit_index] <= link_reset[link] ? 1'b0 : result_out[bit_index];
-                            else
+                            else if (bit_index < 150)
                                 omega_slot[70*link + bit_index - 80] <= link_reset[link] ? 1'b0 : result_out[bit_index];
+                            else
+                                fail_slot[link] <= link_reset[link] ? 1'b0 : result_out[bit_index];
                 end
 
                 always @(posedge clk_f) begin
                     if (link_reset[link]) begin
                         res_lambda[80*link +: 80] <= 80'd0;
                         res_omega[70*link +: 70]  <= 70'd0;
+                        res_fail[link]            <= 1'b0;
                     end else begin
                         res_lambda[80*link +: 80] <= lambda_slot[80*link +: 80];
                         res_omega[70*link +: 70]  <= omega_slot[70*link +: 70];
+                        res_fail[link]            <= fail_slot[link];
                     end
                 end
             end
@@ -267,9 +295,11 @@ module bm_solver #(
                     if (link_reset[link]) begin
                         res_lambda[80*link +: 80] <= 80'd0;
                         res_omega[70*link +: 70]  <= 70'd0;
+                        res_fail[link]            <= 1'b0;
                     end else if (result_write[link]) begin
                         res_lambda[80*link +: 80] <= lambda_out;
                         res_omega[70*link +: 70]  <= omega_out;
+                        res_fail[link]            <= length_fail;
                     end
                 end
             end

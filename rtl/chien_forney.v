@@ -8,6 +8,7 @@ module chien_forney (
     input  wire [19:0] rd_pair,
     input  wire [79:0] res_lambda,
     input  wire [69:0] res_omega,
+    input  wire        res_fail,
     input  wire [1:0]  phase,
     output reg         cor_valid,
     output reg         cor_first,
@@ -44,9 +45,9 @@ module chien_forney (
     end
 
     // codeword attributes, taken with pair 0
-    // the solver marks a degree above 7 by a zero Lambda_0 with higher
-    // coefficients set, and an all-zero Lambda (result in reset) counts as
-    // degree 0, both without roots
+    // a zero Lambda_0, the solver's mark of a length above 7 or a result in
+    // reset, gives no roots; the solver's flag makes the codeword
+    // uncorrectable whatever its roots
     wire [7:0] coefficient_set;
     genvar i;
     generate
@@ -55,8 +56,6 @@ module chien_forney (
         end
     endgenerate
 
-    wire degree_over = ~coefficient_set[0] & (|coefficient_set[7:1]);
-    wire lambda_zero = ~|coefficient_set;
     reg [2:0] lambda_degree;
     integer n;
     always @(*) begin
@@ -78,9 +77,9 @@ module chien_forney (
             cw_rootless <= 1'b1;
             cw_fix      <= 1'b0;
         end else if (first) begin
-            cw_degree   <= degree_over ? 3'd7 : lambda_degree;
-            cw_over     <= degree_over;
-            cw_rootless <= degree_over | lambda_zero;
+            cw_degree   <= lambda_degree;
+            cw_over     <= res_fail;
+            cw_rootless <= ~coefficient_set[0];
             cw_fix      <= fec_enable;
         end
     end

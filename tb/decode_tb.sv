@@ -16,8 +16,10 @@ module decode_tb;
     localparam int COR_LAG = 5;
     localparam int DONE_LAG = 3;
     localparam int EVENT_LAG = 3;
-    localparam int CASES = 62;
-    localparam int MAX_CODEWORDS = 4 * ROTATION + 8;
+    localparam int CASES = 88;
+    localparam int SWEEP_CASES = 62;
+    localparam int ADDED_CASES = CASES - SWEEP_CASES;
+    localparam int MAX_CODEWORDS = 4 * ROTATION + 8 + 2 * ADDED_CASES;
     localparam int MAX_CYCLES = 65536;
     localparam int RESET_CYCLES = 8;
 
@@ -41,6 +43,7 @@ module decode_tb;
     reg  [20*LINKS-1:0]  rd_pair = '0;
     wire [80*LINKS-1:0]  res_lambda;
     wire [70*LINKS-1:0]  res_omega;
+    wire [LINKS-1:0]     res_fail;
     wire [LINKS-1:0]     cor_valid, cor_first, cor_deliver;
     wire [20*LINKS-1:0]  cor_pair;
     wire [LINKS-1:0]     cw_done, cw_correctable;
@@ -58,6 +61,9 @@ module decode_tb;
         .syn_value(syn_value),
         .res_lambda(res_lambda),
         .res_omega(res_omega),
+`ifndef DECODE_NO_RES_FAIL
+        .res_fail(res_fail),
+`endif
         .test_en(1'b0)
     );
 
@@ -74,6 +80,9 @@ module decode_tb;
                 .rd_pair(rd_pair[20*g +: 20]),
                 .res_lambda(res_lambda[80*g +: 80]),
                 .res_omega(res_omega[70*g +: 70]),
+`ifndef DECODE_NO_RES_FAIL
+                .res_fail(res_fail[g]),
+`endif
                 .phase(phase),
                 .cor_valid(cor_valid[g]),
                 .cor_first(cor_first[g]),
@@ -93,6 +102,7 @@ module decode_tb;
     reg [139:0] case_syndromes [0:CASES-1];
     reg [149:0] case_result [0:CASES-1];
     reg [19:0]  case_verdict [0:CASES-1];
+    reg [7:0]   case_fail [0:CASES-1];
     reg [19:0]  case_received [0:CASES*PAIRS-1];
     reg [19:0]  case_corrected [0:CASES*PAIRS-1];
 
@@ -122,7 +132,7 @@ module decode_tb;
         int k;
         k = codewords[link];
         load_cycle[link][k] = cycle;
-        case_of[link][k] = (7 * k + 23 * link) % CASES;
+        case_of[link][k] = (7 * k + 23 * link) % SWEEP_CASES;
         fec_of[link][k] = (k % 5) != 3;
         deliver_of[link][k] = (k % 7) != 2;
         reset_offset[link][k] = offset;
@@ -156,6 +166,21 @@ module decode_tb;
         end
     endtask
 
+    // the cases after the first 62 in order, once with FEC enabled and once with it disabled, each
+    // load one cycle later in the rotation than a locked link would give
+    task automatic plan_added(input int link, input int start);
+        int cycle, k;
+        cycle = start;
+        for (int pass = 0; pass < 2; pass++)
+            for (int c = 0; c < ADDED_CASES; c++) begin
+                k = codewords[link];
+                add_codeword(link, cycle, 0);
+                case_of[link][k] = SWEEP_CASES + c;
+                fec_of[link][k] = (pass == 0);
+                cycle = cycle + PAIRS + 1;
+            end
+    endtask
+
     task automatic fill_tables(input int link);
         int c, k, hold_from, hold_to;
         for (k = 0; k < codewords[link]; k++) begin
@@ -185,8 +210,9 @@ module decode_tb;
         $readmemh("tests/cases/decode_verdicts.hex", case_verdict);
         $readmemh("tests/cases/decode_received.hex", case_received);
         $readmemh("tests/cases/decode_corrected.hex", case_corrected);
+        $readmemh("tests/cases/decode_fail.hex", case_fail);
         if ($isunknown({case_syndromes[CASES-1], case_result[CASES-1], case_verdict[CASES-1],
-                        case_received[CASES*PAIRS-1], case_corrected[CASES*PAIRS-1]}))
+                        case_received[CASES*PAIRS-1], case_corrected[CASES*PAIRS-1], case_fail[CASES-1]}))
             complain("vectors missing or short");
 
         for (int link = 0; link < LINKS; link++) begin
@@ -200,6 +226,8 @@ module decode_tb;
         sweep_end = sweep_end + 400;
         for (int link = 0; link < LINKS; link++)
             plan_resets(link, sweep_end + 1 + 11 * link);
+        for (int link = 0; link < LINKS; link++)
+            plan_added(link, load_cycle[link][codewords[link] - 1] + PAIRS + 1);
         last_cycle = 0;
         for (int link = 0; link < LINKS; link++)
             if (load_cycle[link][codewords[link] - 1] > last_cycle)
@@ -250,6 +278,7 @@ module decode_tb;
         int k, p, r;
         reg [149:0] want_result;
         reg [19:0]  want_pair, verdict;
+        reg         want_fail;
 
         // solver result, stable from the deadline until the next load
         k = hold_at[link][cycle];
@@ -260,6 +289,12 @@ module decode_tb;
                 complain($sformatf("link %0d result %h, expected %h (%s)", link,
                     {res_omega[70*link +: 70], res_lambda[80*link +: 80]}, want_result,
                     (k == HOLD_ZERO) ? "reset" : $sformatf("codeword %0d", k - 1)));
+`ifndef DECODE_NO_RES_FAIL
+            want_fail = (k == HOLD_ZERO) ? 1'b0 : case_fail[case_of[link][k - 1]][0];
+            if (res_fail[link] !== want_fail)
+                complain($sformatf("link %0d res_fail %b, expected %b (%s)", link, res_fail[link], want_fail,
+                    (k == HOLD_ZERO) ? "reset" : $sformatf("codeword %0d case %0d", k - 1, case_of[link][k - 1])));
+`endif
         end
 
         // corrected pairs
@@ -438,10 +473,19 @@ module decode_tb;
         end
         $display("DECODE LINKS %0d, %0d codewords, %0d cycles, %0d array clock pulses, %0d checks, %0d failures",
             LINKS, total_codewords, last_cycle, array_pulses - start_pulses, checks, failures);
+`ifdef DECODE_NO_RES_FAIL
+        // a run without the solver's flag never passes
+        $display("DECODE res_fail not connected, its checks left out");
+        if (failures == 0)
+            $display("DECODE INCOMPLETE");
+        else
+            $display("DECODE FAIL");
+`else
         if (failures == 0)
             $display("DECODE PASS");
         else
             $display("DECODE FAIL");
+`endif
         clock_on = 1'b0;
     endtask
 
