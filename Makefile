@@ -1,20 +1,20 @@
 # the level built: the released two-link block, the three-link derivative, whose top holds the two-link top
-# with LINKS = 3, or the derivative's 25G speed grade; each has its own build folder, the two-link block the
-# folder it always had
-LEVELS := adelboden_fec adelboden_fec3 adelboden_fec3_25g
-# speed grades of the derivative: new base layers of its top at other clocks, built from the patched copy of the
-# latest metal revision, so that they carry its function
+# with LINKS = 3, the derivative with the counter hold (release 2.2), or its 25G speed grade; each has its own
+# build folder, the two-link block the folder it always had
+LEVELS := adelboden_fec adelboden_fec3 adelboden_fec3_eco1 adelboden_fec3_25g
+# speed grades of the derivative: its top at other clocks, built from the patched copy of release 2.2, so that
+# they carry its function
 GRADE_LEVELS := adelboden_fec3_25g
-# metal revisions of the derivative, built from patched copies of its sources (eco/eco.mk)
+# revisions of the derivative built from patched copies of its sources (eco/eco.mk)
 ECO_LEVELS := adelboden_fec3_eco1
 
-# finish, signoff and views with no LEVEL given build both levels in turn; every other target takes the
+# finish, signoff and views with no LEVEL given build every level in turn; every other target takes the
 # two-link block unless LEVEL says otherwise
 BOTH_LEVELS := $(if $(filter undefined,$(origin LEVEL)),$(filter finish signoff views,$(MAKECMDGOALS)))
 LEVEL ?= adelboden_fec
 TOP := $(if $(filter $(ECO_LEVELS) $(GRADE_LEVELS),$(LEVEL)),adelboden_fec3,$(LEVEL))
-ifeq ($(filter $(LEVEL),$(LEVELS) $(ECO_LEVELS)),)
-$(error LEVEL is one of $(LEVELS) $(ECO_LEVELS))
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is one of $(LEVELS))
 endif
 BUILD := $(if $(filter adelboden_fec,$(LEVEL)),build,build/$(LEVEL))
 ECO_LEVEL := $(filter $(ECO_LEVELS),$(LEVEL))
@@ -35,8 +35,9 @@ RTL := $(sort $(wildcard rtl/*.v)) $(if $(filter adelboden_fec3,$(TOP)),rtl/deri
 SDC_DIR := $(if $(GRADE_LEVEL),constraints/25g,constraints)
 SDC_FUNC := $(SDC_DIR)/func.sdc
 SDC_SHIFT := $(SDC_DIR)/shift.sdc
-# pin table: the 25G grade places every pin at its position in release 2.1's routed DEF before global placement
-PIN_TABLE := $(if $(GRADE_LEVEL),flow/pins_fec3.tsv)
+# pin table: every level of the three-link derivative places each pin at its position in release 2.1's routed
+# DEF before global placement
+PIN_TABLE := $(if $(filter adelboden_fec3,$(TOP)),flow/pins_fec3.tsv)
 # flow settings of the grade, which flow/config.mk takes after its own
 GRADE_CONFIG := $(if $(GRADE_LEVEL),flow/config_25g.mk)
 
@@ -45,8 +46,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(abspath $(BUILD)/flow)
-# a metal revision is the flow variant eco1 of its own build folder
-VARIANT := $(if $(ECO_LEVEL),eco1,base)
+VARIANT := base
 RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/$(VARIANT)
 REPORTS := $(FLOW_WORK)/reports/asap7/$(TOP)/$(VARIANT)
 LOGS := $(FLOW_WORK)/logs/asap7/$(TOP)/$(VARIANT)
@@ -65,14 +65,14 @@ include tools/checks.mk
 include tools/decode.mk
 include tools/relock.mk
 include views.mk
-include eco/layout.mk
 
 FLOW_THREADS ?= 8
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) DESIGN_NAME=$(TOP) WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
     OPENROAD_EXE=$(ROUTER_EXE) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
     DONT_USE_CELLS='$(LAYOUT_DONT_USE)' NUM_CORES=$(FLOW_THREADS) OUTLINE=$(abspath $(SYNTH_DIR)/outline.mk) \
-    HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' $(if $(GRADE_LEVEL),SDC_FILE=$(abspath $(SDC_FUNC)) FUNC_SDC=$(abspath $(SDC_FUNC)) PIN_TABLE=$(abspath $(PIN_TABLE)) GRADE_CONFIG=$(abspath $(GRADE_CONFIG))) \
+    HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' $(if $(PIN_TABLE),PIN_TABLE=$(abspath $(PIN_TABLE))) \
+    $(if $(GRADE_LEVEL),SDC_FILE=$(abspath $(SDC_FUNC)) FUNC_SDC=$(abspath $(SDC_FUNC)) GRADE_CONFIG=$(abspath $(GRADE_CONFIG))) \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 FLOOR_FILES := $(addprefix flow/,config.mk floorplan.mk floorplan.tcl macros.tcl regions.tcl taps.tcl pdn.tcl scan_swap.tcl) $(SDC_FUNC) \
     $(if $(PIN_TABLE),flow/pins_from_table.tcl $(PIN_TABLE)) $(GRADE_CONFIG)
@@ -117,8 +117,6 @@ $(SYNTH_DIR)/outline.mk: $(NETLIST) $(STAMPS)/outline.sum
 	python3 flow/netlist_area.py --netlist $< --top $(TOP) --report $(SYNTH_DIR)/units.txt --outline $@ \
 	    --frozen $(FROZEN_OUTLINE)
 
-# a metal revision keeps the base's stages, so only its finish builds anything
-ifeq ($(ECO_LEVEL),)
 # layout: the flow's own stages, started from the synthesized netlist
 floorplan: $(RESULTS)/2_floorplan.def
 
@@ -166,22 +164,16 @@ $(RESULTS)/5_route.def: $(RESULTS)/5_3_fillcell.def $(STAMPS)/eco.sum
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	$(FLOW) do-5_route.sdc
 	$(call routed_views,5_route)
-else
-floorplan place cts route eco:
-	@echo "$@: $(LEVEL) is a metal revision of $(ECO_BASE_LEVEL); build that level's stages"; false
-endif
 
 finish: $(if $(BOTH_LEVELS),,$(RESULTS)/6_final.gds)
 ifneq ($(BOTH_LEVELS),)
 	for level in $(LEVELS); do $(MAKE) --no-print-directory finish LEVEL=$$level || exit 1; done
 endif
 
-ifeq ($(ECO_LEVEL),)
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.def
 	$(FLOW) do-finish
 	$(FLOW) do-gds
 	$(call routed_timing,6_final)
-endif
 
 # DEF of a stage and its timing in both modes at the slow and fast corners: stage, parasitics, clock tree built
 define stage_views
@@ -230,8 +222,8 @@ ifneq ($(BOTH_LEVELS),)
 	for level in $(LEVELS); do $(MAKE) --no-print-directory signoff LEVEL=$$level || exit 1; done
 else
 	signoff run signoff/$(CONFIG).toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory xstate $(if $(ECO_LEVEL),xstate-netlist) scan-shift decode-test clock-checks clock-report \
-	    vt-share $(if $(ECO_LEVEL),floorplan-check,ci-floorplan)
+	$(MAKE) --no-print-directory xstate xstate-netlist scan-shift decode-test clock-checks clock-report vt-share \
+	    ci-floorplan relock-report $(if $(HOLD_SOURCES),hold-run)
 endif
 
 clean:

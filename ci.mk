@@ -27,11 +27,11 @@ endef
 
 CI_LAYOUT_STEPS := ci-model ci-place ci-placed-check ci-equivalence ci-equivalence-bad ci-early ci-floorplan ci-floorplan-bad
 
-# the levels side by side, each on a share of the machine, with the counts of all added up. The patched copies of
-# the metal revisions are written first, because the speed grades' function checks read them from the start.
+# the levels side by side, each on a share of the machine, with the counts of all added up. The patched copies
+# are written first, because the speed grades' function checks read them from the start.
 CI_THREADS ?= 4
 
-.PHONY: ci ci-copies ci-level ci-eco ci-eco-copy ci-eco-function $(CI_STEPS)
+.PHONY: ci ci-copies ci-level $(CI_STEPS)
 ci:
 	@mkdir -p build/ci
 	@$(MAKE) --no-print-directory ci-copies > build/ci/copies.log 2>&1 \
@@ -71,24 +71,6 @@ ci-level:
 
 ci-function:
 	$(call timed,function,$(SIGNOFF_RUN) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function)
-
-# a metal revision: its patched copy of the sources, then the lock and its design, bench and mutants on that copy
-CI_ECO_CHECKS := lock,design,bench,mutants
-ci-eco:
-	@mkdir -p $(CI_DIR)
-	@passed=0; failed=0; \
-	for step in ci-eco-copy ci-eco-function; do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); break; fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	exit $$(( failed > 0 ))
-
-ci-eco-copy:
-	$(call timed,patched copy,$(call copy_patched,$(LEVEL)))
-
-ci-eco-function:
-	$(call timed,function of the patched copy,$(SIGNOFF_RUN) --only $(CI_ECO_CHECKS) --out $(CI_DIR)/function)
 
 ci-model:
 	$(call timed,model,python3 model/test_model.py && python3 model/make_cases.py --check)

@@ -1,7 +1,9 @@
 include = ["signoff/adelboden_fec3.limits.toml", "signoff/adelboden_fec3.setup.toml"]
 design = "designs/adelboden_fec3_eco1.json"
 
-# release 2.2: the counter hold built from spares on the routed database of release 2.1, in metal alone
+# release 2.2 as first built: the counter hold from spares on the routed database of release 2.1, in metal alone.
+# kept out of the build: it runs as signoff/adelboden_fec3_eco1.toml in a checkout of the commit that the README
+# names for the metal revision
 
 [[mode]]
 name = "func"
@@ -27,7 +29,7 @@ plusargs = ["+test=hold"]
 start = "build/adelboden_fec3/flow/results/asap7/adelboden_fec3/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7"]
-except = ["spare_north_link0_*_dffhqn", "spare_north_link1_*_dffhqn", "spare_north_link2_*_dffhqn"]
+except = ["spare_north_link0_9_dffhqn", "spare_north_link1_20_dffhqn", "spare_north_link2_34_dffhqn"]
 reason = "the hold register of each link is a spare flip-flop whose clock pin moves from its tie cell onto the clk_h leaf net of the link's control register"
 
 # a metal-only change: every cell of release 2.1 stays, in its place, and only the change's own nets and the

@@ -3,10 +3,10 @@ set_thread_count $::env(NUM_CORES)
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set report_dir $::env(ECO_REPORTS)
 
-# hold ends at release 2.0's worst hold at FF (9.6 ps) or above, and the router's timer read up to 1.4 ps more
-# hold than sign-off's from the same parasitics on r14 (runs/r15_timing_agreement.rst), so hold repair aims
-# 9.8 ps above the constraints; setup repair aims at 0, where the router read setup within 0.5 ps
-set hold_margin 9.8
+# every hold end must reach 9.6 ps at sign-off, and the router's timer read up to 1.4 ps more hold than
+# sign-off's from the same parasitics on r14 (runs/r15_timing_agreement.rst), so hold repair aims 11.0 ps above
+# the constraints; setup repair aims at 0, where the router read setup within 0.5 ps
+set hold_margin 11.0
 set setup_margin 0
 
 # libraries of both corners; the macro has one typical view for both, read after the cells, whose first
