@@ -39,11 +39,9 @@ ci:
 	jobs=; for level in $(LEVELS); do \
 	    $(MAKE) --no-print-directory ci-level LEVEL=$$level FLOW_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS) \
 	        SYNTH_THREADS=$(CI_THREADS) SIGNOFF_JOBS=$(CI_THREADS) > build/ci/$$level.log 2>&1 & jobs="$$jobs $$!"; \
-	done; for level in $(ECO_LEVELS); do \
-	    $(MAKE) --no-print-directory ci-eco LEVEL=$$level SIGNOFF_JOBS=$(CI_THREADS) > build/ci/$$level.log 2>&1 & jobs="$$jobs $$!"; \
 	done; for job in $$jobs; do wait $$job; done; \
 	passed=0; failed=0; \
-	for level in copies $(LEVELS) $(ECO_LEVELS); do \
+	for level in copies $(LEVELS); do \
 	    sed "s/^/$$level: /" build/ci/$$level.log; \
 	    counts=$$(grep -E '^ci: [0-9]+ passed, [0-9]+ failed$$' build/ci/$$level.log | tail -1); \
 	    if [ -z "$$counts" ]; then failed=$$((failed + 1)); continue; fi; \

@@ -56,15 +56,18 @@ $(ECO_VECTOR): $(ECO_COPY)/model/adelboden_model.py
 	    || { tail -30 $(ECO_COPY)/model_tests.log; rm -f $@; exit 1; }
 	tail -1 $(ECO_COPY)/model_tests.log
 
-$(STAMPS)/synth.sum: $(ECO_COPY)/rtl/link_registers.v
-xstate clock-checks relock-rtl equivalence equivalence-bad: $(ECO_COPY)/rtl/link_registers.v
+# the level's own targets take the copy under the same lock as the speed grades, which write it beside them
+.PHONY: eco-copy-locked
+eco-copy-locked:
+	$(call copy_patched,$(LEVEL))
+
+$(STAMPS)/synth.sum: eco-copy-locked
+xstate clock-checks relock-rtl equivalence equivalence-bad ci-function: eco-copy-locked
 
 # the level is laid out from its synthesized netlist like the others (Makefile); its pictures and spare table go
 # to files of its own
 SPARE_TABLE := doc/spare_groups_fec3_eco1.rst
 README_PICTURE := doc/layout_fec3_eco1.png
 UNITS_PICTURE := doc/layout_units_fec3_eco1.png
-
-ci-function: eco-copy
 
 endif
