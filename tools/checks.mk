@@ -65,7 +65,7 @@ HOLD_SYNTH_NETLIST ?= $(NETLIST)
 HOLD_FINAL_NETLIST ?= $(RESULTS)/6_final.v
 HOLD_TIMEOUT ?= 3600
 HOLD_DIR := $(CHECKS_DIR)/hold
-HOLD_SOURCES := $(if $(GRADE_LEVEL),grade-copy,$(if $(ECO_LEVEL),eco-copy))
+HOLD_SOURCES := $(if $(GRADE_LEVEL),grade-copy,$(if $(ECO_LEVEL),eco-copy-locked))
 
 # a random start runs the whole bench in two states and gets one thread: the simulator keeps such a run on one
 # core, so the eight runs go side by side with make -j
