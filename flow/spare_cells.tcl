@@ -229,6 +229,14 @@ set added_area 0.0
 dict for {name count} $counts {
     set index 0
     set blocked [expr {[dict exists $fenced $name] ? {} : $fence_boxes}]
+    # a north group stands wholly inside its link's column, a micron clear of each side, because the group's
+    # flip-flop is left free and the legalizer moved one across the column's edge
+    if {[regexp {^north_link(\d+)$} $name -> link]} {
+        set margin [expr {$dbu}]
+        set west [expr {[lindex $column_bounds $link] + $margin}]
+        set east [expr {[lindex $column_bounds [expr {$link + 1}]] - $margin}]
+        lappend blocked [list [$core xMin] [$core yMin] $west [$core yMax]] [list $east [$core yMin] [$core xMax] [$core yMax]]
+    }
     foreach site [spare_sites [dict get $cells $name] $count $blocked] {
         lassign [spare_row {*}$site] x y
         set prefix spare_${name}_$index
