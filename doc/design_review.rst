@@ -21,7 +21,8 @@ their own, a clock trunk, hold at the macro inputs and spare cells). K1 to
 K6 were found in the plan of its release 2.2, the counter hold built from
 spares in the metal layers of release 2.1. L1 to L5 were found in the plan of
 release 3.0, the 25G speed grade adelboden_fec3_25g, and L6 in its first
-layout. A fault is closed when the test or run named for it passes. Open marks a check
+layout. V1 and V2 were found in the receive verdict of every level and are
+closed by new layouts of all four. A fault is closed when the test or run named for it passes. Open marks a check
 that does not exist yet. Whole sign-off below means run s02 on the final
 layout. A planted fault brings a finding back in a copy of the project, from
 a patch or a damage script in tests/cases/, and the faults check of the
@@ -308,6 +309,16 @@ sign-off requires the named check to fail on it.
      - medium
      - The grade's bench is release 2.2's patched bench with a time precision of 100 fs (grade/tb_25g.patch on the level's own copy), which keeps the 387.9 ps half period. The locked bench and release 2.2's patch stay as they are.
      - The bench, gatesim and power checks of adelboden_fec3_25g at 775.8 ps (runs/r35_grade_verification.rst, runs/s21_release_3_0.rst).
+   * - V1
+     - Syndromes with S_7 alone (also S_8, S_9 or S_10 alone, or S_0 with one of them) give register length 8 and Lambda = 1 + x^8. The solver marked the length by zeroing Lambda_0, which left Lambda all zero, and chien_forney took an all-zero Lambda for a result in reset of degree 0: the codeword was counted nowhere, and four of them in a row kept the lock.
+     - high
+     - The solver passes res_fail beside Lambda and Omega, 0 in reset, so the mark differs from the reset value. A length above 7 still zeroes Lambda_0, which gives no roots.
+     - make decode-test, cases 62 to 68 from the reference model, which fail on the previous RTL (runs/r36_verdict_layouts.rst).
+   * - V2
+     - With S_0 alone the register length is 1 and Lambda = 1 (degree 0), and one error at c_374 with S_0 disturbed gives length 2 and a Lambda of degree 1 with its root. The verdict compared the root count with the degree, so the first was correctable with no count and the second counted as one corrected symbol, though neither has a codeword within 7 symbols.
+     - high
+     - res_fail is also set when the length differs from the degree of Lambda, read from the step counter, which ends at 14 - 2L. A codeword is correctable only when deg Lambda = L <= 7 and the root count equals L. Delivery is unchanged.
+     - make decode-test, cases 69 to 87, and the reference model's tests of the rule and of a lock loss after four such codewords (runs/r36_verdict_layouts.rst).
 
 The same checks found these parts of the plan sound: the rates in every
 domain (80 words, 514 symbols and 66 PMA words per 264 clk_f cycles),

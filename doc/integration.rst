@@ -931,11 +931,13 @@ The outputs reach their reset values within 8 clk_f cycles of a reset pin
 falling. Counting clk_f rising edges from the first one after the pin
 change, the links leave reset at the 21st edge after rst_n rises, and link n
 leaves reset between the 13th and the 16th edge after rst_link_n[n] rises,
-depending on the clk_q phase. rst_link_n does not disturb the other links or
-the divider. A chip that releases rst_n at a fixed point of clk_f therefore
-sees the same divider phase and the same receive latency after every reset.
-A release inside the capture flip-flop's setup and hold window may move this
-by one edge, and the models check only the setup side.
+depending on the clk_q phase. If rst_link_n[n] rises while rst_n is low, or
+before the 16th edge after rst_n rises, link n leaves reset with the others
+at the 21st edge after rst_n rises. rst_link_n does not disturb the other
+links or the divider. A chip that releases rst_n at a fixed point of clk_f
+therefore sees the same divider phase and the same receive latency after
+every reset. A release inside the capture flip-flop's setup and hold window
+may move this by one edge, and the models check only the setup side.
 
 The reset and relock report of v04 simulates the RTL and the netlist of the
 s15 layout with the same testbench. Every link loops pma_tx_data back to

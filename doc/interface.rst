@@ -195,6 +195,16 @@ the line in order, none lost or repeated, with idle blocks only where an
 underrun occurred. Requests and the data words taken while the link is
 disabled do not appear.
 
+The encoder's schedule counts clk_h cycles from R, with cycle 0 starting at
+edge R. The slots of codeword k start at cycle 21 + 132k. The 66b blocks
+4i to 4i + 3 of a codeword, which form transcoded block i (i = 0 to 19),
+fill slots floor(257 i / 40) to floor(257 i / 40) + 3 of its 132 cycles, in
+order. In each slot the oldest word of the reserve is taken at the clk_h
+edge that ends the cycle and becomes the next block. A slot that finds the
+reserve empty sends the idle block of an underrun in that place. A word
+taken on fr_tx at the edge that ends cycle c can fill a slot from cycle c +
+2 on.
+
 Receiver
 --------
 
@@ -232,13 +242,16 @@ From a start alignment A0 the candidates are A0, A0 + 1, A0 - 1, A0 + 2, A0
 the stream. The 5,280th candidate is A0 + 2,640, and the order then starts
 again at A0.
 
-A candidate is judged on the first whole codeword received at its alignment
-after it is chosen, and each candidate takes at most two codeword periods
-(528 clk_f cycles). A full hunt over all alignments takes at most 2,787,840
-clk_f cycles (2.29 ms). A candidate passes when all 14 syndromes are zero
-and at least 8 of its 528 received symbols are nonzero. A pass takes the
-link to LOCKED at that alignment. A failed candidate is followed by the next
-one.
+A candidate that follows a failed one is judged on the first whole codeword
+at its alignment that starts at bit 1 or later of the PMA word after the
+anchor word of the failed codeword. Its anchor therefore comes 67 to 132
+clk_q cycles after that of the failed codeword, and each candidate takes at
+most two codeword periods (528 clk_f cycles). After a lock loss, A0 is
+judged on the third codeword after the fourth bad one. A full hunt over all
+alignments takes at most 2,787,840 clk_f cycles (2.29 ms). A candidate
+passes when all 14 syndromes are zero and at least 8 of its 528 received
+symbols are nonzero. A pass takes the link to LOCKED at that alignment. A
+failed candidate is followed by the next one.
 
 While LOCKED, every codeword read back is judged when its Chien search ends.
 It is bad when it is uncorrectable or when fewer than 8 of its received
@@ -273,15 +286,21 @@ four.
 Correction and counters
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The solver gives the error locator Lambda (degree d) and the evaluator
-Omega. The Chien search tests the 528 positions, where the position of
-symbol c_s is X = alpha^(527-s), and Forney gives the error value at each
-root. A codeword is correctable when d <= 7 and the number of roots found
-among the 528 positions equals d. It is then delivered corrected. Otherwise
+The solver gives the error locator Lambda, the evaluator Omega and the
+register length d of the Berlekamp-Massey algorithm, the number of errors
+that Lambda assumes. The Chien search tests the 528 positions, where the
+position of symbol c_s is X = alpha^(527-s), and Forney gives the error
+value at each root. A codeword is correctable when the degree of Lambda
+equals d, d <= 7 and the number of roots found among the 528 positions
+equals d. It is then delivered corrected. Otherwise
 it is uncorrectable and is delivered with the corrections that its roots
-gave when d <= 7, or uncorrected when d > 7.
+gave when d <= 7, or uncorrected when d > 7. A root at which the derivative
+of Lambda is zero leaves its symbol unchanged.
 
-The counters are updated when a codeword's Chien search ends. They count
+The counters are updated when a codeword's Chien search ends, at the clk_h
+edge SOLVER_WAIT + 277 clk_f cycles after its anchor (320 cycles at two
+links and 336 at three, with SOLVER_WAIT from Adelboden-FEC specification,
+section Solver and slots). They count
 every codeword that is read back, which is the codeword that gains the lock
 and every delivered one. Each counter holds at 0xFFFF. In release 2.2 of
 adelboden_fec3 nothing is added while the counter hold bit is 1 (section
@@ -344,16 +363,17 @@ Counter hold exists in release 2.2 of adelboden_fec3 only. In release 2.1
 and in adelboden_fec, 0x06 is an unknown address, and a read or write of it
 is answered with status 0x80 and has no effect.
 
-A link has one request outstanding at a time. A request is executed a fixed
-number of clk_h cycles, at most 2, after the edge at which it is taken on
-fr_tx. A write to control or counter hold takes effect at that execution
-edge. The response is pending from the edge at which its request is taken to
-the edge at which the response is launched on fr_rx. It is launched in the
-first clk_h cycle after execution in which fr_rx carries no data word. That
-is within one codeword period (132 clk_h cycles) of the request while the
-link is locked, and at most 4 clk_h cycles after the request when no data
-words are delivered. The value of a read is taken in the cycle before the
-launch edge, and a clear-on-read counter is cleared at the launch edge.
+A link has one request outstanding at a time. A request is executed at the
+second clk_h edge after the edge at which it is taken on fr_tx. A write to
+control or counter hold takes effect at that execution edge. The response is
+pending from the edge at which its request is taken to the edge at which the
+response is launched on fr_rx. It is launched at the first clk_h edge after
+the execution edge at which no data word is launched on fr_rx, so at the
+edge after execution at the earliest. That is within one codeword period
+(132 clk_h cycles) of the request while the link is locked, and at most 4
+clk_h cycles after the request when no data words are delivered. The value
+of a read is taken in the cycle before the launch edge, and a clear-on-read
+counter is cleared at the launch edge.
 
 Counter hold
 ~~~~~~~~~~~~
@@ -434,7 +454,9 @@ link enable         link n datapath until the new release R     fr_tx_ready 0 un
 The outputs reach these values within 8 clk_f cycles of a reset pin falling.
 After rst_n rises, R is the 21st clk_f rising edge, counting from the first
 edge after the pin change. After rst_link_n[n] rises, R is the first clk_q
-rising edge after the 12th clk_f edge, counted in the same way. rst_n must
+rising edge after the 12th clk_f edge, counted in the same way. If
+rst_link_n[n] rises while rst_n is low, or before the 16th clk_f edge after
+rst_n rises, link n leaves reset at rst_n's release R. rst_n must
 be low for at least 16 clk_f cycles, and test_mode changes only while rst_n
 is low.
 
@@ -446,11 +468,14 @@ register and output is known from the divider clear at the release on.
 When a link is disabled (link_enable written to 0), its datapath is reset.
 Within 12 clk_f cycles of the edge at which the request is taken,
 pma_tx_data is 0 and delivery has stopped. The counters keep their values.
-fr_tx_ready is high from the clk_h edge after the execution edge. When the
-link is enabled again, fr_tx_ready goes low at the clk_h edge after the
-execution edge, and R is the first clk_q rising edge at least 8 clk_f cycles
-after the link's clock gates open. The testbench finds R from the rise of
-fr_tx_ready.
+A codeword whose counters would change after the clk_h edge that follows
+the execution edge of the disable is not counted. fr_tx_ready is high from
+the clk_h edge after the execution edge. When the link is enabled again,
+fr_tx_ready goes low at the clk_h edge after the execution edge. R is the
+first clk_q rising edge at least 11 clk_f cycles after the execution edge
+of the enable and at least 20 after that of the disable, which is 12 or 14
+cycles after the enable when the two execution edges are at least 8 clk_f
+cycles apart. The testbench finds R from the rise of fr_tx_ready.
 
 A reset or a disable in mid-traffic loses the following words of the link.
 
@@ -478,11 +503,13 @@ buffer read and write          never on one address (Adelboden-FEC specification
                                section Receive latency)
 syndromes of several links     no contention, each link has its own slot in a
 for the solver                 fixed rotation and its own holding register
-request while a response       the request is discarded, with no effect and
-is pending                     no response
-request taken in the 2 clk_h   order free, the request is executed and
-cycles before the pending      answered, or discarded
-response is launched
+request taken while a          the request is discarded, with no effect and
+response is pending, 2 or      no response
+more clk_h edges before its
+launch edge
+request taken at the launch    the request is executed and answered
+edge of the pending response
+or one clk_h edge before it
 response and data word         the data word goes first, the response waits
 for one fr_rx cycle            for the next cycle without a data word
 counter clear and increment    the response carries the count before the
@@ -493,9 +520,12 @@ status read and lock change    the response carries the value of the cycle
 at one edge                    before the launch edge
 write to control and its       the response carries the value after the
 own response                   write, also when the write disables the link
-fec_enable write during        order free for that codeword, its symbols may
-a read-back                    be delivered partly corrected, its verdict
-                               and counts are unaffected
+fec_enable write during        fec_enable is sampled once per codeword, when
+a read-back                    its first symbol pair reaches chien_forney
+                               (Adelboden-FEC specification, section Receive
+                               latency). The codeword is delivered with all
+                               its corrections or with none, and its verdict
+                               and counts are unaffected.
 link disable while a           the response is sent, because the configuration
 response is pending            path keeps running
 rst_n or rst_link_n while      the response is lost

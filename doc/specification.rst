@@ -167,7 +167,11 @@ rst_link_n does not clear the divider.
 The divider also suppresses a clk_h pulse within 2 and a clk_q pulse within
 4 clk_f cycles of the last one. The spacing then holds even from a power-up
 state or after a clear cut short. The clears of normal operation last 4 cycles,
-and the guard never acts then.
+and the guard never acts then. The spacing holds in functional mode. The
+guard counts functional pulses only, so the first clk_h and clk_q pulses
+after test_mode falls may follow the last shift-mode pulse by one clk_f
+cycle. Every register is then in reset, because test_mode changes only
+while rst_n is low.
 
 The timeline counts clk_f rising edges from the first one after the pin
 changes, for a pin change that meets the setup time of the capture
@@ -208,7 +212,10 @@ A link reset is synchronized in the same way and held for 8 further clk_f
 cycles after the synchronized release. The link then leaves reset at the
 next clk_q rising edge, which is between the 13th and the 16th clk_f edge
 after the pin rises, depending on the clk_q phase. Other links, the solver
-slots and the divider are not disturbed.
+slots and the divider are not disturbed. While the block reset is held, a
+released link reset ends its hold at once. If rst_link_n[n] rises while
+rst_n is low, or before the 16th clk_f edge after rst_n rises, link n
+therefore leaves reset at rst_n's release R.
 
 A link's datapath clock gates are forced open while the link is in reset.
 When a link is disabled (link_enable = 0), its datapath is put into reset
@@ -310,11 +317,17 @@ Result register    Content
 =================  ==============================================================
 res_lambda[79:0]   Lambda_0 to Lambda_7, Lambda_i at bits 10i+9:10i
 res_omega[69:0]    Omega_0 to Omega_6, Omega_i at bits 10i+9:10i
+res_fail           1 when L is above 7 or differs from the degree of Lambda
 =================  ==============================================================
 
-A locator of degree above 7 does not fit res_lambda. It is marked by
-Lambda_0 = 0 with higher coefficients set, which no other result has. Lambda
-and Omega share one nonzero scale factor, which cancels in Forney's formula.
+The step counter of the array ends at 14 - 2L, where L is the register
+length of the Berlekamp-Massey algorithm, the number of errors that the
+result assumes. A length above 7 does not fit res_lambda. It is marked by
+Lambda_0 = 0, which no solver result has, and the Chien search finds no
+roots for it. res_fail is set when L is above 7 or differs from the degree
+of Lambda, and it is 0 in reset, so a result in reset (all zero) differs
+from the mark. Lambda and Omega share one nonzero scale factor, which
+cancels in Forney's formula.
 
 The iteration must close in one clk_f period, because the slot length and
 the latency bound assume it.
@@ -341,10 +354,10 @@ locator degree is nearly always 7. An uncorrectable codeword is therefore
 known only when its Chien search ends, long after its first block has left.
 The codeword is then delivered with the corrections that its roots gave. The
 counts of corrected symbols and codewords are held until the Chien search
-ends and are added only if the number of roots equals the locator degree.
-Otherwise only the uncorrectable counter counts the codeword. A result with
-Lambda_0 = 0 (degree above 7) gives no roots, so the codeword is delivered
-uncorrected and counted as uncorrectable.
+ends and are added only if res_fail is 0 and the number of roots equals the
+locator degree, which is then L. Otherwise only the uncorrectable counter
+counts the codeword. A result with Lambda_0 = 0 (L above 7) gives no roots,
+so the codeword is delivered uncorrected and counted as uncorrectable.
 
 Receive latency
 ---------------
@@ -519,10 +532,11 @@ nets are shared by the six macros of a link, and their hold buffers are
 placed before the nets branch.
 
 Hold is repaired after the clock tree and on the global routes 3 ps above
-the constraints, and in the ECO on the extracted routes 9.8 ps above them,
-each time only at the ends that miss the aim. The ECO's aim keeps every end
-at 9.6 ps or more, the worst hold at FF of release 2.0, with the 1.4 ps by
-which the router's timer read hold above sign-off's. The kit's hold
+the constraints, and in the ECO on the extracted routes 11.0 ps above them,
+each time only at the ends that miss the aim. Every end must keep 9.6 ps of
+hold at FF at sign-off, and the router's timer reads up to 1.4 ps more hold
+than the sign-off's (runs/r15_timing_agreement.rst), so the ECO aims at
+9.6 + 1.4 ps. The kit's hold
 buffers (HB1xp67 to HB4xp67, RVT and LVT) are allowed for hold repair alone.
 
 The macro has a typical timing view only, and its 50 ps hold arcs and pin
@@ -531,7 +545,7 @@ estimate, and is reported as one. The repairs before routing keep a margin
 of 10 ps above the constraints at the macro inputs for this view, which with
 their own 3 ps is an aim of 13 ps of FF hold. Each shared net is padded
 once, by its worst pin, ahead of the branch (runs/r28_macro_hold.rst). The
-ECO keeps every macro input at 9.8 ps or more on the extracted routes.
+ECO keeps every macro input at 11.0 ps or more on the extracted routes.
 
 Port timing
 -----------
@@ -1133,9 +1147,8 @@ the capture register, and reads up to 23 ps less hold than the sign-off.
 The ECO stage works on the routed database. It times both modes at both
 corners, repairs slew, capacitance, setup and hold by sizing and buffer
 insertion, routes the changed nets incrementally and fails on any router
-violation. Its hold repair aims 9.8 ps above the constraints, because on the
-shift-mode port paths at FF the router's timer reads up to 1.4 ps more hold
-than the sign-off's. In the three-link block the setup repair also keeps
+violation. Its hold repair aims 11.0 ps above the constraints (section
+Clocking). In the three-link block the setup repair also keeps
 each functional clock within 3 ps of release 2.0's worst slack (clk_f 21,
 clk_h 84 and clk_q 256 ps). The repair sees these targets as setup
 uncertainty of the functional mode, which is set back to the constraints'
