@@ -312,12 +312,12 @@ sign-off requires the named check to fail on it.
    * - V1
      - Syndromes with S_7 alone (also S_8, S_9 or S_10 alone, or S_0 with one of them) give register length 8 and Lambda = 1 + x^8. The solver marked the length by zeroing Lambda_0, which left Lambda all zero, and chien_forney took an all-zero Lambda for a result in reset of degree 0: the codeword was counted nowhere, and four of them in a row kept the lock.
      - high
-     - The solver passes res_fail beside Lambda and Omega, 0 in reset, so the mark differs from the reset value. A length above 7 still zeroes Lambda_0, which gives no roots.
+     - The solver passes the register length L beside Lambda and Omega, 0 in reset, so a length above 7 differs from the reset value. It still zeroes Lambda_0, which gives no roots, and chien_forney calls such a codeword uncorrectable from L.
      - make decode-test, cases 62 to 68 from the reference model, which fail on the previous RTL (runs/r36_verdict_layouts.rst).
    * - V2
      - With S_0 alone the register length is 1 and Lambda = 1 (degree 0), and one error at c_374 with S_0 disturbed gives length 2 and a Lambda of degree 1 with its root. The verdict compared the root count with the degree, so the first was correctable with no count and the second counted as one corrected symbol, though neither has a codeword within 7 symbols.
      - high
-     - res_fail is also set when the length differs from the degree of Lambda, read from the step counter, which ends at 14 - 2L. A codeword is correctable only when deg Lambda = L <= 7 and the root count equals L. Delivery is unchanged.
+     - L is read from the step counter, which ends at 14 - 2L, and chien_forney compares it with the degree of Lambda. A codeword is correctable only when deg Lambda = L <= 7 and the root count equals L. Delivery is unchanged.
      - make decode-test, cases 69 to 87, and the reference model's tests of the rule and of a lock loss after four such codewords (runs/r36_verdict_layouts.rst).
 
 The same checks found these parts of the plan sound: the rates in every

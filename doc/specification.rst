@@ -317,17 +317,16 @@ Result register    Content
 =================  ==============================================================
 res_lambda[79:0]   Lambda_0 to Lambda_7, Lambda_i at bits 10i+9:10i
 res_omega[69:0]    Omega_0 to Omega_6, Omega_i at bits 10i+9:10i
-res_fail           1 when L is above 7 or differs from the degree of Lambda
+res_length[3:0]    L, the register length, from 0 to 14
 =================  ==============================================================
 
-The step counter of the array ends at 14 - 2L, where L is the register
-length of the Berlekamp-Massey algorithm, the number of errors that the
-result assumes. A length above 7 does not fit res_lambda. It is marked by
-Lambda_0 = 0, which no solver result has, and the Chien search finds no
-roots for it. res_fail is set when L is above 7 or differs from the degree
-of Lambda, and it is 0 in reset, so a result in reset (all zero) differs
-from the mark. Lambda and Omega share one nonzero scale factor, which
-cancels in Forney's formula.
+L is the register length of the Berlekamp-Massey algorithm, the number of
+errors that the result assumes. The step counter of the array ends at
+14 - 2L, and its sign and bits 3:1 give L. A length above 7 does not fit
+res_lambda. It is marked by Lambda_0 = 0, which no solver result has, and
+the Chien search finds no roots for it. A result in reset is all zero with
+L = 0, so it differs from the mark. Lambda and Omega share one nonzero scale
+factor, which cancels in Forney's formula.
 
 The iteration must close in one clk_f period, because the slot length and
 the latency bound assume it.
@@ -354,8 +353,8 @@ locator degree is nearly always 7. An uncorrectable codeword is therefore
 known only when its Chien search ends, long after its first block has left.
 The codeword is then delivered with the corrections that its roots gave. The
 counts of corrected symbols and codewords are held until the Chien search
-ends and are added only if res_fail is 0 and the number of roots equals the
-locator degree, which is then L. Otherwise only the uncorrectable counter
+ends and are added only if L is at most 7, the degree of Lambda equals L
+and the number of roots equals L. Otherwise only the uncorrectable counter
 counts the codeword. A result with Lambda_0 = 0 (L above 7) gives no roots,
 so the codeword is delivered uncorrected and counted as uncorrectable.
 

@@ -227,8 +227,8 @@ def pairs(symbols):
 # 8 degree above 7, 9 register length above 7 from one or two syndromes, 10 register length 1 to 7
 # with a constant Lambda, 11 one error with a disturbed syndrome and a degree below the register
 # length, 12 one to seven errors with a disturbed syndrome).
-# decode_fail.hex: one line per case, bits 7:4 the register length L, bit 0 the solver's res_fail
-# (L above 7 or unequal to the degree of Lambda).
+# decode_fail.hex: one line per case, bits 7:4 the register length L that the solver passes as res_length,
+# bit 0 set when L is above 7 or unequal to the degree of Lambda, which makes the codeword uncorrectable.
 # decode_received.hex: 264 lines per case, the read-back pairs, bits 9:0 the earlier symbol.
 # decode_corrected.hex: 264 lines per case, the pairs delivered with FEC enabled.
 def build():

@@ -34,7 +34,7 @@ module adelboden_fec #(
     wire [LINKS-1:0]     syn_load;
     wire [80*LINKS-1:0]  res_lambda;
     wire [70*LINKS-1:0]  res_omega;
-    wire [LINKS-1:0]     res_fail;
+    wire [4*LINKS-1:0]   res_length;
 
     // scan chains are stitched in the layout
     assign scan_out = 16'd0;
@@ -71,7 +71,7 @@ module adelboden_fec #(
         .syn_value(syn_load_value),
         .res_lambda(res_lambda),
         .res_omega(res_omega),
-        .res_fail(res_fail),
+        .res_length(res_length),
         .test_en(scan_en)
     );
 
@@ -404,7 +404,7 @@ module adelboden_fec #(
                 .rd_pair(rd_pair),
                 .res_lambda(res_lambda[80*link +: 80]),
                 .res_omega(res_omega[70*link +: 70]),
-                .res_fail(res_fail[link]),
+                .res_length(res_length[4*link +: 4]),
                 .phase(phase),
                 .cor_valid(cor_valid),
                 .cor_first(cor_first),

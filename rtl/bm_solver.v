@@ -8,7 +8,7 @@ module bm_solver #(
     input  wire [140*LINKS-1:0]  syn_value,
     output reg  [80*LINKS-1:0]   res_lambda,
     output reg  [70*LINKS-1:0]   res_omega,
-    output reg  [LINKS-1:0]      res_fail,
+    output reg  [4*LINKS-1:0]    res_length,
     input  wire                  test_en
 );
 
@@ -210,35 +210,16 @@ module bm_solver #(
     end
 
     // result write at the slot end
-    // Lambda_0 of a solver result is never zero, so a zero Lambda_0 marks a
-    // register length above 7, for which the Chien search finds no roots.
-    // The step counter ends at 14 - 2L for register length L, and a result
-    // whose length is above 7 or differs from the degree of Lambda is flagged
-    // uncorrectable beside Lambda and Omega. Lambda and Omega share one
-    // nonzero scale, and the error value at locator X is
-    // Omega(X^-1) X^-14 / Lambda_odd(X^-1).
+    // The step counter ends at 14 - 2L for register length L, so its sign and
+    // its bits 3:1 give L from 0 to 14. Lambda_0 of a solver result is never
+    // zero, so a zero Lambda_0 marks a length above 7, for which the Chien
+    // search finds no roots. Lambda and Omega share one nonzero scale, and the
+    // error value at locator X is Omega(X^-1) X^-14 / Lambda_odd(X^-1).
     wire       degree_over = |delta[10*PES-1:10*(2*T+1)];
     wire       length_over = step_k[4] | degree_over;
-
-    wire [7:0] lambda_set;
-    generate
-        for (i = 0; i < 8; i = i + 1) begin : g_lambda_set
-            assign lambda_set[i] = |delta[10*(T+i) +: 10];
-        end
-    endgenerate
-
-    reg [2:0] lambda_degree;
-    integer n;
-    always @(*) begin
-        lambda_degree = 3'd0;
-        for (n = 1; n < 8; n = n + 1)
-            if (lambda_set[n])
-                lambda_degree = n[2:0];
-    end
-
-    wire        length_fail = length_over | (step_k != 5'd14 - {1'b0, lambda_degree, 1'b0});
-    wire [79:0] lambda_out  = {delta[10*(2*T+1)-1:10*(T+1)], length_over ? 10'd0 : delta[10*T +: 10]};
-    wire [69:0] omega_out   = delta[10*T-1:0];
+    wire [3:0] length_out  = {step_k[4], ~step_k[3:1]};
+    wire [79:0] lambda_out = {delta[10*(2*T+1)-1:10*(T+1)], length_over ? 10'd0 : delta[10*T +: 10]};
+    wire [69:0] omega_out  = delta[10*T-1:0];
 
     wire [LINKS-1:0] result_write = {LINKS{slot_last & running}} & slot_owner;
 
@@ -246,15 +227,15 @@ module bm_solver #(
         if (LINKS > 2) begin : g_result_transport
             reg [80*LINKS-1:0] lambda_slot;
             reg [70*LINKS-1:0] omega_slot;
-            reg [LINKS-1:0]    fail_slot;
+            reg [4*LINKS-1:0]  length_slot;
 
             for (link = 0; link < LINKS; link = link + 1) begin : g_result
-                // result slices, the flag above Omega above Lambda
-                wire [150:0] result_out = {length_fail, omega_out, lambda_out};
+                // result slices, the length above Omega above Lambda
+                wire [153:0] result_out = {length_out, omega_out, lambda_out};
 
                 for (slice = 0; slice < 5; slice = slice + 1) begin : g_slice
                     localparam integer LOW = 32*slice;
-                    localparam integer WIDTH = (slice < 4) ? 32 : 23;
+                    localparam integer WIDTH = (slice < 4) ? 32 : 26;
                     wire held_clk;
 
                     clock_gate u_held_gate (
@@ -274,18 +255,18 @@ module bm_solver #(
                             else if (bit_index < 150)
                                 omega_slot[70*link + bit_index - 80] <= link_reset[link] ? 1'b0 : result_out[bit_index];
                             else
-                                fail_slot[link] <= link_reset[link] ? 1'b0 : result_out[bit_index];
+                                length_slot[4*link + bit_index - 150] <= link_reset[link] ? 1'b0 : result_out[bit_index];
                 end
 
                 always @(posedge clk_f) begin
                     if (link_reset[link]) begin
                         res_lambda[80*link +: 80] <= 80'd0;
                         res_omega[70*link +: 70]  <= 70'd0;
-                        res_fail[link]            <= 1'b0;
+                        res_length[4*link +: 4]   <= 4'd0;
                     end else begin
                         res_lambda[80*link +: 80] <= lambda_slot[80*link +: 80];
                         res_omega[70*link +: 70]  <= omega_slot[70*link +: 70];
-                        res_fail[link]            <= fail_slot[link];
+                        res_length[4*link +: 4]   <= length_slot[4*link +: 4];
                     end
                 end
             end
@@ -295,11 +276,11 @@ module bm_solver #(
                     if (link_reset[link]) begin
                         res_lambda[80*link +: 80] <= 80'd0;
                         res_omega[70*link +: 70]  <= 70'd0;
-                        res_fail[link]            <= 1'b0;
+                        res_length[4*link +: 4]   <= 4'd0;
                     end else if (result_write[link]) begin
                         res_lambda[80*link +: 80] <= lambda_out;
                         res_omega[70*link +: 70]  <= omega_out;
-                        res_fail[link]            <= length_fail;
+                        res_length[4*link +: 4]   <= length_out;
                     end
                 end
             end

@@ -8,7 +8,7 @@ module chien_forney (
     input  wire [19:0] rd_pair,
     input  wire [79:0] res_lambda,
     input  wire [69:0] res_omega,
-    input  wire        res_fail,
+    input  wire [3:0]  res_length,
     input  wire [1:0]  phase,
     output reg         cor_valid,
     output reg         cor_first,
@@ -46,8 +46,8 @@ module chien_forney (
 
     // codeword attributes, taken with pair 0
     // a zero Lambda_0, the solver's mark of a length above 7 or a result in
-    // reset, gives no roots; the solver's flag makes the codeword
-    // uncorrectable whatever its roots
+    // reset, gives no roots; a length above 7 or other than the degree of
+    // Lambda makes the codeword uncorrectable whatever its roots
     wire [7:0] coefficient_set;
     genvar i;
     generate
@@ -78,7 +78,7 @@ module chien_forney (
             cw_fix      <= 1'b0;
         end else if (first) begin
             cw_degree   <= lambda_degree;
-            cw_over     <= res_fail;
+            cw_over     <= res_length[3] | (res_length[2:0] != lambda_degree);
             cw_rootless <= ~coefficient_set[0];
             cw_fix      <= fec_enable;
         end

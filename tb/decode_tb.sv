@@ -43,7 +43,7 @@ module decode_tb;
     reg  [20*LINKS-1:0]  rd_pair = '0;
     wire [80*LINKS-1:0]  res_lambda;
     wire [70*LINKS-1:0]  res_omega;
-    wire [LINKS-1:0]     res_fail;
+    wire [4*LINKS-1:0]   res_length;
     wire [LINKS-1:0]     cor_valid, cor_first, cor_deliver;
     wire [20*LINKS-1:0]  cor_pair;
     wire [LINKS-1:0]     cw_done, cw_correctable;
@@ -61,8 +61,8 @@ module decode_tb;
         .syn_value(syn_value),
         .res_lambda(res_lambda),
         .res_omega(res_omega),
-`ifndef DECODE_NO_RES_FAIL
-        .res_fail(res_fail),
+`ifndef DECODE_NO_RES_LENGTH
+        .res_length(res_length),
 `endif
         .test_en(1'b0)
     );
@@ -80,8 +80,8 @@ module decode_tb;
                 .rd_pair(rd_pair[20*g +: 20]),
                 .res_lambda(res_lambda[80*g +: 80]),
                 .res_omega(res_omega[70*g +: 70]),
-`ifndef DECODE_NO_RES_FAIL
-                .res_fail(res_fail[g]),
+`ifndef DECODE_NO_RES_LENGTH
+                .res_length(res_length[4*g +: 4]),
 `endif
                 .phase(phase),
                 .cor_valid(cor_valid[g]),
@@ -278,7 +278,7 @@ module decode_tb;
         int k, p, r;
         reg [149:0] want_result;
         reg [19:0]  want_pair, verdict;
-        reg         want_fail;
+        reg [3:0]   want_length;
 
         // solver result, stable from the deadline until the next load
         k = hold_at[link][cycle];
@@ -289,10 +289,10 @@ module decode_tb;
                 complain($sformatf("link %0d result %h, expected %h (%s)", link,
                     {res_omega[70*link +: 70], res_lambda[80*link +: 80]}, want_result,
                     (k == HOLD_ZERO) ? "reset" : $sformatf("codeword %0d", k - 1)));
-`ifndef DECODE_NO_RES_FAIL
-            want_fail = (k == HOLD_ZERO) ? 1'b0 : case_fail[case_of[link][k - 1]][0];
-            if (res_fail[link] !== want_fail)
-                complain($sformatf("link %0d res_fail %b, expected %b (%s)", link, res_fail[link], want_fail,
+`ifndef DECODE_NO_RES_LENGTH
+            want_length = (k == HOLD_ZERO) ? 4'd0 : case_fail[case_of[link][k - 1]][7:4];
+            if (res_length[4*link +: 4] !== want_length)
+                complain($sformatf("link %0d res_length %0d, expected %0d (%s)", link, res_length[4*link +: 4], want_length,
                     (k == HOLD_ZERO) ? "reset" : $sformatf("codeword %0d case %0d", k - 1, case_of[link][k - 1])));
 `endif
         end
@@ -473,9 +473,9 @@ module decode_tb;
         end
         $display("DECODE LINKS %0d, %0d codewords, %0d cycles, %0d array clock pulses, %0d checks, %0d failures",
             LINKS, total_codewords, last_cycle, array_pulses - start_pulses, checks, failures);
-`ifdef DECODE_NO_RES_FAIL
-        // a run without the solver's flag never passes
-        $display("DECODE res_fail not connected, its checks left out");
+`ifdef DECODE_NO_RES_LENGTH
+        // a run without the solver's length never passes
+        $display("DECODE res_length not connected, its checks left out");
         if (failures == 0)
             $display("DECODE INCOMPLETE");
         else
