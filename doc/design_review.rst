@@ -64,8 +64,8 @@ sign-off requires the named check to fail on it.
    * - R5
      - With more than 7 errors the locator degree is 7 in practice (1,500 of 1,500 random cases with 8 to 15 errors), so a verdict from a degree above 7 before read-back catches almost none. 41% of such codewords had roots among the 528 positions, so symbols were changed and counted as corrections.
      - medium
-     - The verdict is made when the Chien search ends. An uncorrectable codeword is delivered with the corrections that its roots gave. Its counts are held and added only if the root count equals the degree, and otherwise only the uncorrectable counter counts it.
-     - +test=uncorrectable_a, +test=uncorrectable_b and +test=uncorrectable_c (514 distinct codewords with 8 to 15 symbol errors per link, every word and all four counters checked against the model). Locators of degree above 7 in make decode-test, six cases. A locator of degree 8 as such cannot be built, because the result register holds eight coefficients.
+     - The verdict is made when the Chien search ends. An uncorrectable codeword is delivered with the corrections that its roots gave. Its counts are held and added only if the register length L is at most 7, the degree equals L and the root count equals L (rows V1 and V2), and otherwise only the uncorrectable counter counts it.
+     - +test=uncorrectable_a, +test=uncorrectable_b and +test=uncorrectable_c (514 distinct codewords with 8 to 15 symbol errors per link, every word and all four counters checked against the model). Register lengths above 7 in make decode-test, 16 cases, six of them with a Lambda of degree above 7.
 
        Planted fault: tests/cases/fault_R5_degree_verdict.patch fails bench (+test=uncorrectable_a).
    * - R6

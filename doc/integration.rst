@@ -2,40 +2,91 @@ Adelboden-FEC integration notes
 ===============================
 
 Adelboden-FEC is a hard block that codes, protects and decodes CPRI option-10
-links between the chip's framer and its PMA. Release 3.0 is the 25G speed
-grade of the three-link block, which section Release 3.0 describes. Release
-2.2 is a metal revision of release 2.1, which section Release 2.2 describes,
-and everything else in these notes holds for both. Release 2.1 is the three-link
-configuration ``adelboden_fec3`` (LINKS = 3), so the chip places four blocks
-for its twelve links. Against release 2.0 it keeps the outline, the pin
-names, edges and layers, the ports, modes, constraints, receive latency and
-slots, and it adds clock gates of their own for 1,485 held registers, places
-the clock tree's cells inside the fences of their loads, pads the macro
-inputs once for hold and carries 120 spare groups for fixes in the metal
-layers. Its layout was built from the release commit and passes the whole
-sign-off with the goals of the lock (s15) and the release check (s16), and
-its hand-off views were written from that layout (v04). The two-link block of release 1.1 is described in section
-Two-link block (release 1.1).
+links between the chip's framer and its PMA. The chip places four
+three-link blocks (``adelboden_fec3``, LINKS = 3) for its twelve links. One
+commit builds four levels of the block, each laid out from its own
+synthesized netlist: ``adelboden_fec3_eco1``, the chip's block with the
+counter hold register at 0x06; ``adelboden_fec3``, the same without it;
+``adelboden_fec3_25g``, the chip's block at the 25G grade's clocks; and the
+two-link block ``adelboden_fec`` (section Two-link block). All of them carry
+the receive verdict of Adelboden-FEC interface, section Correction and
+counters. The three-link levels keep the outline, the pin names, edges,
+layers and positions, the ports, modes, constraints, receive latency and
+slots of release 2.1, so one chip floorplan and pin map serve all of them.
 
 Each measured figure below names the run that made it (runs/runs.csv and the
-run records), and each limit is that of Adelboden-FEC specification. The pin
-positions, the port arcs and the model figures were read from the views of
-v04. The clock tree figures per link come from ``make clock-segments`` on
-the s15 layout.
+run records), and each limit is that of Adelboden-FEC specification.
+Section Layouts gives the figures of the four layouts (sign-off runs s26 to
+s29, views v07 to v10). The sections from Block on the chip on describe the
+block as release 2.1 first gave it to the chip, with the figures of its
+layout (s15, views v04). The layouts of this commit keep every pin of v04,
+and where another figure differs, section Layouts gives it.
 
-Release 3.0, the 25G speed grade
---------------------------------
+Layouts
+-------
 
-Release 3.0 (``adelboden_fec3_25g``, runs s21 and v06) serves the chip's
-25.78125 Gbit/s variant. It is the cell ``adelboden_fec3`` with the function
-of release 2.2 (the counter hold at 0x06 included, read back with status
-0x81), new base layers, and the outline and pin positions of release 2.1:
-its LEF has the 964 pins of v04 with every pin block identical (``make
-views-pins``), so one chip floorplan and pin map serve both grades. The
-cycles at every port are 2.2's: receive latency 86 clk_f cycles, the
-codeword period of 264 cycles, and the first transmit word 16 clk_q edges
-after the reset release. Software and the latency budget in cycles are the
-same.
+.. list-table:: The four layouts (sign-off at SS with 5% OCV, hold at FF)
+   :header-rows: 1
+
+   * - Figure
+     - adelboden_fec3_eco1
+     - adelboden_fec3
+     - adelboden_fec3_25g
+     - adelboden_fec
+   * - sign-off run, views
+     - s26, v07
+     - s29, v09
+     - s27, v08
+     - s28, v10
+   * - worst setup clk_f / clk_h / clk_q
+     - 49.4 / 85.2 / 220.7 ps
+     - 30.9 / 79.4 / 253.3 ps
+     - 35.1 / 56.9 / 220.4 ps
+     - 28.2 / 88.5 / 201.5 ps
+   * - worst hold, func / shift
+     - 11.0 / 10.4 ps
+     - 11.1 / 11.1 ps
+     - 11.0 / 11.0 ps
+     - 11.4 / 11.4 ps
+   * - mean clk_f arrival at the port registers, SS / TT / FF
+     - 306.2 / 218.6 / 169.5 ps
+     - 303.5 / 214.9 / 165.3 ps
+     - 254.0 / 189.7 / 153.6 ps
+     - 261.9 / 184.5 / 141.3 ps
+   * - clk_f at the sinks, SS (make clock-report)
+     - 295.3 to 348.0 ps
+     - 289.0 to 339.3 ps
+     - 245.5 to 283.7 ps
+     - 257.1 to 286.4 ps
+   * - workload power at TT, static IR drop
+     - 64.26 mW, 0.59%
+     - 64.32 mW, 0.60%
+     - 66.40 mW, 0.67%
+     - 42.96 mW, 0.81%
+   * - cells placed, cell area
+     - 80,584, 12,296 um2
+     - 81,592, 12,346 um2
+     - 81,530, 12,347 um2
+     - 56,101, 8,358 um2
+   * - scan chains
+     - 16 of 890 or 891
+     - 16 of 890 or 891
+     - 16 of 890 or 891
+     - 16 of 566 or 567
+
+The counter hold register of ``adelboden_fec3_eco1`` and
+``adelboden_fec3_25g`` is synthesized with the rest of the block, and its
+three flip-flops sit on the scan chains like every other register. Software
+tells the levels apart by a read of 0x06, which ``adelboden_fec3`` answers
+with status 0x80 and the other two with status 0x81. Each three-link level
+has 120 spare groups, all unused (doc/spare_groups_fec3_eco1.rst,
+doc/spare_groups_fec3.rst, doc/spare_groups_fec3_25g.rst).
+
+clk_f reaches its last sink at 348.0 ps at SS in ``adelboden_fec3_eco1``,
+2 ps inside the 350 ps limit, so the chip's clock unit must balance against
+that layout's own arrivals rather than v04's.
+
+The 25G grade serves the chip's 25.78125 Gbit/s variant:
 
 ============  ==================  ======================================
 Port          Frequency           Period
@@ -47,129 +98,28 @@ clk_q_out     322.265625 MHz      3,103.2 ps
 
 The port budgets keep their absolute values (1,480 ps on pma_* against
 clk_q, 820 ps on fr_* against clk_h), and so do the setup uncertainties of
-25, 49 and 99 ps and the hold uncertainty of 8 ps. The chip's clock unit
-must balance the block's clk_f insertion, which the LVT clock tree of the
-grade makes shorter than release 2.2's:
+25, 49 and 99 ps and the hold uncertainty of 8 ps. Its clock tree is built
+from LVT buffers, so its clk_f insertion is shorter than the other levels'.
 
-================================  ==============  ==============
-Mean clk_f arrival at the sinks   3.0 (s21)       2.2 (s18)
-================================  ==============  ==============
-SS                                249.0 ps        295.7 ps
-TT                                183.2 ps        209.8 ps
-FF                                146.4 ps        161.7 ps
-================================  ==============  ==============
-
-By ``make clock-report`` at SS, without derates, clk_f spans 239.9 to
-273.6 ps (skew 33.8 ps), clk_h 238.6 to 280.7 ps and clk_q 252.9 to 267.7 ps,
-against 350, 420 and 420 ps. The clock slew at TT is 43.0 ps (26.9 ps in
-2.2).
-
-The timing models of v06 (build/adelboden_fec3_25g/views) give, at 20 ps
-input slew and 5 fF, with 2.2's models of v05 beside them:
+The timing models give, at 20 ps input slew and 5 fF:
 
 ===================================  =================  =================
-Arc (rise), ps                       3.0, SS / FF       2.2, SS / FF
+Arc (rise), ps                       eco1, SS / FF      25G, SS / FF
 ===================================  =================  =================
-clk_f to clk_h_out, max              276.7 / 166.7      295.0 / 171.5
-clk_f to clk_q_out, max              208.8 / 129.4      228.6 / 120.5
-clk_f to fr_rx_data[0], max          406.2 / 227.2      434.3 / 232.7
-clk_f to fr_tx_ready[1], max         443.6 / 241.0      435.2 / 232.9
-clk_f to pma_tx_data[0], max         431.8 / 234.5      499.8 / 262.9
-fr_tx_data[0] setup / hold at SS     -72.1 / 145.4      -98.6 / 173.1
-fr_tx_valid[1] setup / hold at SS    -65.2 / 136.8      -113.4 / 187.7
-pma_rx_data[0] setup / hold at SS    -71.5 / 146.4      -82.9 / 169.9
-minimum clk_f period                 738.7 / 424.8      782.3 / 434.3
+clk_f to clk_h_out, max              324.8 / 186.1      262.6 / 155.7
+clk_f to clk_q_out, max              253.3 / 145.1      200.3 / 121.3
+clk_f to fr_rx_data[0], max          454.2 / 246.2      399.2 / 220.7
+clk_f to fr_tx_ready[1], max         475.1 / 254.6      419.5 / 221.9
+clk_f to pma_tx_data[0], max         486.1 / 258.5      447.9 / 240.8
+fr_tx_data[0] setup / hold at SS     -96.5 / 179.9      -47.5 / 123.7
+fr_tx_valid[1] setup / hold at SS    -90.8 / 176.8      -62.4 / 133.9
+pma_rx_data[0] setup / hold at SS    -83.1 / 175.3      -67.5 / 143.2
 ===================================  =================  =================
 
-Most arcs are shorter because the clock arrives earlier, and the hold arcs
-shrink with them, so a chip that closed hold against 2.2's models must time
-the port paths again against 3.0's. Timed on the views alone, both modes
-agree with the sign-off's worst slacks of s21 within 0.6 ps.
-
-Workload power at TT is 66.17 mW at 775.8 ps (64.12 mW for 2.2 at 822 ps),
-of which 30.38 mW the 18 macros at 1.0 mW each and their Liberty power;
-the energy of the workload falls from 340.7 to 331.1 nJ. The static IR
-drop is 0.67% (4.7 mV). The grade has 120 spare groups placed as in 2.1,
-all unused (doc/spare_groups_fec3_25g.rst), and the same 16 scan chains of
-889 or 890 flip-flops. The three counter hold registers are synthesized as
-plain flip-flops on the chains here, and the specification's count of
-stuck-at faults not covered by scan holds for release 2.2 alone.
-
-Release 2.2
------------
-
-Release 2.2 adds the counter hold register at address 0x06 (Adelboden-FEC
-interface, section Counter hold) to release 2.1 in the metal layers alone.
-A chip built on 2.1's base layers takes it with new masks for V1, M2, V2,
-M3, V3 and M4; M1 and every layer from V4 up are 2.1's, shape for shape, and
-so are the cells, their placement, the fill, the outline, the pins and the
-clock tree but for three new sinks (frozen check of s18, run r32). Software
-tells the revisions apart by a read of 0x06, which 2.1 answers with status
-0x80 and 2.2 with status 0x81.
-
-The register is built from 68 spare cells of 18 groups in the three north
-link columns: per link 19 to 21 logic cells and one DFFHQNx1, whose clock
-pin moved from its tie cell to the clk_h leaf of the link's control
-register. 147 nets changed. Left for a later fix are 102 groups whole and
-the unused cells of the other 18:
-
-.. list-table:: Spare cells by area after release 2.2 (make spare-list on the s18 layout)
-   :header-rows: 1
-
-   * - Area
-     - Groups
-     - Cells in use
-     - Groups untouched
-   * - north_link0
-     - 17
-     - 22
-     - 11
-   * - north_link1
-     - 22
-     - 23
-     - 16
-   * - north_link2
-     - 37
-     - 23
-     - 31
-   * - solver, south_link0 to south_link2
-     - 44
-     - 0
-     - 44
-   * - total
-     - 120
-     - 68
-     - 102
-
-The cells in use take 6.81 um2 and 103.42 um2 of spares are left. Each
-group's use is listed in doc/spare_groups_fec3_eco1.rst, written by
-``make spare-list LEVEL=adelboden_fec3_eco1``.
-
-Against release 2.1 the block's worst slacks, power and drop hardly move
-(s18 against s15): setup at SS 40.4 ps (clk_f) as before, clk_h 61.6 ps
-(83.8), hold at FF 9.8 ps in functional mode and 7.5 ps in shift mode
-(8.4), workload power 64.12 mW (64.11), IR drop 0.61% on VDD and 0.58% on
-VSS as before. clk_h's worst path is the new gate on link 0's corrected
-event. The clock insertion at SS stays within 0.6 ps of 2.1's on every
-clock.
-
-``make views LEVEL=adelboden_fec3_eco1`` writes the views of release 2.2
-into build/adelboden_fec3_eco1/views (run v05), under the same names as
-2.1's. Its LEF has the same 964 pins as v04's, every pin block identical,
-and differs only in the obstructions of the changed layers, so the chip's
-floorplan and pin connections stay as for 2.1. The timing models move by at
-most 0.5 ps on the fr_* arcs of the excerpt pins at 20 ps input slew and
-5 fF (setup, hold and clock to output, at SS and FF), and the arcs of
-pma_*, rst_n, rst_link_n, scan_en, test_mode and clk_q_out are the same
-number for number. The arcs in section Arcs of the timing models are v04's
-and hold for 2.2 within those figures. Timed on the views alone, both modes
-agree with the sign-off's worst slacks of s18 within 0.7 ps.
-
-The three new flip-flops have no scan pin and join no chain, and the chains
-are 2.1's. In scan capture their value is not controlled, and the test-mode
-net lies too far from them to force the hold term off, so up to 5,244
-stuck-at faults in the counter logic that they feed are not covered by scan
-(an upper bound, Adelboden-FEC specification, section Metal revision).
+The arcs differ from v04's by up to tens of picoseconds, so a chip that
+closed its port paths against v04's models must time them again against the
+models of its level. Timed on the views alone, both modes agree with the
+sign-off's worst slacks within 0.3 ps (v07, v08, v09).
 
 Block on the chip
 -----------------
@@ -1147,23 +1097,20 @@ build/adelboden_fec3/reports/spare_cells.txt.
 Known limits
 ------------
 
-- clk_f insertion is 326.4 ps at SS against the 350 ps limit (s15). A clock
-  trunk ahead of the tree builder was built in several forms and set aside,
-  because none came below release 2.0's tree (r27), so the chip balances
-  against the figures of section Clocks.
-- The worst hold in shift mode is 8.4 ps at FF, at the input port
-  pma_rx_data[131] into link 1's receive gearbox (s15). It meets the 0 ps
-  limit but lies 1.2 ps under release 2.0's 9.6 ps and under the 9.6 ps
-  aimed at for every endpoint other than the macro inputs. The sign-off
-  times the shift-mode input ports from one reference register (link 1's
-  syndrome term[0]), so the figure of each port depends on that register's
-  clock arrival.
+- clk_f insertion reaches 348.0 ps at SS in adelboden_fec3_eco1 (make
+  clock-report), 2 ps inside the 350 ps limit and above the 330 ps aimed at;
+  the other levels stay at or below 339.3 ps. A clock trunk ahead of the
+  tree builder was built in several forms and set aside, because none came
+  below release 2.0's tree (r27).
+- adelboden_fec3 has 12,346 um2 of cells against the goal of 12,330 um2 and
+  is listed open in signoff/pending (r36).
 - The macro has a typical timing view only, so the FF hold figures at the
   macro inputs and their hold buffers rest on arcs that were not made for FF
   and are estimates (r28).
-- A locator of degree 8 (design review, row R5) cannot be built, because the
-  result register holds eight coefficients. ``make decode-test`` runs six
-  cases of degree above 7 from the reference model instead.
+- ``make decode-test`` drives register lengths above 7 with 16 cases from
+  the reference model (six whose Lambda has a degree above 7, seven of one
+  or two syndromes, three random draws) and lengths 1 to 7 with a Lambda of
+  lower degree with 12 cases (design review, rows R5, V1 and V2).
 - The first rst_n assertion in a four-state simulation from an unknown start
   cannot clear the divider phase (design review, row C3).
 - The reset and relock report runs one seed without SDF timing. Its relocks

@@ -873,14 +873,18 @@ commit that changes a file under rtl/.
 Metal revision (release 2.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.2 of adelboden_fec3 adds the counter hold register (address 0x06,
-doc/interface.rst) to release 2.1 in the metal layers alone, so a chip
-built on 2.1's base layers takes it with new masks from V0 to M4. The
-change lives in eco/: a patch of link_registers.v, of the model and of the
-bench, which make applies to a copy in build/adelboden_fec3_eco1, and the
-scripts that put the register into 2.1's routed database. Its level and
-sign-off configuration are adelboden_fec3_eco1, and
-``make finish LEVEL=adelboden_fec3_eco1`` builds it.
+Release 2.2 of adelboden_fec3 added the counter hold register (address
+0x06, doc/interface.rst) to release 2.1 in the metal layers alone, so a chip
+built on 2.1's base layers took it with new masks from V0 to M4. The change
+lives in eco/: a patch of link_registers.v, of the model and of the bench,
+which make applies to a copy in build/adelboden_fec3_eco1, and the scripts
+that put the register into 2.1's routed database. The receive verdict's
+correction changes the solver and the Chien unit, which no metal change can
+reach, so the level adelboden_fec3_eco1 is now laid out from the patched
+copy like the other levels, and the metal-only scripts (eco/metal.mk,
+eco/layout.mk and the scripts they call, with the configuration
+eco/adelboden_fec3_eco1_metal.toml) run at commit ea6eef4, outside the build.
+This section describes that metal revision.
 
 The base is frozen. The RTL, constraints, flow and synthesis script of 2.1
 stay as released, and ``make finish LEVEL=adelboden_fec3`` rebuilds 2.1's

@@ -92,3 +92,14 @@ s21,8a81323,whole sign-off PASS of adelboden_fec3_25g release 3.0 in the project
 s23,8a81323,release run of adelboden_fec3_eco1 release 2.2 from the release 3.0 files: SIGNOFF PASS with 31 checks passed and nothing open (record against s18; not recorded),40.4,61.6,256.2,0,9.8 (FF func) 7.5 (FF shift),,0 (DRC and LVS pass),12218,80032 placed
 v06,8a81323,views of release 3.0 (adelboden_fec3_25g) on the s21 layout: LEF pin blocks equal to v04's (make views-pins); views within 0.6 ps of s21,41.8,52.4,219.7,0,9.8 (FF func) 9.1 (FF shift),,,,views within 0.6 ps of s21
 s22,4fb21bb,release run of adelboden_fec3_25g release 3.0 on the layout rebuilt from 4fb21bb (final DEF 0832d6c3 as in s21): SIGNOFF PASS with 30 checks passed and nothing open (record 18 of 18; goals 6 of 6; 15 faults); tag v3.0,41.8,52.4,219.7,0,9.8 (FF func) 9.6 (FF shift),0,0 (DRC and LVS pass),12312,81368 placed
+r36,b431fd9,"layouts of every level with the receive verdict from the register length (make finish, 4 threads a level): adelboden_fec3_eco1 12,296 um2 of cells, adelboden_fec3 12,346 (over its goal of 12,330), adelboden_fec3_25g 12,347, adelboden_fec 8,358; spare groups kept inside their columns; ECO hold aim 11.0 ps",,,,,,,,12296 (eco1) 12346 (fec3) 12347 (25G) 8358 (two links),
+s24,22b87fb,"whole sign-off of adelboden_fec3_eco1 with the verdict flag found in the solver: every check passed but the goals (cell area 12,344 against 12,330); layout replaced",35.3,,,0,9.6 (FF func),,0 (DRC and LVS pass),12344,
+s25,ea6eef4,"release 2.2 metal revision rebuilt at its commit (same final DEFs as r30 and s18) with the frozen check excepting only the three hold flip-flops: SIGNOFF PASS with 30 passed, frozen 14 of 14, faults 15 of 15, record 18 of 18 (lock not applicable outside the project folder)",40.4,61.6,256.2,0,9.8 (FF func) 7.5 (FF shift),,0 (DRC and LVS pass),12218,80032 placed
+s26,b431fd9,"whole sign-off of adelboden_fec3_eco1 (--record): SIGNOFF PASS, 29 passed, faults 14 of 14, goals 6 of 6; own checks and hold run 8 of 8 pass",49.4,85.2,220.7,0,11.0 (FF func) 10.4 (FF shift),0,0 (DRC and LVS pass),12296,80584 placed
+s27,b431fd9,"whole sign-off of adelboden_fec3_25g (--record): SIGNOFF PASS, 29 passed, faults 15 of 15, goals 6 of 6; own checks and hold run 8 of 8 pass",35.1,56.9,220.4,0,11.0 (FF func) 11.0 (FF shift),0,0 (DRC and LVS pass),12347,81530 placed
+s29,b431fd9,"whole sign-off of adelboden_fec3 (--record): SIGNOFF OPEN, 28 passed, goals open on cell area 12,346 against 12,330 (signoff/pending); own checks pass",30.9,79.4,253.3,0,11.1 (FF func) 11.1 (FF shift),0,0 (DRC and LVS pass),12346,81592 placed
+s28,b431fd9,"whole sign-off of adelboden_fec (--record): SIGNOFF PASS, 29 passed, faults 13 of 13, goals 6 of 6, mutants 27 of 30 and 17 of 20 with six survivors; own checks pass",28.2,88.5,201.5,0,11.4 (FF func) 11.4 (FF shift),0,0 (DRC and LVS pass),8358,56101 placed
+v07,b431fd9,views of adelboden_fec3_eco1 on the s26 layout: LEF pin blocks equal to release 2.1's (make views-pins); views within 0.3 ps of s26,49.4,85.2,220.7,0,11.0 (FF func) 10.7 (FF shift),,,,
+v08,b431fd9,views of adelboden_fec3_25g on the s27 layout: LEF pin blocks equal to release 2.1's; views within 0.1 ps of s27,35.1,56.9,220.4,0,11.0 (FF func) 11.0 (FF shift),,,,
+v09,b431fd9,views of adelboden_fec3 on the s29 layout: LEF pin blocks equal to release 2.1's; views within 0.1 ps of s29,30.9,79.4,253.3,0,11.1 (FF func) 11.1 (FF shift),,,,
+v10,b431fd9,views of adelboden_fec on the s28 layout; views within 0.1 ps of s28,28.2,88.5,201.5,0,11.4 (FF func) 11.4 (FF shift),,,,
