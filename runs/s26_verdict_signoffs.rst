@@ -56,7 +56,12 @@ the 25G grade's 90 minutes.
 Mutants: the three-link levels leave the survivors of earlier releases (rtl/link_control.v:54,
 rtl/rx_symbol_gearbox.v:66, rtl/tx_ingress.v:87). The two-link draw changed with the RTL and leaves six:
 rtl/link_control.v:77, rtl/rx_symbol_gearbox.v:67, rtl/clock_divider.v:55, rtl/chien_forney.v:41,
-rtl/codeword_lock.v:158 and rtl/detranscoder.v:36. No better test was written for them in this work.
+rtl/codeword_lock.v:158 and rtl/detranscoder.v:36. On copies of the RTL with the change in every instance,
+``make clock-checks`` fails on link_control.v:77 (``CLOCKS FAIL link 0 gated clock gclk_h changed to 0 while the
+link is disabled``) and on clock_divider.v:55 (``CLOCKS FAIL clk_h_out rose 1 clk_f cycles after its previous
+rise``), and the decode unit test passes on chien_forney.v:41: pair_index feeds only the last-pair compare, and
+with bit 7 of its increment inverted it alternates between n + 1 and n + 1 with bit 7 inverted, which reads 263
+exactly at pair 263. No better test was written for the other three in this work.
 
 Views: ``make views`` wrote the hand-off views of each level (v07 adelboden_fec3_eco1, v08 adelboden_fec3_25g,
 v09 adelboden_fec3, v10 adelboden_fec); timed alone they agree with the sign-off's worst slacks within 0.3 ps.

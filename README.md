@@ -75,12 +75,14 @@ Open:
   the synthesized and final netlists outside it.
 - The 25G grade's bench is its own copy at 100 fs time precision, because the locked bench cannot run at
   775.8 ps: its cycle count drifts from a clock whose half period it rounds (review row L6).
-- At two links the sign-off's draw leaves six survivors, none of which has a better test yet:
-  rtl/link_control.v:77 (enable_f inverted, gate enable of link 1), rtl/rx_symbol_gearbox.v:67 (gb_deliver's
-  clk_h edge term inverted), rtl/clock_divider.v:55 (~h_recent stuck at 1 in enable_h), rtl/chien_forney.v:41
-  (bit 7 of pair_index's increment inverted), rtl/codeword_lock.v:158 (bit 0 of queue_read's value after a loss
-  inverted) and rtl/detranscoder.v:36 (~gb_first stuck at 1 in emit). The draw passes its bars (27 of 30 and
-  17 of 20).
+- At two links the sign-off's draw leaves six survivors. rtl/link_control.v:77 (enable_f inverted in link 1's
+  gate enable) and rtl/clock_divider.v:55 (~h_recent stuck at 1) are caught by `make clock-checks`
+  (disabled_gates and divider_upset fail on copies with the change). rtl/chien_forney.v:41 (bit 7 of
+  pair_index's increment inverted) changes no port: pair_index feeds only the last-pair compare, and it then
+  alternates between n + 1 and n + 1 with bit 7 inverted, so it still reads 263 exactly at pair 263 (the decode
+  test passes on the changed copy). rtl/rx_symbol_gearbox.v:67 (gb_deliver's clk_h edge term inverted),
+  rtl/codeword_lock.v:158 (bit 0 of queue_read after a loss inverted) and rtl/detranscoder.v:36 (~gb_first
+  stuck at 1 in emit) have no better test yet. The draw passes its bars (27 of 30 and 17 of 20).
 - `make hold-report` stops on `adelboden_fec3`'s final layout, where a hold buffer drives an output port, which
   its script cannot class.
 - The hand-off views of this commit's layouts are written by `make views` (runs v07 to v10). The integration
