@@ -473,7 +473,10 @@ halo, which makes 10.08 x 20.8 um, or 210 um^2, per macro and 2,520 um^2 for
 all 12. The macro Liberty is typical-only, so the figures that rest on it
 are estimates.
 
-The pins are placed by edge and grouped by link from west to east.
+The pins are placed by edge and grouped by link from west to east. Every
+level of the three-link block places each pin before global placement at
+its position in release 2.1's routed DEF (flow/pins_fec3.tsv), so all of
+them share one pin map.
 
 ===================================  ====================================================  =======  ======  =====================
 Edge                                 Pins                                                  Count    Layer   Pitch
@@ -1006,9 +1009,9 @@ bound are the only lines that differ) and its own flow settings
 (flow/config_25g.mk, taken after flow/config.mk): the clock tree is built
 from LVT buffers, which brought clk_f insertion at SS from 362.9 to 273.6 ps
 against the 350 ps limit (runs/r34_grade_layouts.rst). The ECO repairs setup
-to 5, 10 and 10 ps above the constraints on clk_f, clk_h and clk_q, and every
-pin is placed before global placement at its position in release 2.1's routed
-DEF (flow/pins_fec3.tsv, written from that DEF by scripts/pin_table.py).
+to 5, 10 and 10 ps above the constraints on clk_f, clk_h and clk_q, and its
+pins come from release 2.1's routed DEF like those of the other three-link
+levels (flow/pins_fec3.tsv, written from that DEF by scripts/pin_table.py).
 
 Since the RTL is that of release 2.2, the cycles at the ports are too:
 receive latency 86 clk_f cycles, SOLVER_WAIT 59, the Chien and Forney lags of
