@@ -1122,21 +1122,22 @@ Known limits
   north logic to a column. The column floorplans that were tried cost clock
   insertion and cell area and were set aside (r25).
 
-Two-link block (release 1.1)
-----------------------------
+Two-link block
+--------------
 
-The two-link block ``adelboden_fec`` (LINKS = 2) is release 1.1, built from
-commit 1dc9d7e and signed off in s06, with its views written in the release
-run s07. The chip would need six of them for twelve links. Its ports,
-clocks, budgets, resets, scan ports and the chip's constraints are those of
-the three-link block, two links wide. Where a figure names v01, it was read
-on the views of release 1.0's r14 layout and holds for release 1.1, because
-the outline, the pins and the grid do not depend on the placement. The
-two-link block built from release 2.0's commit has a netlist equal to
-release 1.1's register by register but other gates, and a layout with less
-setup margin on clk_h, clk_q and in shift mode (s14, r23). A chip that uses
-two-link blocks takes release 1.1's views. The figures that differ are
-these.
+The two-link block ``adelboden_fec`` (LINKS = 2) is this commit's level
+adelboden_fec (sign-off s28, views v10), and a chip that uses two-link
+blocks takes those views. The chip would need six of them for twelve links.
+Its ports, clocks, budgets, resets, scan ports and the chip's constraints are
+those of the three-link block, two links wide. The figures below are release
+1.1's (commit 1dc9d7e, sign-off s06, release run s07) wherever section
+Layouts gives none. Where a figure names v01, it was read on the views of
+release 1.0's r14 layout and holds for release 1.1, because the outline, the
+pins and the grid do not depend on the placement. The two-link block built
+from release 2.0's commit has a netlist equal to release 1.1's register by
+register but other gates, and a layout with less setup margin on clk_h,
+clk_q and in shift mode (s14, r23). The figures that differ from the
+three-link block are these.
 
 .. list-table::
    :header-rows: 1

@@ -239,8 +239,8 @@ register therefore locks on the first candidate.
 
 From a start alignment A0 the candidates are A0, A0 + 1, A0 - 1, A0 + 2, A0
 - 2 and so on, modulo 5,280, where + means that the codeword starts later in
-the stream. The 5,280th candidate is A0 + 2,640, and the order then starts
-again at A0.
+the stream. The 5,280th candidate is A0 + 2,640. It is tried once more, and
+the order then starts again at A0.
 
 A candidate that follows a failed one is judged on the first whole codeword
 at its alignment that starts at bit 1 or later of the PMA word after the
@@ -248,9 +248,9 @@ anchor word of the failed codeword. Its anchor therefore comes 67 to 132
 clk_q cycles after that of the failed codeword, and each candidate takes at
 most two codeword periods (528 clk_f cycles). After a lock loss, A0 is
 judged on the third codeword after the fourth bad one. A full hunt over all
-alignments takes at most 2,787,840 clk_f cycles (2.29 ms). A candidate
-passes when all 14 syndromes are zero and at least 8 of its 528 received
-symbols are nonzero. A pass takes the link to LOCKED at that alignment. A
+alignments, 5,281 candidates, takes at most 2,788,368 clk_f cycles (2.29
+ms). A candidate passes when all 14 syndromes are zero and at least 8 of its
+528 received symbols are nonzero. A pass takes the link to LOCKED at that alignment. A
 failed candidate is followed by the next one.
 
 While LOCKED, every codeword read back is judged when its Chien search ends.
