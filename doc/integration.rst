@@ -16,8 +16,8 @@ slots of release 2.1, so one chip floorplan and pin map serve all of them.
 
 Each measured figure below names the run that made it (runs/runs.csv and the
 run records), and each limit is that of Adelboden-FEC specification.
-Section Layouts gives the figures of the four layouts (sign-off runs s26 to
-s29, views v07 to v10). The sections from Block on the chip on describe the
+Section Layouts gives the figures of the four layouts (sign-off runs s30 to
+s33, views v11 to v14). The sections from Block on the chip on describe the
 block as release 2.1 first gave it to the chip, with the figures of its
 layout (s15, views v04). The layouts of this commit keep every pin of v04,
 and where another figure differs, section Layouts gives it.
@@ -34,40 +34,40 @@ Layouts
      - adelboden_fec3_25g
      - adelboden_fec
    * - sign-off run, views
-     - s26, v07
-     - s29, v09
-     - s27, v08
-     - s28, v10
+     - s32, v13
+     - s30, v11
+     - s33, v14
+     - s31, v12
    * - worst setup clk_f / clk_h / clk_q
-     - 49.4 / 85.2 / 220.7 ps
-     - 30.9 / 79.4 / 253.3 ps
-     - 35.1 / 56.9 / 220.4 ps
-     - 28.2 / 88.5 / 201.5 ps
+     - 38.8 / 88.2 / 274.5 ps
+     - 34.6 / 98.6 / 254.7 ps
+     - 35.1 / 56.9 / 220.3 ps
+     - 32.2 / 60.4 / 210.7 ps
    * - worst hold, func / shift
-     - 11.0 / 10.4 ps
+     - 10.8 / 10.8 ps
      - 11.1 / 11.1 ps
      - 11.0 / 11.0 ps
-     - 11.4 / 11.4 ps
+     - 11.1 / 11.1 ps
    * - mean clk_f arrival at the port registers, SS / TT / FF
-     - 306.2 / 218.6 / 169.5 ps
-     - 303.5 / 214.9 / 165.3 ps
+     - 293.7 / 214.3 / 169.0 ps
+     - 272.9 / 201.2 / 161.3 ps
      - 254.0 / 189.7 / 153.6 ps
-     - 261.9 / 184.5 / 141.3 ps
+     - 248.8 / 178.2 / 138.9 ps
    * - clk_f at the sinks, SS (make clock-report)
-     - 295.3 to 348.0 ps
-     - 289.0 to 339.3 ps
-     - 245.5 to 283.7 ps
-     - 257.1 to 286.4 ps
+     - 277.3 to 343.4 ps
+     - 248.2 to 317.0 ps
+     - 245.4 to 283.7 ps
+     - 243.9 to 279.5 ps
    * - workload power at TT, static IR drop
-     - 64.26 mW, 0.59%
-     - 64.32 mW, 0.60%
+     - 64.42 mW, 0.62%
+     - 64.69 mW, 0.52%
      - 66.40 mW, 0.67%
-     - 42.96 mW, 0.81%
+     - 43.12 mW, 0.81%
    * - cells placed, cell area
-     - 80,584, 12,296 um2
-     - 81,592, 12,346 um2
-     - 81,530, 12,347 um2
-     - 56,101, 8,358 um2
+     - 81,030, 12,310 um2
+     - 81,179, 12,301 um2
+     - 81,526, 12,347 um2
+     - 56,194, 8,371 um2
    * - scan chains
      - 16 of 890 or 891
      - 16 of 890 or 891
@@ -82,8 +82,8 @@ with status 0x80 and the other two with status 0x81. Each three-link level
 has 120 spare groups, all unused (doc/spare_groups_fec3_eco1.rst,
 doc/spare_groups_fec3.rst, doc/spare_groups_fec3_25g.rst).
 
-clk_f reaches its last sink at 348.0 ps at SS in ``adelboden_fec3_eco1``,
-2 ps inside the 350 ps limit, so the chip's clock unit must balance against
+clk_f reaches its last sink at 343.4 ps at SS in ``adelboden_fec3_eco1``,
+7 ps inside the 350 ps limit, so the chip's clock unit must balance against
 that layout's own arrivals rather than v04's.
 
 The 25G grade serves the chip's 25.78125 Gbit/s variant:
@@ -106,20 +106,20 @@ The timing models give, at 20 ps input slew and 5 fF:
 ===================================  =================  =================
 Arc (rise), ps                       eco1, SS / FF      25G, SS / FF
 ===================================  =================  =================
-clk_f to clk_h_out, max              324.8 / 186.1      262.6 / 155.7
-clk_f to clk_q_out, max              253.3 / 145.1      200.3 / 121.3
-clk_f to fr_rx_data[0], max          454.2 / 246.2      399.2 / 220.7
-clk_f to fr_tx_ready[1], max         475.1 / 254.6      419.5 / 221.9
-clk_f to pma_tx_data[0], max         486.1 / 258.5      447.9 / 240.8
-fr_tx_data[0] setup / hold at SS     -96.5 / 179.9      -47.5 / 123.7
-fr_tx_valid[1] setup / hold at SS    -90.8 / 176.8      -62.4 / 133.9
-pma_rx_data[0] setup / hold at SS    -83.1 / 175.3      -67.5 / 143.2
+clk_f to clk_h_out, max              316.9 / 184.1      262.6 / 155.7
+clk_f to clk_q_out, max              260.1 / 154.7      200.3 / 121.3
+clk_f to fr_rx_data[0], max          439.3 / 243.5      399.2 / 220.7
+clk_f to fr_tx_ready[1], max         476.2 / 257.0      419.5 / 221.9
+clk_f to pma_tx_data[0], max         483.3 / 261.8      447.8 / 240.8
+fr_tx_data[0] setup / hold at SS     -116.8 / 190.7     -47.5 / 123.7
+fr_tx_valid[1] setup / hold at SS    -102.8 / 181.6     -62.4 / 133.9
+pma_rx_data[0] setup / hold at SS    -73.0 / 163.2      -67.5 / 143.2
 ===================================  =================  =================
 
 The arcs differ from v04's by up to tens of picoseconds, so a chip that
 closed its port paths against v04's models must time them again against the
 models of its level. Timed on the views alone, both modes agree with the
-sign-off's worst slacks within 0.3 ps (v07, v08, v09).
+sign-off's worst slacks within 0.1 ps (v11 to v14).
 
 Block on the chip
 -----------------
@@ -1097,13 +1097,11 @@ build/adelboden_fec3/reports/spare_cells.txt.
 Known limits
 ------------
 
-- clk_f insertion reaches 348.0 ps at SS in adelboden_fec3_eco1 (make
-  clock-report), 2 ps inside the 350 ps limit and above the 330 ps aimed at;
-  the other levels stay at or below 339.3 ps. A clock trunk ahead of the
+- clk_f insertion reaches 343.4 ps at SS in adelboden_fec3_eco1 (make
+  clock-report), 7 ps inside the 350 ps limit and above the 330 ps aimed at;
+  the other levels stay at or below 317.0 ps. A clock trunk ahead of the
   tree builder was built in several forms and set aside, because none came
   below release 2.0's tree (r27).
-- adelboden_fec3 has 12,346 um2 of cells against the goal of 12,330 um2 and
-  is listed open in signoff/pending (r36).
 - The macro has a typical timing view only, so the FF hold figures at the
   macro inputs and their hold buffers rest on arcs that were not made for FF
   and are estimates (r28).
@@ -1126,7 +1124,7 @@ Two-link block
 --------------
 
 The two-link block ``adelboden_fec`` (LINKS = 2) is this commit's level
-adelboden_fec (sign-off s28, views v10), and a chip that uses two-link
+adelboden_fec (sign-off s31, views v12), and a chip that uses two-link
 blocks takes those views. The chip would need six of them for twelve links.
 Its ports, clocks, budgets, resets, scan ports and the chip's constraints are
 those of the three-link block, two links wide. The figures below are release

@@ -813,6 +813,15 @@ SS after balancing, against 347 ps for the tree builder's own tree, with
 about 60 um^2 more cell area. The flow therefore keeps the tree builder's
 tree, and the trunk's scripts are kept with the run record as a patch.
 
+The tree builder does not always keep its own skew bound. On
+adelboden_fec3's placement it left the clk_f and clk_h sinks 89 ps apart by
+its estimate, against 60 ps, and hold repair paid for that skew with hold
+buffers on every crossing between the two. Directly after the tree, before
+any other step, the flow therefore evens the tree out in rounds, each kept
+only where the worst slack does not suffer (flow/cts_repair.tcl,
+runs/r37_clock_tree_evened.rst). Skew within one clock may grow by it, up
+to 69 ps on clk_f, inside the 80 ps limit.
+
 The tree builder's cells join no placement group, so legalizing put those
 whose loads lie in a fence (the solver's region, the south band columns,
 the divider box) on the fence's edge, up to 30 um from their loads. With

@@ -103,3 +103,12 @@ v07,b431fd9,views of adelboden_fec3_eco1 on the s26 layout: LEF pin blocks equal
 v08,b431fd9,views of adelboden_fec3_25g on the s27 layout: LEF pin blocks equal to release 2.1's; views within 0.1 ps of s27,35.1,56.9,220.4,0,11.0 (FF func) 11.0 (FF shift),,,,
 v09,b431fd9,views of adelboden_fec3 on the s29 layout: LEF pin blocks equal to release 2.1's; views within 0.1 ps of s29,30.9,79.4,253.3,0,11.1 (FF func) 11.1 (FF shift),,,,
 v10,b431fd9,views of adelboden_fec on the s28 layout; views within 0.1 ps of s28,28.2,88.5,201.5,0,11.4 (FF func) 11.4 (FF shift),,,,
+r37,202674f,"layouts of every level with the clock tree evened out after the tree builder (make finish, 3 threads a level): adelboden_fec3 12,300.7 um2 of cells (12,346 in r36, goal 12,330), adelboden_fec3_eco1 12,310.4, adelboden_fec3_25g 12,347.0, adelboden_fec 8,370.6; hold cells 1,291, 1,119, 1,238 and 739",,,,,,,,12301 (fec3) 12310 (eco1) 12347 (25G) 8371 (two links),
+s30,202674f,"whole sign-off of adelboden_fec3 (--record): SIGNOFF PASS, 29 passed, faults 13 of 13, goals 6 of 6, mutants 30 of 30 and 17 of 20; own checks pass",34.6,98.6,254.7,0,11.1 (FF func) 11.1 (FF shift),0,0 (DRC and LVS pass),12301,81179 placed
+s31,202674f,"whole sign-off of adelboden_fec (--record): SIGNOFF PASS, 29 passed, faults 13 of 13, goals 6 of 6, mutants 28 of 30 and 17 of 20 with five survivors; own checks pass",32.2,60.4,210.7,0,11.1 (FF func) 11.1 (FF shift),0,0 (DRC and LVS pass),8371,56194 placed
+s32,202674f,"whole sign-off of adelboden_fec3_eco1 (--record): SIGNOFF PASS, 29 passed, faults 14 of 14, goals 6 of 6; own checks and hold run 8 of 8 pass",38.8,88.2,274.5,0,10.8 (FF func) 10.8 (FF shift),0,0 (DRC and LVS pass),12310,81030 placed
+s33,202674f,"whole sign-off of adelboden_fec3_25g (--record): SIGNOFF PASS, 29 passed, faults 15 of 15, goals 6 of 6; own checks and hold run 8 of 8 pass",35.1,56.9,220.3,0,11.0 (FF func) 11.0 (FF shift),0,0 (DRC and LVS pass),12347,81526 placed
+v11,202674f,views of adelboden_fec3 on the s30 layout: LEF pin blocks equal to release 2.1's (make views-pins); views equal to s30's worst slacks within 0.1 ps,34.6,98.6,254.7,0,11.1 (FF func) 11.1 (FF shift),,,,
+v12,202674f,views of adelboden_fec on the s31 layout; views equal to s31's worst slacks within 0.1 ps,32.2,60.4,210.7,0,11.1 (FF func) 11.1 (FF shift),,,,
+v13,202674f,views of adelboden_fec3_eco1 on the s32 layout: LEF pin blocks equal to release 2.1's; views equal to s32's worst slacks within 0.1 ps,38.8,88.2,274.5,0,10.8 (FF func) 10.8 (FF shift),,,,
+v14,202674f,views of adelboden_fec3_25g on the s33 layout: LEF pin blocks equal to release 2.1's; views equal to s33's worst slacks within 0.1 ps,35.1,56.9,220.3,0,11.0 (FF func) 11.0 (FF shift),,,,

@@ -27,25 +27,24 @@ finds L roots (`doc/interface.rst`, section Correction and counters; `runs/r36_v
 
 ## Status
 
-The figures below come from the layouts built from commit `b431fd9` (later commits change documents, run
-records, pictures and `signoff/pending` only), each signed off whole with `signoff run ... --record` and checked
-with the project's own checks of `make signoff` (runs s26 to s29, `runs/s26_verdict_signoffs.rst`).
-`adelboden_fec3_eco1`, `adelboden_fec3_25g` and `adelboden_fec` give **SIGNOFF PASS**. `adelboden_fec3` gives
-SIGNOFF OPEN, because its cell area is 16 um2 over its goal, so the design is not signed off at every level.
+The figures below come from the layouts built from commit `202674f` (later commits change documents, run
+records, pictures and `runs/signoff.csv` only), each signed off whole with `signoff run ... --record` and checked
+with the project's own checks of `make signoff` (runs s30 to s33, `runs/r37_clock_tree_evened.rst`). Every level
+gives **SIGNOFF PASS** and passes the project's own checks, so the design is signed off at every level.
 
 | target (specification) | limit | adelboden_fec3_eco1 | adelboden_fec3 | adelboden_fec3_25g | adelboden_fec |
 |---|---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (s26) | SIGNOFF OPEN: 28 passed, cell area open (s29) | SIGNOFF PASS, 29 checks (s27) | SIGNOFF PASS, 29 checks (s28) |
-| setup, worst, SS, 5% OCV | >= 0 | +49.4 ps (clk_f; by the views clk_h +85.2, clk_q +220.7) | +30.9 ps (clk_f; by the views clk_h +79.4, clk_q +253.3) | +35.1 ps at 775.8 ps (clk_f; by the views clk_h +56.9, clk_q +220.4) | +28.2 ps (clk_f; by the views clk_h +88.5, clk_q +201.5) |
-| hold at FF, func / shift | >= 0, aim 9.6 ps | +11.0 / +10.4 ps | +11.1 / +11.1 ps | +11.0 / +11.0 ps | +11.4 / +11.4 ps |
-| insertion clk_f / clk_h / clk_q at SS | 350 / 420 / 420 ps | 348.0 / 330.0 / 330.3 ps | 339.3 / 337.4 / 324.0 ps | 283.7 / 277.0 / 273.9 ps | 286.4 / 270.2 / 284.7 ps |
-| skew per clock; worst crossing, SS | 80 ps; 80 ps | 52.7 / 42.8 / 21.6 ps; 49.4 ps | 50.3 / 50.5 / 12.5 ps; 54.8 ps | 38.3 / 36.6 / 14.2 ps; 36.3 ps | 29.4 / 24.6 / 17.7 ps; 41.9 ps |
-| SLVT share | 25% of cells | 3.5% of 80,584 | 3.6% of 81,592 | 3.9% of 81,530 | 3.0% of 56,101 |
-| workload power at TT; static IR drop | goal; 3% | 64.26 mW; 0.59% | 64.32 mW; 0.60% | 66.40 mW; 0.67% | 42.96 mW; 0.81% |
-| cell area | goal | 12,296 um2 | 12,346 um2, 16 over the goal | 12,347 um2 | 8,358 um2 |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (s32) | SIGNOFF PASS, 29 checks (s30) | SIGNOFF PASS, 29 checks (s33) | SIGNOFF PASS, 29 checks (s31) |
+| setup, worst, SS, 5% OCV | >= 0 | +38.8 ps (clk_f; by the views clk_h +88.2, clk_q +274.5) | +34.6 ps (clk_f; by the views clk_h +98.6, clk_q +254.7) | +35.1 ps at 775.8 ps (clk_f; by the views clk_h +56.9, clk_q +220.3) | +32.2 ps (clk_f; by the views clk_h +60.4, clk_q +210.7) |
+| hold at FF, func / shift | >= 0, aim 9.6 ps | +10.8 / +10.8 ps | +11.1 / +11.1 ps | +11.0 / +11.0 ps | +11.1 / +11.1 ps |
+| insertion clk_f / clk_h / clk_q at SS | 350 / 420 / 420 ps | 343.4 / 320.4 / 312.7 ps | 317.0 / 313.4 / 284.8 ps | 283.7 / 277.0 / 273.8 ps | 279.5 / 264.5 / 263.0 ps |
+| skew per clock; worst crossing, SS | 80 ps; 80 ps | 66.0 / 40.1 / 17.5 ps; 39.8 ps | 68.8 / 51.6 / 18.6 ps; 49.3 ps | 38.3 / 36.6 / 14.2 ps; 36.3 ps | 35.6 / 36.4 / 17.4 ps; 51.9 ps |
+| SLVT share | 25% of cells | 4.8% of 81,030 | 4.4% of 81,179 | 3.9% of 81,526 | 2.6% of 56,194 |
+| workload power at TT; static IR drop | goal; 3% | 64.42 mW; 0.62% | 64.69 mW; 0.52% | 66.40 mW; 0.67% | 43.12 mW; 0.81% |
+| cell area | goal | 12,310 um2 | 12,301 um2 | 12,347 um2 | 8,371 um2 |
 | receive latency, codeword period | 100 cycles, identical; 264 | 86, 264, spread 0 | 86, 264, spread 0 | 86, 264, spread 0 | 70, 264, spread 0 |
 | bench; coverage lines / branches | all runs pass; 90% | 15 of 15, at gate level 24 of 24; 98.8% / 96.5% | 15 of 15, at gate level 24 of 24; 98.8% / 96.5% | 15 of 15, at gate level 24 of 24; 98.8% / 96.5% | 15 of 15, at gate level 24 of 24; 98.2% / 96.4% |
-| mutants all / control; planted faults | 85%, 70%; caught | 30 of 30, 17 of 20; 14 of 14 | 30 of 30, 17 of 20; 13 of 13 | 30 of 30, 17 of 20; 15 of 15 | 27 of 30, 17 of 20; 13 of 13 |
+| mutants all / control; planted faults | 85%, 70%; caught | 30 of 30, 17 of 20; 14 of 14 | 30 of 30, 17 of 20; 13 of 13 | 30 of 30, 17 of 20; 15 of 15 | 28 of 30, 17 of 20; 13 of 13 |
 | project's own checks (`make signoff`) | pass | pass; hold run 8 of 8 | pass | pass; hold run 8 of 8 | pass |
 
 Goals: cell area at most 12,330 um2 for the three-link levels at 1,216.512 MHz, 12,950 um2 at the 25G grade and
@@ -56,13 +55,9 @@ estimates. Sign-off figures are recorded in `runs/signoff.csv`; the runs are lis
 
 Open:
 
-- `adelboden_fec3` has 12,346 um2 of cells against the goal of 12,330 um2, so its sign-off is OPEN
-  (`signoff/pending`). Its synthesis lands 47 um2 above release 2.1's, and its clock tree, with 54.8 ps of
-  clk_h to clk_f skew, takes 518 more hold buffers than 2.1's. Passing L as a flag, placing the pins after global
-  placement and a tighter skew bound for the tree builder did not keep both three-link levels under the goal
-  (`runs/r36_verdict_layouts.rst`).
-- `adelboden_fec3_eco1` reaches 348.0 ps of clk_f insertion at SS, inside the 350 ps limit but above the 330 ps
-  aimed at.
+- `adelboden_fec3_eco1` reaches 343.4 ps of clk_f insertion at SS, inside the 350 ps limit but above the 330 ps
+  aimed at. The tree is evened out after the tree builder (flow/cts_repair.tcl), which keeps the crossings
+  within 52 ps but lets the skew within clk_f reach 68.8 ps at adelboden_fec3, inside the 80 ps limit.
 - The same three mutants of the sign-off's draw survive at every three-link level: rtl/link_control.v:54 (gate
   enable set while stopped) is caught only by `make clock-checks`; rtl/rx_symbol_gearbox.v:66 (gb_deliver
   inverted) turns back before every clk_h edge that reads it, which is argued from the RTL alone; and
@@ -75,17 +70,17 @@ Open:
   the synthesized and final netlists outside it.
 - The 25G grade's bench is its own copy at 100 fs time precision, because the locked bench cannot run at
   775.8 ps: its cycle count drifts from a clock whose half period it rounds (review row L6).
-- At two links the sign-off's draw leaves six survivors. rtl/link_control.v:77 (enable_f inverted in link 1's
-  gate enable) and rtl/clock_divider.v:55 (~h_recent stuck at 1) are caught by `make clock-checks`
-  (disabled_gates and divider_upset fail on copies with the change). rtl/chien_forney.v:41 (bit 7 of
-  pair_index's increment inverted) changes no port: pair_index feeds only the last-pair compare, and it then
-  alternates between n + 1 and n + 1 with bit 7 inverted, so it still reads 263 exactly at pair 263 (the decode
-  test passes on the changed copy). rtl/rx_symbol_gearbox.v:67 (gb_deliver's clk_h edge term inverted),
-  rtl/codeword_lock.v:158 (bit 0 of queue_read after a loss inverted) and rtl/detranscoder.v:36 (~gb_first
-  stuck at 1 in emit) have no better test yet. The draw passes its bars (27 of 30 and 17 of 20).
-- `make hold-report` stops on `adelboden_fec3`'s final layout, where a hold buffer drives an output port, which
-  its script cannot class.
-- The hand-off views of this commit's layouts are written by `make views` (runs v07 to v10). The integration
+- At two links the sign-off's draw leaves five survivors. rtl/link_control.v:77 (enable_f inverted in link 1's
+  gate enable) is caught by `make clock-checks` (disabled_gates fails on a copy with the change).
+  rtl/chien_forney.v:41 (bit 7 of pair_index's increment inverted) changes no port: pair_index feeds only the
+  last-pair compare, and it then alternates between n + 1 and n + 1 with bit 7 inverted, so it still reads 263
+  exactly at pair 263 (the decode test passes on the changed copy). rtl/rx_symbol_gearbox.v:67 (gb_deliver's
+  clk_h edge term inverted), rtl/codeword_lock.v:158 (bit 0 of queue_read after a loss inverted) and
+  rtl/detranscoder.v:36 (~gb_first stuck at 1 in emit) have no better test yet. The draw passes its bars (28 of
+  30 and 17 of 20).
+- `make hold-report` stopped on adelboden_fec3's layout of r36, where a hold buffer drove an output port, which
+  its script cannot class; it was not run on this commit's layouts.
+- The hand-off views of this commit's layouts are written by `make views` (runs v11 to v14). The integration
   notes give their figures in section Layouts; the sections after it describe release 2.1's layout (s15, v04),
   whose pins every three-link level keeps.
 - Earlier items that still hold: the clock trunk ahead of the tree builder was set aside (review row E4); each
@@ -166,7 +161,7 @@ working tree, and a plain folder in a fresh clone.
 | `constraints/` | SDC for the func and shift modes; `constraints/25g/` those of the 25G grade |
 | `flow/` | floorplan, power grid, scan, clock tree and repair hooks for the flow |
 | `scripts/` | floorplan, placement, clock and threshold-voltage checks, hold, path and power reports |
-| `signoff/` | sign-off configuration and the specification's limits of each level, and `signoff/pending` |
+| `signoff/` | sign-off configuration and the specification's limits of each level |
 | `designs/` | the three-link levels' design files (the two-link block's is `design.json`) |
 | `eco/` | release 2.2's patches of the RTL, model and bench, and its metal-only scripts, outside the build |
 | `grade/` | the 25G grade's patch of its bench copy |
