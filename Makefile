@@ -71,7 +71,8 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) DESIGN_NAME=$(TOP) WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
     OPENROAD_EXE=$(ROUTER_EXE) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
     DONT_USE_CELLS='$(LAYOUT_DONT_USE)' NUM_CORES=$(FLOW_THREADS) OUTLINE=$(abspath $(SYNTH_DIR)/outline.mk) \
-    HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' $(if $(PIN_TABLE),PIN_TABLE=$(abspath $(PIN_TABLE))) \
+    HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' CTS_EVEN_TREE='$(CTS_EVEN_TREE)' \
+    $(if $(PIN_TABLE),PIN_TABLE=$(abspath $(PIN_TABLE))) \
     $(if $(GRADE_LEVEL),SDC_FILE=$(abspath $(SDC_FUNC)) FUNC_SDC=$(abspath $(SDC_FUNC)) GRADE_CONFIG=$(abspath $(GRADE_CONFIG))) \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 FLOOR_FILES := $(addprefix flow/,config.mk floorplan.mk floorplan.tcl macros.tcl regions.tcl taps.tcl pdn.tcl scan_swap.tcl) $(SDC_FUNC) \

@@ -1,7 +1,7 @@
 # the builder can leave its tree over its own skew bound (89 ps between clk_f and clk_h sinks at three links,
 # against 60), and the hold repair pays for that on every crossing, so the tree is evened out first, each round
 # kept only where the worst slack does not suffer
-repair_clock_tree
+{*}$::env(CTS_EVEN_TREE)
 
 source [file join [file dirname [info script]] clock_fences.tcl]
 
