@@ -3,15 +3,11 @@ r37: the clock tree evened out before the repairs, and new layouts of every leve
 
 adelboden_fec3's layout of r36 had 12,346 um2 of cells against the three-link goal of 12,330. Its clock tree
 stage added 358 um2 to the placed netlist, against 328 at adelboden_fec3_eco1, whose RTL differs by the counter
-hold alone. The tree builder's log gives the cause:
+hold alone. The tree builder reported that its reserve for what cells, legalizing and routing add took up the
+whole skew bound of 60 ps, so it built a plain balanced tree, which came out with 304.6 to 371.4 ps of latency
+and 66.7 ps of skew by its own estimate.
 
-::
-
-    [INFO CTS-0911] The tree is balanced: 63 ps are kept back for what cells, legalizing and routing may add
-    to a tree with skew on purpose (they mostly add less), which takes up the limit of 60 ps. ...
-    [INFO CTS-0901]  Latency 304.6 - 371.4 ps, skew 66.7 ps, largest slew at a register 85.9 ps, ...
-
-By the estimate that repair_clock_tree starts from, the tree left 89.2 ps of skew on clk_f and between the
+By the estimate with which the evening step starts, the tree left 89.2 ps of skew on clk_f and between the
 sinks of clk_f and clk_h, which data paths join, against the bound of 60 ps; at eco1 the same figure was 68.0 ps.
 The hold repair after the tree paid for the difference on the crossings: 773 hold cells at adelboden_fec3
 against 480 at eco1 in that stage, most of them on the transmit symbol gearbox's accumulators, the solver's
@@ -20,8 +16,9 @@ holding registers and the receive gearbox's windows (r36).
 Fix
 ---
 
-flow/cts_repair.tcl now runs repair_clock_tree on the builder's tree before anything else is done to it. Each
-round is kept only where the worst slack does not suffer. The change reaches every level.
+flow/cts_repair.tcl now evens out the builder's tree, with the router's command that tools/eco.mk names, before
+anything else is done to it. Each round is kept only where the worst slack does not suffer. The change reaches
+every level.
 
 ====================  ==============================================  ====================================
 level                 rounds (skew between the joined clocks)         kept
@@ -33,21 +30,21 @@ adelboden_fec         45.9 ps, round 1 53.6 ps, round 2 53.0 ps       both (slac
 ====================  ==============================================  ====================================
 
 Trials on adelboden_fec3's placement database, judged by the cell area after the tree stage (the placed
-netlist is 11,964.6 um2):
+netlist is 11,964.6 um2). The tool notes give each trial's options in the router's terms.
 
 ==========================================================  ================  ===================================
 tree stage                                                  cell area (um2)   note
 ==========================================================  ================  ===================================
 builder's tree, as in r36                                   12,322.6          hold cells 104 + 669 + macro 294
-builder with -max_skew 75, as CTS-0911 suggests             12,322.6          the same tree
-builder with -no_timing                                     12,312.4          latency 343.0 to 399.7 ps, 28 to
+builder with a skew bound of 75 ps, as its report suggests  12,322.6          the same tree
+builder that ignores the data paths                         12,312.4          latency 343.0 to 399.7 ps, 28 to
                                                                               38 ps later than the builder's
-repair_clock_tree -no_timing after the builder              12,290.2          final layout 12,317.0
-repair_clock_tree after the builder (kept)                  12,276.0          final layout 12,300.7
-repair_clock_tree -judge_by total_slack, or -rounds 4       12,276.0          the same tree
+evening step judged by skew alone                           12,290.2          final layout 12,317.0
+evening step judged by the worst slack (kept)               12,276.0          final layout 12,300.7
+evening step judged by total slack, or with more rounds     12,276.0          the same tree
 ==========================================================  ================  ===================================
 
-At eco1, repair_clock_tree -no_timing kept no round (12,276.5 against 12,276.9 um2), and repair_clock_tree as
+At eco1, the evening step judged by skew alone kept no round (12,276.5 against 12,276.9 um2), and the step as
 kept gave 12,247.4.
 
 Layouts
@@ -109,6 +106,13 @@ to those of release 2.1's layout, rebuilt at ea6eef4 with r30's final DEF (9ee10
 
 The two-link draw of mutants leaves five survivors; rtl/clock_divider.v:55 of s28 is caught in this draw. The
 three-link survivors are those of earlier releases.
+
+``make hold-report LEVEL=adelboden_fec3``, which stopped on r36's layout, runs on this one: 1,217 hold buffers
+serving 1,139 endpoints.
+
+After the sign-off the hook takes the evening command from tools/eco.mk instead of naming it. In a clean clone
+of that commit, ``make finish`` of every level gave the same final DEFs (6ab7554b, 61e97915, 84d8c324 and
+59b6c199).
 
 Not run: ``make signoff`` as one command over all levels (its parts were run level by level), and a --release
 run.

@@ -27,10 +27,12 @@ finds L roots (`doc/interface.rst`, section Correction and counters; `runs/r36_v
 
 ## Status
 
-The figures below come from the layouts built from commit `202674f` (later commits change documents, run
-records, pictures and `runs/signoff.csv` only), each signed off whole with `signoff run ... --record` and checked
-with the project's own checks of `make signoff` (runs s30 to s33, `runs/r37_clock_tree_evened.rst`). Every level
-gives **SIGNOFF PASS** and passes the project's own checks, so the design is signed off at every level.
+The figures below come from the layouts built from commit `202674f`, each signed off whole with `signoff run ...
+--record` and checked with the project's own checks of `make signoff` (runs s30 to s33,
+`runs/r37_clock_tree_evened.rst`). Later commits change documents, run records, pictures, `runs/signoff.csv`,
+and where the clock tree hook takes its command from; a clean clone of the later commit rebuilds every level's
+final DEF byte for byte. Every level gives **SIGNOFF PASS** and passes the project's own checks, so the design is
+signed off at every level.
 
 | target (specification) | limit | adelboden_fec3_eco1 | adelboden_fec3 | adelboden_fec3_25g | adelboden_fec |
 |---|---|---|---|---|---|
@@ -78,8 +80,6 @@ Open:
   clk_h edge term inverted), rtl/codeword_lock.v:158 (bit 0 of queue_read after a loss inverted) and
   rtl/detranscoder.v:36 (~gb_first stuck at 1 in emit) have no better test yet. The draw passes its bars (28 of
   30 and 17 of 20).
-- `make hold-report` stopped on adelboden_fec3's layout of r36, where a hold buffer drove an output port, which
-  its script cannot class; it was not run on this commit's layouts.
 - The hand-off views of this commit's layouts are written by `make views` (runs v11 to v14). The integration
   notes give their figures in section Layouts; the sections after it describe release 2.1's layout (s15, v04),
   whose pins every three-link level keeps.
