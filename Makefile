@@ -64,6 +64,7 @@ include reports.mk
 include tools/checks.mk
 include tools/decode.mk
 include tools/relock.mk
+include tools/hunt.mk
 include views.mk
 
 FLOW_THREADS ?= 8
@@ -224,7 +225,7 @@ ifneq ($(BOTH_LEVELS),)
 else
 	signoff run signoff/$(CONFIG).toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory xstate xstate-netlist scan-shift decode-test clock-checks clock-report vt-share \
-	    ci-floorplan relock-report $(if $(HOLD_SOURCES),hold-run)
+	    ci-floorplan relock-report hunt-test $(if $(HOLD_SOURCES),hold-run)
 endif
 
 clean:

@@ -16,7 +16,7 @@ FLOORPLAN_DEF := $(RESULTS)/2_floorplan.def
 CI_BAD_FLOORPLANS := tests/cases/bad_floorplan_macro_r90.tcl:orientation tests/cases/bad_floorplan_spare_outside.tcl:spares \
     $(if $(PIN_TABLE),tests/cases/bad_floorplan_pin_moved.tcl:pins)
 
-CI_STEPS := ci-function ci-model ci-place ci-placed-check ci-equivalence ci-equivalence-bad ci-early ci-floorplan ci-floorplan-bad
+CI_STEPS := ci-function ci-hunt ci-model ci-place ci-placed-check ci-equivalence ci-equivalence-bad ci-early ci-floorplan ci-floorplan-bad
 
 # a step with its name and time
 define timed
@@ -38,7 +38,7 @@ ci:
 	    && echo "ci: 1 passed, 0 failed" >> build/ci/copies.log || echo "ci: 0 passed, 1 failed" >> build/ci/copies.log; \
 	jobs=; for level in $(LEVELS); do \
 	    $(MAKE) --no-print-directory ci-level LEVEL=$$level FLOW_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS) \
-	        SYNTH_THREADS=$(CI_THREADS) SIGNOFF_JOBS=$(CI_THREADS) > build/ci/$$level.log 2>&1 & jobs="$$jobs $$!"; \
+	        SYNTH_THREADS=$(CI_THREADS) SIGNOFF_JOBS=$(CI_THREADS) HUNT_THREADS=$(CI_THREADS) > build/ci/$$level.log 2>&1 & jobs="$$jobs $$!"; \
 	done; for job in $$jobs; do wait $$job; done; \
 	passed=0; failed=0; \
 	for level in copies $(LEVELS); do \
@@ -53,22 +53,28 @@ ci:
 ci-copies:
 	$(call timed,patched copies,for level in $(ECO_LEVELS); do $(call copy_patched,$$level) || exit 1; done)
 
-# the function checks (bench and mutants) run beside the layout steps, which run in order
+# the function checks (bench and mutants) and the hunt test run beside the layout steps, which run in order
 ci-level:
 	@mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory ci-function > $(CI_DIR)/function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-hunt > $(CI_DIR)/hunt.log 2>&1 & hunt=$$!; \
 	passed=0; failed=0; \
 	for step in $(CI_LAYOUT_STEPS); do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); break; fi; \
 	done; \
 	if wait $$function; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	cat $(CI_DIR)/function.log; \
+	if wait $$hunt; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	cat $(CI_DIR)/function.log $(CI_DIR)/hunt.log; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	exit $$(( failed > 0 ))
 
 ci-function:
 	$(call timed,function,$(SIGNOFF_RUN) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function)
+
+# the hunt through every alignment, and the same bench on a copy whose candidate order wraps late
+ci-hunt:
+	$(call timed,hunt,$(MAKE) --no-print-directory hunt-test hunt-test-bad)
 
 ci-model:
 	$(call timed,model,python3 model/test_model.py && python3 model/make_cases.py --check)
