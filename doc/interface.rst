@@ -234,8 +234,9 @@ LOCKED   from HUNT                               to HUNT after 4 consecutive bad
 After every release R the hunt starts at the alignment A_init. At A_init a
 codeword starts at bit 0 of the word that is on pma_rx_data during clk_q
 cycle 17 after R (captured at the edge that ends that cycle), and every 66
-words after it. A loopback from pma_tx_data to pma_rx_data through one clk_q
-register therefore locks on the first candidate.
+words after it, and the first candidate is judged on that first codeword. A
+loopback from pma_tx_data to pma_rx_data through one clk_q register
+therefore locks on the first candidate.
 
 From a start alignment A0 the candidates are A0, A0 + 1, A0 - 1, A0 + 2, A0
 - 2 and so on, modulo 5,280, where + means that the codeword starts later in
@@ -243,7 +244,7 @@ the stream. The 5,280th candidate is A0 + 2,640. It is tried once more, and
 the order then starts again at A0.
 
 A candidate that follows a failed one is judged on the first whole codeword
-at its alignment that starts at bit 1 or later of the PMA word after the
+at its alignment that starts no earlier than bit 1 of the PMA word after the
 anchor word of the failed codeword. Its anchor therefore comes 67 to 132
 clk_q cycles after that of the failed codeword, and each candidate takes at
 most two codeword periods (528 clk_f cycles). After a lock loss, A0 is

@@ -1133,6 +1133,7 @@ make vt-share        SLVT share of the placed cells
 make clock-checks    forwarded clock spacing from every divider state, gated clocks of a disabled link
 make relock-report   divider phases and receive latency over 20 resets of each kind and 20 relocks, on the
                      RTL and on the final netlist
+make hunt-test       a hunt through every alignment and back to the start alignment, at the ports
 ===================  ===================================================================================
 
 The four-state simulation starts from unknown values and runs through the
@@ -1145,6 +1146,24 @@ phase and checks the results and verdicts against the model. The clock
 report counts from the clk_f pin without derates, with the macro clock
 pins among the sinks. The floorplan rules are checked by the floorplan
 check in ``make ci``.
+
+The hunt test (tb/hunt_tb.sv) loops every link back through one clk_q
+register. After a first release, which must lock on candidate 1, a second
+rst_n pulse is given, and one bit is inverted in each of the first four
+codewords, so that candidate 1 fails and every other alignment fails on
+valid codewords. Link 0 sees the line at A0, link 1 at A0 + 1 and link 2 at
+A0 - 1, so they must lock on candidates 5,282, 5,283 and 5,284, the first
+three after the order starts again. The testbench steps through the hunt
+order and the judging rule of the interface (Codeword lock) to find the
+codeword that gains the lock, and checks the first fr_rx_valid to the clk_f
+cycle, the first delivered codeword and 240 delivered words, and status
+reads of locked = 0 during the hunt and 1 after it. It runs in Verilator
+and in the four-state simulator. ``make hunt-test-bad`` runs it on a copy
+of the RTL whose order tries A0 + 2,641 and A0 - 2,641 before it starts
+again at A0, and passes only when the testbench fails there. Both run in ``make ci``. A hunt
+takes about 2.1 million clk_f cycles, about a minute in Verilator, which is
+too long for the sign-off's bench, so the sign-off's mutant draw does not
+use this test.
 
 Layout flow
 -----------

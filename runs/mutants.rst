@@ -62,3 +62,8 @@ rtl/bm_solver.v:66) and adds one:
 The derivative's draw caught 30 of 30 and 17 of 20. Its survivors are rtl/link_control.v:54 (caught by
 ``make clock-checks``), rtl/rx_symbol_gearbox.v:66 (the argument for line 67 above) and rtl/tx_ingress.v:87
 (changes no output in a reachable state, but its proof timed out).
+
+A fault outside the draw, rtl/codeword_lock.v:62 with the wrap term comparing step_bit with 1 in place of 0,
+makes the hunt try A0 + 2,641 and A0 - 2,641 before it starts again at A0. Only a hunt past candidate 5,281 shows
+it, which ``make hunt-test`` runs (``runs/b03_hunt_order.rst``); ``make hunt-test-bad`` plants it in a copy of
+the RTL in every CI run and must see the test fail there.

@@ -56,6 +56,7 @@ r25 B,working state,columns of equal density around the solver's region: global 
 r25 B2,working state,place adelboden_fec3 (columns of 0.54 released before the tree),-572.9,-278.4,38.4,-136996.4,34.9,,,,link 1 transmit gearbox to RS encoder 172 um median
 r25 C,b5e0f2c + runs/r25_columns.patch,finish adelboden_fec3 (solver's region at the foot of link 1's column),29.0,91.4,177.0,0,9.6 (FF),43 edges,0,12434,clk_f insertion 319.3 to 397.2 ps at SS (FAIL 350); 2200 hold buffers; set aside
 b02,e4e4315,the bench's twelve runs before and after the table of sent words (sign-off bench check at both link counts),,,,,,,,,three links 18.0 to 23.4 s before and 21.1 to 22.7 s after at loads up to 5; outputs identical
+b03,e94257d,hunt test at every level on the RTL (make hunt-test hunt-test-bad): every link locks on the candidate and codeword that the interface gives and at the predicted clk_f cycle; the copy whose order wraps late fails at every level,,,,,,,,,Verilator 45 to 67 s and the four-state simulator 5 to 7 s a level
 s12,e51f70e,whole sign-off PASS of adelboden_fec3 rebuilt from an empty build in the project checkout (recorded; lock and the three goals; 13 faults; 29 checks passed; figures equal to s10's),24.0,87.3,259.1,0,9.6 (FF func and shift),,0 (DRC and LVS pass),12329,81666 placed
 s13,915b795,release run of adelboden_fec3: SIGNOFF PASS with 30 checks passed and nothing open (record 18 of 18; goals; 13 faults),24.0,87.3,259.1,0,9.6 (FF func and shift),,0 (DRC and LVS pass),12329,81666 placed
 s14,e51f70e,whole sign-off PASS of adelboden_fec from the same build (not recorded; 30 checks passed; goals of release 1.1; 13 faults; record within 2% of 1.1's),33.0,65.0,245.2,0,9.6 (FF func and shift),,0 (DRC and LVS pass),8192,54690 placed

@@ -32,7 +32,9 @@ The figures below come from the layouts built from commit `202674f`, each signed
 `runs/r37_clock_tree_evened.rst`). Later commits change documents, run records, pictures, `runs/signoff.csv`,
 and where the clock tree hook takes its command from; a clean clone of the later commit rebuilds every level's
 final DEF byte for byte. Every level gives **SIGNOFF PASS** and passes the project's own checks, so the design is
-signed off at every level.
+signed off at every level. The hunt test (`make hunt-test`), which joined the own checks after those runs, passes
+at every level on the RTL of this commit and fails at every level on a copy whose candidate order wraps late
+(run b03, `runs/b03_hunt_order.rst`).
 
 | target (specification) | limit | adelboden_fec3_eco1 | adelboden_fec3 | adelboden_fec3_25g | adelboden_fec |
 |---|---|---|---|---|---|
@@ -80,6 +82,8 @@ Open:
   clk_h edge term inverted), rtl/codeword_lock.v:158 (bit 0 of queue_read after a loss inverted) and
   rtl/detranscoder.v:36 (~gb_first stuck at 1 in emit) have no better test yet. The draw passes its bars (28 of
   30 and 17 of 20).
+- The hunt test runs on the RTL only, and outside the sign-off's bench, whose 40 s allow no hunt through every
+  alignment (about a minute in Verilator), so the sign-off's mutant draw does not use it.
 - The hand-off views of this commit's layouts are written by `make views` (runs v11 to v14). The integration
   notes give their figures in section Layouts; the sections after it describe release 2.1's layout (s15, v04),
   whose pins every three-link level keeps.
@@ -120,6 +124,7 @@ make signoff   # every level: finish, the whole sign-off, then the project's own
 make views     # hand-off views of every level in its build folder: GDS, LEF, SS and FF Liberty, netlist, SPEF,
                # the SDC of both modes, the clock report and the reset and relock report
 make xstate xstate-netlist scan-shift decode-test clock-checks clock-report vt-share ci-floorplan relock-report
+make hunt-test hunt-test-bad             # the hunt through every alignment, on the RTL and on a copy that wraps late
 make hold-run LEVEL=adelboden_fec3_eco1   # the counter hold run on the synthesized and final netlists (also 25G)
 make hold-report worst-paths power-table clock-segments units-picture spare-list   # reports of the layout
 make release-equivalence   # the two-link netlist against release 1.1's, register by register
@@ -134,7 +139,7 @@ Without a LEVEL, `make finish`, `make signoff` and `make views` take `adelboden_
 `build/`. `LEVEL=adelboden_fec3` builds into `build/adelboden_fec3`, and so on. `make signoff` runs, for each
 level, the whole sign-off and then the four-state reset test on the RTL and on the final netlist, the scan shift
 through every chain, the decode unit test, the clock checks, the clock report, the SLVT share, the floorplan
-check, the reset and relock report and, for the levels with the counter hold, the hold run. Release 2.2's patched
+check, the reset and relock report, the hunt test and, for the levels with the counter hold, the hold run. Release 2.2's patched
 copy of the sources (`eco/`: the counter hold as patches of the RTL, the model and the bench) is written into
 `build/adelboden_fec3_eco1/patched`, and the 25G grade builds from it with its own constraints
 (`constraints/25g/`), flow settings (`flow/config_25g.mk`) and bench copy (`grade/tb_25g.patch`).
@@ -142,7 +147,8 @@ copy of the sources (`eco/`: the counter hold as patches of the RTL, the model a
 `make ci` writes the patched copy, then runs the four levels side by side on four threads each: the sign-off's
 lock, design, bench, mutants and coverage checks beside the flow through global placement, the placed design's
 constraint, macro and supply checks, the equivalence proof and its check on a damaged copy, the early sign-off
-on the placed DEF, and the floorplan check, also on damaged copies. It ends with a line `ci: N passed, M failed`.
+on the placed DEF, the floorplan check, also on damaged copies, and the hunt test with its check on a copy of
+the RTL whose candidate order wraps late. It ends with a line `ci: N passed, M failed`.
 
 The project needs the installed `signoff` command, OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD,
 Verilator and Python 3. The synthesis, layout, simulation and equivalence tools, their versions and the step each
